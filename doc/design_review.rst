@@ -1,0 +1,170 @@
+.. ==========================================================================
+.. design_review.rst
+.. Review findings, fixes and the tests covering them
+.. ==========================================================================
+
+=======================================================
+Khouribga-OLT Outstanding-Lookup Tracker: Design Review
+=======================================================
+
+1. Findings
+===========
+
+The plan of the tracker was reviewed before design work by working concrete
+cases through it, and each finding was shown with a failing case. Findings R1
+to R13 come from that review. Cases S1 to S3 come from a second review, made
+after the context protocol and the start-up sequence were detailed. The plan
+was fixed as listed, and the Specification states the result.
+
+Tests are named by the testbench's ``+test`` argument. The cycle model and
+the message model are the protocol models of the Specification, Section 11.
+The placement run is the layout flow through global placement, and sign-off
+timing is the routed timing at every corner. Every finding is listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With one staged context a bank, results that take a bank's slot in
+       the two cycles after it allocates leave no bank ready, which gives 0.90
+       to 0.98 allocations a cycle against the 0.992 needed.
+     - High
+     - Each bank stages two free contexts with their state words and refills
+       them in any idle slot of its own.
+     - ``workload``, ``one_coprocessor``, cycle model
+   * - R2
+     - With the next round-robin bank claimed by a result and a third by the
+       prefetch, a scanner claim on the only other bank with a staged context
+       stops allocation in about 6% of cycles at full load.
+     - High
+     - The scanner claims a bank that holds a ready staged context, while a
+       request waits, only if another ready bank besides the round-robin
+       choice stays unclaimed (refined by S1).
+     - ``errors`` with the scanner busy, cycle model
+   * - R3
+     - Four result credits cover four of the six cycles of the credit loop,
+       so a table map that sends every table to one coprocessor carries only
+       0.67 results a cycle on that link.
+     - High
+     - ``RESULT_CREDITS`` (default 6) counts the four buffer entries and the
+       link and CRC registers. The Interface Specification states the loop,
+       the rule that credits cover its cycles, and the credits after reset.
+     - ``one_coprocessor``
+   * - R4
+     - A reset with 600 contexts allocated leaves free-bitmap groups behind
+       closed gates unclocked, so the scanner later reissues keys from before
+       the reset, and a unit enable that resets to off leaves its unit unknown.
+     - High
+     - The synchronized core reset is ORed into every unit and leaf gate
+       enable, and the minimum ``rst_n`` length counts the enable register.
+     - ``resets``, four-state simulation after reset
+   * - R5
+     - The init pass writes one generation, so a result issued before a core
+       reset matches a context allocated after it at generation 1 and goes
+       out with a new request's tag.
+     - High
+     - After the init pass the tracker drains, granting credits and dropping
+       every result, before ``req_ready`` rises (length set by S3).
+     - ``resets``
+   * - R6
+     - Holding ``rsp_ready`` low for longer than the timeout lets the scanner
+       reissue the waiting lookups, whose answers then fail the generation
+       check, so correct lookups are reported as abandoned.
+     - High
+     - The time counter holds while the response FIFO is full and
+       ``rsp_ready`` is low.
+     - ``backpressure``
+   * - R7
+     - With a captured ``rsp_ready``, a neighbour that drops ready while the
+       link register holds response A sees A replaced by B, so A is lost.
+     - Medium
+     - ``rsp_ready`` drives the link register's load and the FIFO pop
+       directly, without a capture flop.
+     - ``backpressure``
+   * - R8
+     - Lowest-index reuse runs a bank's context 0 through 64 generations in
+       about 13,000 cycles, so results flushed late by a coprocessor that
+       stalled for 20 us match the current holder about one time in 64.
+     - Medium
+     - The find-first rotates from the last staged context, a reissued or
+       abandoned context is quarantined for the maximum result age, and the
+       Specification states the age up to which the check is exact.
+     - ``errors``, message model
+   * - R9
+     - A late result on an idle link whose receive unit sits behind a closed
+       unit gate is never captured, and after four such results the link has
+       no credits left.
+     - Medium
+     - Port input registers are not behind unit gates. They sit on leaf gates
+       enabled straight from their own valid pin.
+     - ``errors``, ``idle``
+   * - R10
+     - A ring read for this node during a core reset waits for the register
+       file, which answers only after the release, so the whole ring stops.
+     - Medium
+     - While the core is in reset the node answers at once with done and
+       error set. The ring word gains an error bit and a 3-bit hop count.
+     - ``resets``
+   * - R11
+     - Coprocessor 0's queue and receive unit need about 1,010 um2 in a north
+       band of about 1,580 um2, 64% local density at depth 4 and 75% at depth
+       6 before tree, hold and repair buffers.
+     - Medium
+     - Only the link registers, CRC and credit logic stay under the pins. The
+       queue entries and receive buffers go to the top of the centre column,
+       and utilization is counted over the core less the macros and halos.
+     - placement run, floorplan check in CI
+   * - R12
+     - The result path registered its bank claim one cycle ahead but
+       arbitrated among the links in the read stage, so the claim had no
+       winner to use.
+     - Medium
+     - Arbitration moves to the stage after the CRC check, where the claim is
+       registered, and the path stays at 6 cycles.
+     - ``latency``
+   * - R13
+     - The budgets allowed 90 ps for flop clock to output and setup, where
+       the LVT scan flop takes about 110 ps at SS, so every budget was about
+       20 ps too generous.
+     - Medium
+     - The budget table is recomputed with 110 ps. A further claim, that
+       insertion delay eats the coprocessor output budget, needs no fix,
+       because port delays count from the mean clock arrival.
+     - placement run, sign-off timing
+   * - S1
+     - The scanner could never run once too few banks held staged contexts,
+       for example with all 1,024 lookups outstanding and their answers lost,
+       with all contexts quarantined, or with free contexts only in bank 0
+       while it is the allocator's next choice, so lost lookups hung the
+       block.
+     - High
+     - The restriction applies only to a bank that holds a ready staged
+       context while a request waits. Any other idle slot can be claimed by
+       the scanner.
+     - ``review_cases``, cycle model
+   * - S2
+     - A CRC failure that met a full reissue FIFO stalled the result
+       pipeline, while the reissues waited for issue credits that the
+       coprocessors return only as their results drain, closing a deadlock
+       loop between results and issues.
+     - High
+     - The CRC-failed result is dropped and counted in CRC_DROP_COUNT, and its
+       context is left to the timeout scanner. Results never wait for issue
+       capacity.
+     - ``review_cases``, message model
+   * - S3
+     - The drain after a core reset lasted the maximum result age at its
+       reset value, so with a larger age or prescale set before the reset, a
+       result issued before it could match a context allocated after it.
+     - High
+     - The drain is a constant 4,096 cycles, which covers the largest age
+       that the maximum-result-age register and the prescale can express
+       (511 x 8 = 4,088 cycles).
+     - ``review_cases``, ``resets``

@@ -1,0 +1,431 @@
+.. ==========================================================================
+.. interface.rst
+.. Ports, link protocols and register map
+.. ==========================================================================
+
+=================================================================
+Khouribga-OLT Outstanding-Lookup Tracker: Interface Specification
+=================================================================
+
+1. Ports
+========
+
+The tracker meets the packet pipeline on its south edge, the four search
+coprocessors on its north edge, and the register ring and scan on its west
+edge. Its ports are listed in the following table, in the order in which they
+appear in module ``olt``. The index k runs from 0 to 3, and the ports of the
+issue links come first, link by link, followed by those of the result links.
+Budgets are input and output delays against clk in ``func``, except where
+another clock or mode is named.
+
+=====================  =====  =====  ======  ======================  =====================================================
+Port                   Dir    Width  Edge    Budget                  Meaning
+=====================  =====  =====  ======  ======================  =====================================================
+``clk``                in     1      south   clock                   core clock, 1.111 ns, enters at the centre
+``rst_n``              in     1      south   asynchronous            core reset, active low
+``ring_clk``           in     1      west    clock                   ring clock, 10 ns, asynchronous to clk
+``ring_rst_n``         in     1      west    asynchronous            ring reset, active low
+``scan_en``            in     1      west    4 ns in ``shift``       scan enable, 1 in ``shift`` and 0 in ``func``
+``scan_in``            in     16     west    4 ns in ``shift``       scan chain inputs, bit i feeds chain i
+``scan_out``           out    16     west    4 ns in ``shift``       scan chain outputs, bit i ends chain i
+``req_valid``          in     1      south   445 ps                  request offered
+``req_ready``          out    1      south   445 ps                  request taken when valid is high
+``req_key``            in     160    south   445 ps                  search key
+``req_table``          in     8      south   445 ps                  table ID, index into the table map
+``req_tag``            in     16     south   445 ps                  flow tag, returned with the response
+``rsp_valid``          out    1      south   445 ps                  response offered
+``rsp_ready``          in     1      south   445 ps                  response taken when valid is high
+``rsp_result``         out    128    south   445 ps                  search result, zero on an abandon
+``rsp_tag``            out    16     south   445 ps                  flow tag of the request
+``rsp_status``         out    8      south   445 ps                  completion code, coprocessor and retry count
+``iss{k}_valid``       out    1      north   610 ps                  issue transfer on link k
+``iss{k}_data``        out    180    north   610 ps                  issue payload
+``iss{k}_credit``      in     1      north   610 ps                  one issue credit per cycle high
+``res{k}_valid``       in     1      north   610 ps                  result transfer on link k
+``res{k}_data``        in     176    north   610 ps                  result payload
+``res{k}_credit``      out    1      north   610 ps                  one result credit per cycle high
+``ring_in_valid``      in     1      west    4 ns against ring_clk   ring word present
+``ring_in_data``       in     48     west    4 ns against ring_clk   ring word
+``ring_out_valid``     out    1      west    4 ns against ring_clk   ring word present, one ring_clk cycle per word
+``ring_out_data``      out    48     west    4 ns against ring_clk   ring word
+=====================  =====  =====  ======  ======================  =====================================================
+
+The north edge carries 1,440 pins, the south edge 342 and the west edge 133.
+Every port except ``rsp_ready`` has a register next to its pin. The scan
+outputs are low in the RTL and connected by scan insertion.
+
+Module ``olt`` has two parameters, given in the following table.
+
+======================  =======  ==========  ==========================================
+Parameter               Default  Range       Meaning
+======================  =======  ==========  ==========================================
+``ISSUE_QUEUE_DEPTH``   4        2 to 6      entries of each issue queue
+``RESULT_CREDITS``      6        6 or more   credits granted on each result link
+======================  =======  ==========  ==========================================
+
+2. Request and Response Links
+=============================
+
+The request and response links are valid/ready links. A transfer takes place
+at the rising edge of clk that ends a cycle in which valid and ready are both
+high.
+
+``req_ready`` is a register output and does not depend on ``req_valid`` in
+the same cycle. The tracker takes the payload present in the transfer cycle
+and places no other rule on the sender. It holds ``req_ready`` low while it
+cannot take a request, for example while no staged context is ready or the
+issue queue of the request's coprocessor is full. Requests are taken and
+allocated in order, so a request that waits for its coprocessor's queue also
+holds back the requests behind it.
+
+``rsp_valid`` and the response payload come from the response link register.
+Once ``rsp_valid`` is high they stay unchanged until the transfer.
+``rsp_ready`` may change in any cycle. It drives the link register's load and
+the FIFO pop without a capture flop, so a response is neither lost nor sent
+twice when ``rsp_ready`` falls. Every request that is taken gets exactly one
+response. Responses leave in any order, and the tag identifies them.
+
+3. Issue and Result Links
+=========================
+
+3.1 Credits
+-----------
+
+The issue and result links are credit links without a ready signal. A
+transfer is one cycle with valid high, and the sender may transfer only while
+it holds a credit. Each cycle in which the credit signal is high returns one
+credit. On an issue link the tracker sends and the coprocessor grants
+credits, at most 31 outstanding per link. On a result link the coprocessor
+sends and the tracker grants ``RESULT_CREDITS`` credits per link, which count
+its four buffer entries and its link and CRC registers. A result sent without
+a credit is a protocol error, and its outcome is not defined.
+
+Issues on one link leave in the order in which they entered the issue queue.
+Results on the result links may return in any order and on any link. Each
+result must reach the tracker young enough for the age limit of the
+Specification, Section 7.4.
+
+3.2 Issue Payload
+-----------------
+
+The issue payload ``iss{k}_data[179:0]`` is laid out as the following table
+gives.
+
+=============  ==========================================================
+Bits           Field
+=============  ==========================================================
+[179:20]       key[159:0]
+[19:16]        local table number, from the table map
+[15:6]         context ID
+[5:0]          generation
+=============  ==========================================================
+
+The context ID is {bank[1:0], index[7:0]}, with the bank in ``ctx[9:8]``. The
+coprocessor returns the context ID and generation unchanged in its result.
+
+3.3 Result Payload and CRC
+--------------------------
+
+The result payload ``res{k}_data[175:0]`` is laid out as the following table
+gives.
+
+=============  ==========================================================
+Bits           Field
+=============  ==========================================================
+[175:48]       result[127:0]
+[47:38]        context ID
+[37:32]        generation
+[31:0]         CRC-32 over bits [175:32]
+=============  ==========================================================
+
+The CRC is CRC-32/MPEG-2. Its polynomial is 0x04C11DB7, its initial value
+0xFFFFFFFF, with no bit reflection and no final XOR. It is computed over the
+144 bits ``res_data[175:32]`` taken most significant bit first, and the CRC
+register after the last bit is the CRC field. Equivalently, it is the CRC of
+the 18 bytes of bits [175:32] in big-endian order. The following table gives
+check values.
+
+==========================================================  ==============
+Input                                                       CRC field
+==========================================================  ==============
+ASCII "123456789" (the standard check)                      0x0376E6E7
+all 144 bits zero                                           0x4D0C2719
+result 0x0123456789ABCDEF0011223344556677, ctx 0x2A5,       0xFD7CAFC5
+gen 0x15
+==========================================================  ==============
+
+A result whose CRC field differs from the CRC of its other bits has failed
+the CRC check, and it is handled as the Specification, Section 8.1, gives.
+
+3.4 Credit Loops
+----------------
+
+The credit loop of a link runs from a transfer at the pins to the first cycle
+in which its returned credit can carry the next transfer. A link carries one
+transfer a cycle only when the sender's credits are at least the cycles of its
+loop. The result loop is given in the following table for a coprocessor
+endpoint that registers a credit and sends in the next cycle, with the
+receive buffer empty.
+
+=======  ==================================================================
+Cycle    Step
+=======  ==================================================================
+0        result at the pins
+1        link register
+2        CRC register, head taken by arbitration
+3        ``res{k}_credit`` high at the pin
+4        endpoint's credit register
+5        next result at the pins
+=======  ==================================================================
+
+The tracker's share of the loop is therefore 3 cycles and the loop 5.
+``RESULT_CREDITS`` is 6, one for each register that can hold a result (the
+link register, the CRC register and four buffer entries), so it covers a loop
+of up to 6 cycles. A longer loop needs it raised. On an issue link the
+tracker's share, from a credit at the pin to the next issue at the pin, is 2
+cycles. A coprocessor that must take one issue a cycle grants at least as many
+issue credits as the cycles of its whole issue loop.
+
+3.5 Credits Around Reset
+------------------------
+
+After a core reset the tracker holds no issue credits. It counts issue credits
+from cycle 8 of the start-up sequence (Specification, Section 10.4) and
+ignores credit pulses before it. Each receive unit sends its
+``RESULT_CREDITS`` initial credits one a cycle, in cycles 8 to 13, and then
+one for each freed slot. The coprocessor endpoints are reset with the block
+and keep the same rules. They send their initial issue credits one a cycle
+from cycle 8 and count result credits from cycle 8. Results that arrive before
+``req_ready`` first rises are dropped and their credits returned.
+
+4. Response Status
+==================
+
+The field ``rsp_status`` is encoded as the following table gives.
+
+=======  ====================  ==================================================================
+Bits     Field                 Values
+=======  ====================  ==================================================================
+[1:0]    completion code       0 done, 1 abandoned after timeouts, 2 abandoned after CRC failures,
+                               3 never used
+[3:2]    coprocessor           link that answered, or for an abandon the target coprocessor
+[7:4]    retry count           number of reissues of the lookup
+=======  ====================  ==================================================================
+
+An abandon's code follows the cause of the reissue that found the retry count
+at RETRY_LIMIT. On an abandon ``rsp_result`` is all zero.
+
+5. Register Ring
+================
+
+5.1 Ring Word
+-------------
+
+The ring word is 48 bits wide, with the fields given in the following table.
+
+=========  ==========  ===================================================
+Bits       Field       Meaning
+=========  ==========  ===================================================
+[47:45]    hop         nodes still to pass before the addressed one
+[44]       write       1 for a write, 0 for a read
+[43]       done        set by the node that answered
+[42]       error       set with done when the access failed
+[41:32]    address     register address in the node
+[31:0]     data        write data, or read data in the answer
+=========  ==========  ===================================================
+
+5.2 Hop Addressing
+------------------
+
+A valid word with done = 0 and hop = 0 is for this node. Any other valid word
+is forwarded, with hop decremented if done = 0, and unchanged if done = 1. A
+forwarded word leaves on ``ring_out`` two ring_clk cycles after it arrives on
+``ring_in``, through the input and output registers. One transaction is on the
+ring at a time.
+
+5.3 Handshake Seen From the Ring
+--------------------------------
+
+The node holds a word for itself and does not forward it. It raises
+``request``, with the write bit, address and write data held stable, to the
+register file in the core domain, which synchronizes it, performs the access
+and raises ``acknowledge`` with the read data and error. The node synchronizes
+``acknowledge``, sends the word on with done = 1, the error bit, and the read
+data for a read or the data unchanged for a write, and drops ``request``. The
+register file drops ``acknowledge`` when it sees ``request`` low. While clk
+runs the answer leaves within 8 ring_clk cycles of the word's arrival.
+
+The node can take a new word for itself as soon as its answer has left. It
+raises ``request`` for that word only after it has seen the previous
+``acknowledge`` low. A word for this node that arrives while the node holds
+another is answered at once with done = 1 and error = 1 and has no effect. The
+register file serves a request only after it has seen ``request`` low since
+its last access or its reset. No register is cleared on read, so a repeated
+access is harmless.
+
+5.4 The Ring During Resets
+--------------------------
+
+While the core is in reset, the node answers a word for itself at once, on
+the forwarding timing of Section 5.2, with done = 1 and error = 1 and the data
+unchanged, and raises no request. A word that the node holds when the core
+reset asserts is answered at once in the same way, unless the node has
+already seen the acknowledge. Either way every register holds its reset value
+once the reset ends. The node sees the end of a core reset two or three
+ring_clk edges after ``rst_n`` rises, later than the core does, and a word
+that arrives in that window may be answered with an error or performed. The
+order is free.
+
+During a ring reset ``ring_out_valid`` is low and ``ring_in`` is ignored. A
+word that the node held when the ring reset asserted is lost, and a write that
+it carried may or may not have taken effect.
+
+6. Register Map
+===============
+
+The register file is reached through the ring with a 10-bit address and
+32-bit data. The registers are listed in the following table.
+
+===============  =================  ======  =======  =============  ====================================================
+Address          Name               Access  Bits     Reset          Meaning
+===============  =================  ======  =======  =============  ====================================================
+0x000            ID                 RO      [31:0]   0x4F4C5401     block identifier and revision
+0x001            TIMEOUT            RW      [15:0]   0x0400         timeout threshold in ticks
+0x002            RETRY_LIMIT        RW      [3:0]    3              reissues allowed per lookup
+0x003            TIME_PRESCALE      RW      [2:0]    0              time counter advances every TIME_PRESCALE + 1
+                                                                    cycles
+0x004            MAX_RESULT_AGE     RW      [8:0]    0x100          maximum result age in ticks
+0x010            REQUEST_COUNT      RO      [31:0]   0              requests taken
+0x011            DONE_COUNT         RO      [31:0]   0              responses with code done
+0x012            ABANDON_COUNT      RO      [31:0]   0              responses with an abandon code
+0x013            TIMEOUT_COUNT      RO      [31:0]   0              reissues after a timeout
+0x014            CRC_ERROR_COUNT    RO      [31:0]   0              results that failed the CRC check, all of them
+0x015            STALE_COUNT        RO      [31:0]   0              results dropped as stale
+0x016            CRC_DROP_COUNT     RO      [31:0]   0              CRC-failed results dropped on a full reissue FIFO
+0x017            OUTSTANDING        RO      [10:0]   0              contexts now ALLOCATED
+0x100 to 0x1FF   TABLE_MAP[i]       RW      [5:0]    see Section 7  coprocessor and local table of table ID i
+===============  =================  ======  =======  =============  ====================================================
+
+Unused bits read 0 and ignore writes. An access to an unmapped address, or a
+write to a read-only register, is answered with done = 1 and error = 1 and
+changes nothing. A read answered with an error carries data 0.
+
+The counters are 32 bits wide and wrap. A result dropped as stale counts in
+STALE_COUNT whether or not its CRC failed, and a failed one also counts in
+CRC_ERROR_COUNT. A CRC failure that is passed to the reissue unit counts only
+in CRC_ERROR_COUNT, and its reissue counts nothing more. A context is stale
+for a timeout when (now - issue time) mod 2^16 > TIMEOUT, and TIMEOUT values
+of 0x8000 and above are treated as 0x7FFF. A lookup that is due for reissue
+with a retry count equal to RETRY_LIMIT is abandoned. The use of each
+register is specified in the Specification, Sections 7 to 9.
+
+7. Table Map
+============
+
+The table map has one entry for each table ID, at ring address 0x100 + ID.
+Each request reads the entry of its ``req_table`` in the second cycle of the
+request path, and the entry's fields are given in the following table.
+
+=======  =====================  ===============================================
+Bits     Field                  Use
+=======  =====================  ===============================================
+[5:4]    coprocessor            issue link k that receives the lookup
+[3:0]    local table number     sent in the issue payload
+=======  =====================  ===============================================
+
+Entry i resets to coprocessor i mod 4 and local table (i / 4) mod 16, so
+entry 0x25 resets to 0x19 (coprocessor 1, local table 9). The coprocessor and
+local table are stored with the lookup at allocation, so every reissue of a
+lookup goes to the same coprocessor under the same local table.
+
+8. Ports During Resets
+======================
+
+No port accepts a transfer while the logic behind it is in reset. The
+following table gives each port's behaviour from the assertion of a core
+reset until the point named.
+
+=====================  ============================================  ==================================================
+Port                   During a core reset                           Until
+=====================  ============================================  ==================================================
+``req_ready``          low                                           the drain ends (Specification, Section 10.4)
+``rsp_valid``          low                                           the first response
+``iss{k}_valid``       low                                           the first allocation for which a credit is held
+``iss{k}_credit``      ignored                                       issue credits are counted (Section 3.5)
+``res{k}_credit``      low                                           the initial result credits (Section 3.5)
+``res{k}_valid``       ignored                                       the release, after which results are dropped
+                                                                     until the drain ends
+``ring_out_valid``     words for this node answered with an error    the node sees the core reset end (Section 5.4)
+=====================  ============================================  ==================================================
+
+A ring reset alone leaves every core port working. During it ``ring_in`` is
+ignored and ``ring_out_valid`` is low.
+
+9. Collisions and Their Outcomes
+================================
+
+Where two events can meet on one context, resource or register, the outcome is
+given in the following table, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A result and a reissue or abandon on one context
+     - The bank serves the two reads in turn. If the result is read first, it
+       completes the lookup and the reissue unit drops the entry at its
+       re-check. If the reissue is read first, the result is dropped as stale
+       and the reissued search answers the lookup. Which is read first is
+       free, and the lookup gets exactly one response either way.
+   * - Two results for one context (duplicate)
+     - The first good copy that matches completes the lookup. A later copy
+       finds the context free, staged, quarantined or under a new generation,
+       and is dropped as stale, within the bound of the Specification,
+       Section 7.5.
+   * - Results on several links in one cycle
+     - The result pipeline takes one result a cycle in rotating order among
+       the links, and the others wait in their buffers. The order among links
+       is free.
+   * - An allocation and a free in one bank cycle
+     - Both take effect. The freed context can be staged from the next cycle
+       on.
+   * - An allocation and a reissue for one issue queue in one cycle
+     - The reissue takes the queue's write slot, and the allocation waits one
+       cycle, so the reissue leaves first.
+   * - A CRC push and a timeout push into the reissue FIFO in one cycle
+     - Both are taken. Their order in the FIFO is free.
+   * - A CRC failure meeting a full reissue FIFO
+     - The result is dropped and counts in CRC_ERROR_COUNT and
+       CRC_DROP_COUNT. Its context stays ALLOCATED and is reissued after its
+       timeout. Results never wait for reissue capacity.
+   * - Simultaneous pushes into the response FIFO
+     - A result and an abandon both enter, the result first. Each push holds
+       an entry reserved earlier, so the FIFO never overflows.
+   * - A ring write to a table-map entry that requests are using
+     - Requests that read the entry before the cycle of the write use the old
+       value, and later ones the new value. Which requests those are is free,
+       because ring_clk is asynchronous. Lookups already allocated keep their
+       coprocessor and local table.
+   * - A ring write to TIMEOUT, RETRY_LIMIT, TIME_PRESCALE or MAX_RESULT_AGE
+       with lookups outstanding
+     - The new value applies to every decision after the write, including
+       those on contexts already allocated or quarantined. Lowering
+       MAX_RESULT_AGE or TIME_PRESCALE can free a quarantined context before
+       its older results are due.
+   * - A ring read of a counter in a cycle in which it counts
+     - The value before or after the count is returned. The order is free.
+   * - A ring access during a core reset
+     - Answered at once with done and error set and no effect, as Section 5.4
+       gives.
+   * - A ring access during a ring reset
+     - The word is lost, as Section 5.4 gives.
+   * - A result arriving during the init pass or the drain
+     - Dropped as stale and counted in STALE_COUNT, and its credit is
+       returned.
+   * - A result or credit arriving during a core reset
+     - Ignored. The coprocessor endpoint is reset with the block and counts
+       its credits afresh.
+   * - A full response FIFO with ``rsp_ready`` low
+     - The time counter holds, so the stall causes no timeout or abandon.

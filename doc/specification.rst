@@ -1,0 +1,703 @@
+.. ==========================================================================
+.. specification.rst
+.. Block specification with floorplan and clocking
+.. ==========================================================================
+
+=======================================================
+Khouribga-OLT Outstanding-Lookup Tracker: Specification
+=======================================================
+
+1. Design
+=========
+
+The tracker takes one search request per cycle from the packet pipeline and
+gives it a context ID out of 1,024, held in four banks of 256. It stores the
+request in that bank and queues it for one of four search coprocessors.
+Results come back out of order on four result links. Each is checked for CRC
+and generation, matched to its context, and returned with the request's flow
+tag on the response link. A timeout scanner reissues stale requests, and the
+receive path reissues CRC-failed ones, each under a new generation.
+Thresholds, the table map and the counters are reached over a daisy-chained
+register ring in a slow clock domain that is asynchronous to the core.
+
+The block is one flat level, named ``olt`` (top module ``olt``), in ASAP7 at
+its SS, TT and FF corners. The allocation loop spans all four banks and every
+link fans into every bank, so a partition boundary would cut the critical
+loop. The ports, payloads and registers are specified in the Interface
+Specification.
+
+1.1 Throughput
+--------------
+
+The block sustains one request and one result per cycle with up to 1,024
+lookups outstanding. The rate is set by minimum-size 400GbE packets, as the
+following table derives.
+
+==========================================  ==============================
+Quantity                                    Value
+==========================================  ==============================
+Minimum frame on the wire                   64 + 8 + 12 = 84 bytes (672 bits)
+Packet rate at 400 Gb/s                     400 / 672 = 595.2 Mpps
+Searches per packet                         1.5
+Lookup rate                                 892.9 M/s, taken as 893 M/s
+Core clock                                  900 MHz (1.111 ns)
+Lookups per cycle needed                    893 / 900 = 0.992
+==========================================  ==============================
+
+The testbench's workload run must measure at least 893 M lookups/s. The
+issue-queue depth changes only the tolerance to coprocessor backpressure, not
+the peak rate.
+
+2. Clocks and Modes
+===================
+
+The block has two clocks, listed in the following table.
+
+============  ============  ===============  ===============  ==============================
+Clock         Port          Period (func)    Period (shift)   Domain
+============  ============  ===============  ===============  ==============================
+clk           ``clk``       1.111 ns         10 ns            every unit except the ring node
+ring_clk      ``ring_clk``  10 ns            10 ns            ring node, asynchronous to clk
+============  ============  ===============  ===============  ==============================
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 100 MHz from their own ports. In ``func``, ``scan_en`` is 0.
+Clock uncertainty is 35 ps for setup and 8 ps for hold in both modes.
+
+The ring node and the register file meet in a four-phase handshake across the
+domains. Its request and acknowledge pass through ``olt_synchronizer`` (two
+flops), and the address and data that go with them are held stable while the
+other side samples them. The core reset reaches the ring domain through an
+``olt_reset_synchronizer`` of its own.
+
+3. Units and Pipeline
+=====================
+
+Each unit is one module. The SRAMs, clock gates and synchronizers sit behind
+wrappers, one module each. The flop and cell counts in the following table
+are estimates at an issue-queue depth of 4, to be replaced by the first
+synthesis.
+
+=======================  =======================  ==================================================  ======  ======
+Unit                     Module                   Function                                            Flops   Cells
+=======================  =======================  ==================================================  ======  ======
+Request input            ``olt_request_in``       skid buffer, table-map lookup                       600     2,500
+Allocator                ``olt_allocator``        free and quarantine bitmaps, find-first,            2,500   8,500
+                                                  staged contexts, bank choice, bank write
+Context bank x4          ``olt_bank``             four macros, slot arbitration, read capture         800     3,000
+Issue queue x4           ``olt_issue_queue``      queue entries of 180 bits, credit counter,          3,700   11,000
+                                                  link register
+Receive unit x4          ``olt_receive``          link register, CRC-32 check, four-entry buffer      3,300   10,000
+Result pipeline          ``olt_result``           link arbitration, context read, generation check    500     2,000
+Response output          ``olt_response_out``     four-entry FIFO, link register                      750     2,000
+Timeout scanner          ``olt_timeout_scanner``  walk of the state words, time counter               300     1,500
+Reissue unit             ``olt_reissue``          reissue FIFO, context read, state update, abandon   400     1,500
+Register file            ``olt_registers``        configuration, table map, counters                  2,000   5,500
+Ring node                ``olt_ring_node``        ring word pass-through, handshake                   250     800
+Wrappers                 see below                                                                            600
+Total                                                                                                 15,100  48,900
+=======================  =======================  ==================================================  ======  ======
+
+The wrappers are ``olt_sram_256x64``, ``olt_sram_256x32``, ``olt_clock_gate``,
+``olt_synchronizer`` and ``olt_reset_synchronizer``.
+
+The sizing parameter is ``ISSUE_QUEUE_DEPTH`` (2 to 6, default 4). Each step
+moves about 720 flops and 1,600 cells. After the first synthesis it is set,
+within its range, to come nearest 50,000 cells. ``RESULT_CREDITS`` (default
+6) sets the credits of each result link (Interface Specification, Section 3.4).
+
+3.1 Request Path
+----------------
+
+The request path takes 4 cycles from the transfer at the pins to the issue at
+the pins, against a limit of 5. Cycle 0 is the cycle in which ``req_valid``
+and ``req_ready`` are both high. The following table gives the stages.
+
+=======  =====================================================  ==========================
+Cycle    Work                                                   Loaded at the end
+=======  =====================================================  ==========================
+0        transfer at the pins                                   input register
+1        table-map lookup                                       request stage register
+2        allocation, bank write of A, B, C and S                issue-queue entry
+3        queue head to the link                                 issue link register
+4        ``iss{k}_valid`` high at the pin
+=======  =====================================================  ==========================
+
+A reissue takes the queue's write slot in the cycle that it claimed. An
+allocation for the same coprocessor then waits one cycle.
+
+3.2 Result Path
+---------------
+
+The result path takes 6 cycles from the result at the pins to the response at
+the pins, against a limit of 7. Cycle 0 is the cycle in which ``res{k}_valid``
+is high. The following table gives the stages.
+
+=======  =====================================================  ==========================
+Cycle    Work                                                   Loaded at the end
+=======  =====================================================  ==========================
+0        result at the pins                                     link register
+1        CRC check                                              CRC register
+2        arbitration among the four links, FIFO reservation     bank claim
+3        read of macros C and S                                 SRAM output
+4        generation and allocation check, decision              response FIFO entry
+5        FIFO head to the link                                  response link register
+6        ``rsp_valid`` high at the pin
+=======  =====================================================  ==========================
+
+Both figures are the targets that the RTL implements, without contention.
+They are confirmed by the testbench's latency run.
+
+4. Memories
+===========
+
+Each bank holds four macros, addressed by the context's index (``ctx[7:0]``),
+whose words are given in the following table. Macros A, B and C are
+``fakeram_256x64`` and S is ``fakeram7_256x32``.
+
+=======  ==========  ==================================================================
+Macro    Bits        Contents
+=======  ==========  ==================================================================
+A        [63:0]      key[63:0]
+B        [63:0]      key[127:64]
+C        [63:32]     key[159:128]
+C        [31:24]     table ID
+C        [23:8]      flow tag
+C        [7:6]       target coprocessor
+C        [5:2]       local table number
+C        [1:0]       zero
+S        [31:16]     issue time
+S        [15:10]     generation
+S        [9:6]       retry count
+S        [5]         last cause (0 timeout, 1 CRC failure)
+S        [4:0]       zero
+=======  ==========  ==================================================================
+
+Each macro has one port, so a bank serves one operation a cycle. The kit's
+model gives unknown read data in any cycle after one without a read, so read
+data is used only in the cycle after its read.
+
+5. Bank-Slot Schedule
+=====================
+
+Every operation on a bank takes its one slot for that cycle. The following
+table lists the operations in order of priority.
+
+=========  ===================================  ==============  ===============================================
+Priority   Operation                            Macros          Decided
+=========  ===================================  ==============  ===============================================
+1          init write                           S               cycles 0 to 255 of the start-up sequence
+2          result read                          C, S            claimed one cycle ahead by the result pipeline
+3          reissue read, or reissue write       A, B, C, S / S  claimed one cycle ahead by the reissue unit
+4          scanner read                         S               claimed one cycle ahead by the scanner
+5          allocation write                     A, B, C, S      in the same cycle by the allocator
+6          prefetch read                        S               in the same cycle by the bank
+=========  ===================================  ==============  ===============================================
+
+The claims are registered, and the allocator sees them as bank-busy at the
+start of the cycle. A result claim wins over a reissue claim for the same
+bank and cycle, and the reissue unit claims again for the next cycle.
+
+The scanner claims only a bank that neither the result pipeline nor the
+reissue unit claims for that cycle. It claims a bank that holds a ready staged
+context, while a request waits for allocation, only when another bank, neither
+this one nor the allocator's next round-robin choice, holds a ready staged
+context and stays unclaimed. Any other idle slot can be claimed by the
+scanner. A bank without a ready staged context can therefore always be
+claimed, so the scanner makes progress even when all 1,024 contexts are
+outstanding, all are quarantined, or only one bank has free contexts. The
+scanner also claims only while the reissue FIFO holds at most 4 of its 8
+entries, which leaves room for the reads it has in flight.
+
+The allocator chooses, in round-robin order, among the banks that have no
+claim and hold a ready staged context. A bank with no claim and no allocation
+reads the state word of a staged context that waits for it (the prefetch).
+
+6. Staged Contexts and the Allocation Loop
+==========================================
+
+An allocation writes all four macros of its bank in one cycle, so the context
+and its generation must be known before it. Each bank therefore stages two
+free contexts. A staged slot is filled by a find-first over the bank's free
+bits that starts after the index last staged in that bank, and staging clears
+the context's free bit. The slot becomes ready once the prefetch has read its
+state word, and it keeps the generation that was read. An allocation takes
+the older ready slot and writes the generation plus one, modulo 64. One
+allocation a cycle needs one prefetch a cycle, and the second staged context
+lets a bank allocate again while its refill waits for a slot.
+
+A staged context is still the bank's to allocate next, so all 1,024 contexts
+remain usable and none is reserved. Because the find-first rotates, a context
+is staged again only after the search has passed every other index of its
+bank.
+
+The allocation loop is the timing risk of the design. In one cycle the
+registered claims, the round-robin choice among ready banks, the multiplexing
+of the chosen index onto the SRAM address and the write enables must settle.
+In the same cycle each bank's 256-bit free bitmap is updated by staging and by
+frees, and its rotating find-first picks the next context to stage.
+Pipelining the loop would cost a context per bank per cycle. The bitmaps sit
+in the centre column between the macro groups, each bank's bitmap nearest its
+own macros.
+
+7. Context Protocol
+===================
+
+7.1 States
+----------
+
+Each context is in one of four states, held by the free bitmap, the
+quarantine bitmap and the staged slots. The following table defines them.
+
+============  =========  ===============  =========  ============================================
+State         Free bit   Quarantine bit   Staged     Meaning
+============  =========  ===============  =========  ============================================
+FREE          1          0                no         available for staging
+STAGED        0          0                yes        held by the allocator, ready or not
+ALLOCATED     0          0                no         a lookup is outstanding
+QUARANTINE    0          1                no         lookup finished, older results may be in flight
+============  =========  ===============  =========  ============================================
+
+The transitions are listed in the following table. The state word is written
+only by the init pass, an allocation and a reissue.
+
+============  ============  ==================================================================
+From          To            Event
+============  ============  ==================================================================
+FREE          STAGED        find-first stages it
+STAGED        ALLOCATED     allocation writes S = {now, generation + 1, retry 0, cause 0}
+ALLOCATED     ALLOCATED     reissue writes S = {now, generation + 1, retry + 1, cause}
+ALLOCATED     FREE          good result with retry count 0
+ALLOCATED     QUARANTINE    good result with retry count above 0, or abandon
+QUARANTINE    FREE          scanner finds (now - issue time) mod 2^16 >= MAX_RESULT_AGE
+any           FREE          core reset
+============  ============  ==================================================================
+
+Frees and quarantine marks for one bank may come from the result pipeline,
+the reissue unit and the scanner in one cycle, and all of them are applied.
+
+7.2 Generation and Reissue
+--------------------------
+
+The generation (6 bits) increments at every issue, whether an allocation or a
+reissue. An issue carries the context ID and its generation, and a result is
+accepted only if it carries the current generation of an ALLOCATED context.
+A reissue reads all four macros, then writes S with the generation plus one,
+the current time, the retry count plus one and the cause. Before that write
+the reissue unit checks again that the context is still ALLOCATED under the
+generation that it saw. Between its read and its write the context is under
+reissue, and a result for it is dropped as stale.
+
+The retry limit is the RETRY_LIMIT register (0 to 15). A lookup that is due
+for reissue with a retry count equal to RETRY_LIMIT is abandoned instead. It
+gets a response with an abandon code, and its context is quarantined.
+
+7.3 Quarantine
+--------------
+
+A lookup that was reissued may still have older results in flight when it
+completes, and so may an abandoned one. Its context is therefore not freed at
+once but quarantined, and the scanner frees it once (now - issue time) mod
+2^16 >= MAX_RESULT_AGE, the issue time being that of its last issue. No
+result that is still due can then be younger than the quarantine. A lookup
+that completes with retry count 0 had one search, whose answer has just
+arrived, so its context is freed at once.
+
+The quarantine mark is held in a 256-bit bitmap of flops per bank, beside the
+free bitmap, and not in the state word. A state-word write at completion
+would need a second bank slot in the result path, whereas a flop is set in
+the cycle of the decision.
+
+7.4 Time Base and Result Age
+----------------------------
+
+The time counter ``now`` has 16 bits and is cleared by a core reset. It
+advances by one tick every TIME_PRESCALE + 1 core cycles, except that it holds
+in every cycle in which the response FIFO is full and ``rsp_ready`` is low. A
+stalled response link therefore does not age the contexts whose results are
+already waiting in the block.
+
+The age of a result is the number of ticks from the issue time written for
+its search, at allocation or reissue, to its check in the result pipeline.
+Time spent in the issue queue and in the receive buffers counts. Every result
+must be checked at an age below MAX_RESULT_AGE. The largest value that the
+registers can express is 511 ticks of 8 cycles, that is 4,088 cycles.
+
+7.5 Exactness of the Generation Check
+-------------------------------------
+
+A stale result is taken for a current one only if its context has been issued
+a multiple of 64 times since the result's own issue. One lookup has at most
+16 issues, and a lookup with more than one issue, or an abandon, leaves its
+context quarantined for MAX_RESULT_AGE ticks after its last issue. The check
+is therefore exact for every result whose age is below MAX_RESULT_AGE, with
+one exception. A second copy of an answer that completed a lookup without
+reissue finds its context already free, and it is rejected
+only while the context has been allocated fewer than 64 times since. Under
+traffic spread over the bank, the rotating find-first makes each of those
+allocations wait for a pass over the bank's other free contexts.
+
+8. Result and Reissue Decisions
+===============================
+
+8.1 Result Decisions
+--------------------
+
+The result pipeline decides in the cycle in which the S and C data arrive. The
+following table gives the decision for the head result, in order.
+
+====================================================  ===========================================================
+Condition                                             Action
+====================================================  ===========================================================
+context not ALLOCATED, generation differs from S,     dropped, STALE_COUNT + 1 (and CRC_ERROR_COUNT + 1 if the
+or context under reissue                              CRC failed)
+CRC failed, generation matches, reissue FIFO          pushed {ctx, generation, cause CRC} to the reissue FIFO,
+has room                                              CRC_ERROR_COUNT + 1
+CRC failed, generation matches, reissue FIFO full     dropped, CRC_ERROR_COUNT + 1, CRC_DROP_COUNT + 1
+CRC good, generation matches                          response {result, tag from C, code 0, link k, retry count
+                                                      from S}, context freed (retry 0) or quarantined,
+                                                      DONE_COUNT + 1
+====================================================  ===========================================================
+
+A result never waits for reissue capacity. A CRC-failed result that finds the
+reissue FIFO full is left to the timeout scanner, so no loop can form between
+results and issues. A response FIFO entry is reserved at arbitration, and a
+link is granted only when an entry is free after the reservations, so the
+result pipeline never overflows the FIFO.
+
+8.2 Reissue Decisions
+---------------------
+
+The reissue FIFO holds 8 entries of {ctx, generation, cause}. The result
+pipeline and the scanner may both push in one cycle. For the head entry the
+reissue unit claims the bank, reads A, B, C and S, and then decides as the
+following table gives.
+
+====================================================  ===========================================================
+Condition                                             Action
+====================================================  ===========================================================
+context not ALLOCATED, or S generation differs        entry dropped
+retry count = RETRY_LIMIT                             abandon with response {result 0, tag, code 1 for a timeout
+                                                      or 2 for a CRC failure, target coprocessor, retry count},
+                                                      context quarantined, ABANDON_COUNT + 1
+otherwise                                             reissue once the target's issue queue has room: S and the
+                                                      queue entry {key, local table, ctx, generation + 1}
+                                                      written in one cycle, TIMEOUT_COUNT + 1 for a timeout
+====================================================  ===========================================================
+
+The response FIFO entry for a possible abandon is reserved before the read.
+The reissue unit reserves only while two or more entries are free, which
+leaves one for the result pipeline.
+
+9. Timeout Scanner
+==================
+
+The scanner walks indices 0 to 255 of bank 0, then banks 1, 2 and 3, and
+starts again. It reads the state word in the slots that the claim rules of
+Section 5 give it. Free and staged contexts may be skipped without a read. On
+the read data it acts as the following table gives.
+
+=============  =====================================================  ================================================
+State          Condition                                              Action
+=============  =====================================================  ================================================
+ALLOCATED      (now - issue time) mod 2^16 > TIMEOUT                  push {ctx, generation, cause timeout} into the
+                                                                      reissue FIFO
+QUARANTINE     (now - issue time) mod 2^16 >= MAX_RESULT_AGE          free the context
+=============  =====================================================  ================================================
+
+The scanner stops while no context is ALLOCATED or QUARANTINED. TIMEOUT
+values of 0x8000 and above are treated as 0x7FFF, so a stale context is found
+as long as a sweep takes fewer than 32,768 ticks. At full load each bank
+spends about three quarters of its slots on allocations, prefetches and
+result reads, which leaves the scanner about one slot in four cycles. A bank
+then takes about 1,024 cycles and a sweep about 4,096 cycles, eight times
+below that bound at the fastest tick.
+
+10. Resets and Start-up
+=======================
+
+10.1 Core Reset
+---------------
+
+``rst_n`` is asserted asynchronously and released through
+``olt_reset_synchronizer`` (two flops) in the clk domain. Every other flop
+uses the synchronized reset synchronously, or has no reset if it holds only
+data. ASAP7 has no scan flop with an asynchronous reset, so the reset
+synchronizer flops are the only flops with one, and the only flops left off
+the scan chains.
+
+A core reset alone clears every context, queue, buffer, credit counter,
+counter and configuration register, the table map, the time counter and the
+core side of the ring handshake. It does not clear the SRAMs, which the init
+pass rewrites, and it does not touch the ring node. The ring node sees the
+core reset through its own reset synchronizer in the ring_clk domain, which
+asserts at once. While it is asserted, the node answers every word addressed
+to it at once, with ``done`` and ``error`` set, so the ring never waits on a
+core in reset. No port accepts a transfer while the logic behind it is in
+reset.
+
+The synchronized reset is ORed into every clock-gate enable, unit and leaf,
+so that flops behind a closed gate are reset too. The unit-gate enables are
+registered, so the reset reaches a gated flop one edge after it reaches the
+enable register.
+
+10.2 Ring Reset
+---------------
+
+``ring_rst_n`` is asserted asynchronously and released through
+``olt_reset_synchronizer`` in the ring_clk domain. A ring reset alone clears
+the ring node and its ring-domain synchronizers, and nothing in the core. The
+registers keep their values. A word that the node held is lost, and a write
+that it carried may or may not have taken effect. No register is cleared on
+read, so the ring master can repeat the access.
+
+10.3 Minimum Reset Lengths
+--------------------------
+
+Each reset must be long enough to clear every pipeline and handshake behind
+it while it is still asserted. The count includes the synchronizer's two
+stages, so it does not rest on the asynchronous assertion alone. The
+following table derives the minimum of ``rst_n``, counted in clk cycles with
+clk running.
+
+===========================================================  ==========
+Step                                                         clk cycles
+===========================================================  ==========
+Reset synchronizer, two stages                               2
+Unit-gate enable register, forced on by the reset            1
+Edge at which every flop, gated or not, takes its reset      1
+Minimum ``rst_n`` low time                                   4 (4.44 ns)
+===========================================================  ==========
+
+The core side of the ring handshake is cleared at the same edge. The ring
+node sees the core reset through an asynchronous assertion, so the length of
+``rst_n`` does not depend on ring_clk.
+
+The following table derives the minimum of ``ring_rst_n``, counted in
+ring_clk cycles with both clocks running.
+
+===========================================================  ==============
+Step                                                         ring_clk cycles
+===========================================================  ==============
+Reset synchronizer, two stages                               2
+Edge at which the ring node takes its reset and drops        1
+``request``
+Core side sees ``request`` low and drops ``acknowledge``     1
+(two clk synchronizer stages and one register, 3.3 ns)
+Minimum ``ring_rst_n`` low time                              4 (40 ns)
+===========================================================  ==============
+
+The last step is needed because the reset clears the node's synchronized copy
+of ``acknowledge`` to low. The core must have dropped its own before the node
+can raise ``request`` again, or a new word would be answered by the old
+acknowledge.
+
+10.4 Start-up Sequence
+----------------------
+
+Cycle 0 is the first clk cycle in which the synchronized core reset is low.
+It begins at the second rising edge of clk after ``rst_n`` rises, or the
+third if the rise falls within the synchronizer's setup window. The following
+table gives the sequence.
+
+=================  ===================================================================
+Cycles             Action
+=================  ===================================================================
+0 to 255           init pass, each bank writes S = 0 at index = cycle, all four at once
+8 to 13            each receive unit sends its 6 initial result credits, one a cycle
+from 8             issue credits are counted, earlier credit pulses are ignored
+256 to 4,351       drain, every arriving result is dropped and counted as stale
+from 4,352         ``req_ready`` may rise
+=================  ===================================================================
+
+Out of reset the free bitmaps are all ones, the quarantine bitmaps all zero
+and the staged slots empty. The init pass writes generation 0 everywhere, so
+the first allocation of every context after a reset has generation 1. A result
+issued before the reset could therefore match a context allocated after it.
+The drain prevents this. It lasts a constant 4,096 cycles, which covers the
+largest result age that MAX_RESULT_AGE and TIME_PRESCALE can express (511 x 8
+= 4,088 cycles), whatever their values. During the drain every context is
+free or staged, so the normal stale rule drops each result and its credit is
+returned. The coprocessor endpoints are reset with the block and keep the same
+credit rules (Interface Specification, Section 3.5).
+
+11. Protocol Models
+===================
+
+The replay rules of the context protocol are model-checked in Murphi. The
+message model has two contexts and one coprocessor whose channel reorders,
+delays and duplicates results, with a generation narrow enough to wrap, the
+quarantine and a core reset. A message that a state does not expect is an
+error. The cycle model follows the bank-slot schedule cycle by cycle, with its
+staged contexts, in which the scanner, the result pipeline and the reissue
+unit read a state word and write it later. It has all the tables and only the
+stalls and bypasses that this specification states. Both check that each
+request gets exactly one response with its own result, that no context is lost
+or held twice, and that nothing deadlocks. The cycle model also measures the
+sustained allocation rate with results, reissues and the scanner active.
+
+12. Protocol Model Results
+==========================
+
+The models and what they check are described in Section 11.
+
+13. Scan
+========
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
+holds the ring domain alone, so no chain crosses clocks. The core-domain flops
+are spread evenly over chains 1 to 15, about 990 flops each by the estimate of
+Section 3. Flops are swapped for SDFH scan flops after the floorplan and
+stitched by location after global placement. Scan flops have only a QN
+output, so each flop inverts the shifted data. The reset synchronizer flops
+are the only flops off the chains. Every clock gate's test enable is driven by
+``scan_en``, so gated flops shift.
+
+14. Clock Gating
+================
+
+At least 90% of flops sit behind clock gates (ICG cells behind
+``olt_clock_gate``). Gating has two levels. A unit gate near the clock root
+shuts each large unit off while it is idle, and its enable is registered a
+cycle early so that the gate has a full cycle. Leaf gates cover register
+groups, such as each queue and buffer entry, each table-map entry, each staged
+slot and each 16-bit group of the free and quarantine bitmaps. A leaf gate is
+inferred from a register's enable, and the synchronized reset is part of
+every enable.
+
+Arrivals at the ports cannot be predicted, so the port input registers
+(request, result links, credits and ring) are not behind unit gates. They sit
+on leaf gates enabled straight from their own valid or credit pin, which the
+port budgets allow.
+
+15. Floorplan and Clocking
+==========================
+
+15.1 Outline
+------------
+
+The outline is a 2:1 rectangle with its long edges north and south. Starting
+utilization is the standard-cell area of the scan-inserted netlist over the
+core area left to standard cells, that is the core less the macros and their
+halos. It is 49% at RTL freeze. The following table derives the outline from
+the estimated cell area, which the first synthesis replaces.
+
+=============================================  ===============================
+Quantity                                       Value
+=============================================  ===============================
+Macro area                                     12 x 702.2 + 4 x 351.1 = 9,831 um2
+Halos of 2 um                                  about 3,000 um2
+Standard-cell area (estimate)                  8,200 um2
+Core area                                      8,200 / 0.49 + 9,831 + 3,000 = 29,560 um2
+Core outline (2:1, estimate)                   about 243 x 122 um
+=============================================  ===============================
+
+15.2 Macro Placement
+--------------------
+
+The macros (16.72 x 42 um and 8.36 x 42 um) are placed unrotated, flush with
+the core's south corners, in two groups. Banks 0 and 1 form the west group and
+banks 2 and 3 the east group, one bank a row. In each row the macros stand in
+mirrored pairs whose pin edges (left edge, M4) face a shared channel of about
+8 um. C and S form the inner pair, nearest the centre column. A group is about
+75 um wide and 88 um tall, which leaves a north band of about 34 um and a
+centre column of about 93 um. Soft blockages keep the mouths of the channels
+clear.
+
+15.3 Placement Regions
+----------------------
+
+The centre column holds the request input, the allocator with its bitmaps,
+the result pipeline, the response output, the scanner and the reissue unit.
+The north band holds each coprocessor's link registers, CRC and credit logic
+below its own pins, coprocessor 0 to the west. The issue-queue entries and
+receive buffers sit at the top of the centre column, because the band over
+the macro groups is too small for them. The ring node sits beside its pins on
+the west edge.
+
+15.4 Pins
+---------
+
+The pins are placed by edge and layer as the following table gives.
+
+=======  ===========  ================================================================
+Edge     Layers       Pins
+=======  ===========  ================================================================
+North    M5, M7       issue and result links, coprocessor 0 westmost (1,440 pins)
+South    M5, M7       request and response links, ``clk`` and ``rst_n`` at the centre
+                      (342 pins)
+West     M4, M6       register ring, scan, ``ring_clk`` and ``ring_rst_n`` (133 pins)
+=======  ===========  ================================================================
+
+15.5 Clock Tree
+---------------
+
+The clock enters at the centre of the south edge, and its trunk runs up the
+centre column with the unit gates beside it. Port delays count from the mean
+clock arrival at the registers, so the tree's insertion delay cancels. The
+port registers must stay close to that mean, and the tree is balanced to hold
+them there. The ring clock enters on the west edge and serves the ring node
+alone.
+
+16. Power Grid and Layers
+=========================
+
+Signals and supplies stay within M1 to M7. The grid uses the M1 and M2 rails,
+straps on M5 and M6, and straps on M7 that are the block's supply pins. The
+macros' M4 supply stripes join M5 straps in a macro grid. Static IR drop is
+at most 2.5% on each rail. The analysis takes 1.5 mW for each 256x64 macro and
+0.9 mW for each 256x32 macro, 21.6 mW in all.
+
+17. Timing Budgets
+==================
+
+Setup budgets are derived at SS, 0.63 V and 100 C, with 5% OCV on cells and
+nets and 10% on the SRAMs, whose view is typical only. The LVT scan flop
+(SDFHx1) takes about 75 ps from clock to output and 35 ps of setup at SS, 110
+ps together. An RVT flop needs about 30 ps more. The SRAM figures (240 ps
+clock to output, 55 ps setup) rest on the typical view and are estimates. The
+following table gives the logic and wire left on each kind of path in
+``func``.
+
+================================  ===============================  =================
+Path                              Derivation (ps)                  Logic and wire
+================================  ===============================  =================
+Register to register              (1111 - 35 - 110) / 1.05         920 ps
+Request or response input         (1111 - 445 - 35 - 35) / 1.05    568 ps
+Request or response output        (1111 - 445 - 35 - 75) / 1.05    530 ps
+Coprocessor input                 (1111 - 610 - 35 - 35) / 1.05    410 ps
+Coprocessor output                (1111 - 610 - 35 - 75) / 1.05    372 ps
+SRAM read to register             (1111 - 35 - 240 - 35) / 1.05    763 ps
+Register to SRAM input            (1111 - 35 - 75 - 55) / 1.05     901 ps
+Ring input                        (10000 - 4000 - 35 - 35) / 1.05  5,648 ps
+Ring output                       (10000 - 4000 - 35 - 75) / 1.05  5,610 ps
+================================  ===============================  =================
+
+Every port has a register next to its pin, except ``rsp_ready``. It drives
+the response link register's load and the FIFO pop directly within its 445 ps
+budget, because a captured ready would lose the response on the link in the
+cycle that ready falls. The SRAMs need about 60 ps
+of hold on every input at every corner, so room is left for hold buffers in
+the pin channels. Placed timing at SS, with scan flops, clock gates, OCV and
+uncertainty in, must be within 5% of the period (56 ps) before the floorplan
+is frozen.
+
+18. Cell Mix and Idle Power
+===========================
+
+SLVT cells are at most 28% of cells, which rules out SLVT flops throughout.
+Idle standard-cell power, with both clocks running and no lookup outstanding,
+must be at most 15% of the full-load figure measured with the workload's
+activity. The clock gating of Section 14 serves this limit.
+
+19. Final Revision
+==================
+
+The final revision (``olt_final``) adds replica reissue, about 8% more logic.
+A 256 x 4-bit replica map in the register file names, for each table ID, the
+coprocessors that hold the table under the same local table number. A reissue
+goes to the replica with the fewest lookups outstanding, counted by four
+per-coprocessor counters. The change touches issue steering beside the
+allocator. The final revision reuses the base's outline, pins, macro places
+and power grid at about 53% utilization, and every target of this
+specification is unchanged.
