@@ -1,0 +1,54 @@
+# ==========================================================================
+# olt_shift.sdc
+# Scan shift mode constraints
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Core clock
+# --------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# --------------------------------------------------------------------------
+# Ring clock
+# --------------------------------------------------------------------------
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [get_clocks ring_clk]
+set_clock_uncertainty -hold  8  [get_clocks ring_clk]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Scan enable is held high, so every flop loads its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/olt_common.sdc
+
+# --------------------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# Core ports, chains 1 to 15 among them
+set core_inputs [get_ports [concat {req_valid req_key[*] req_table[*] req_tag[*] rsp_ready iss*_credit res*_valid res*_data[*]} $core_scan_in]]
+set core_outputs [get_ports [concat {req_ready rsp_valid rsp_result[*] rsp_tag[*] rsp_status[*] iss*_valid iss*_data[*] res*_credit} $core_scan_out]]
+set_input_delay  {*}$core_clock -max 4000 $core_inputs
+set_input_delay  {*}$core_clock -min 0    $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0    $core_outputs
+
+# Ring ports, chain 0 among them
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[0]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[0]}]
+set_input_delay  {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay  {*}$ring_clock -min 0    $ring_inputs
+set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -min 0    $ring_outputs

@@ -1,0 +1,72 @@
+# ==========================================================================
+# place.tcl
+# Global placement, scan chains, repair and legal placement
+# ==========================================================================
+
+source flow/settings.tcl
+open_stage $build_dir/scan.odb
+file mkdir $build_dir/reports
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+
+# A target density a little above the starting utilization spreads the
+# cells over the die and leaves room for the buffers of repair, the clock
+# tree and hold.
+global_placement -timing_driven -routability_driven -density 0.60
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# --------------------------------------------------------------------------
+# Ports and repair
+# --------------------------------------------------------------------------
+
+# Every port that switches meets a buffer next to its pin. scan_en is under
+# case analysis, which buffer_ports passes over, so repair_design builds its
+# tree.
+buffer_ports
+estimate_parasitics -placement
+repair_design -case_ports
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# The bank selects of the result and reissue units fan out to the read
+# multiplexers of all four banks, across the die, and need buffering for
+# timing ahead of the clock tree. Pins and logic stay as synthesized, so
+# that the equivalence check still pairs them.
+repair_timing -setup -skip_pin_swap
+
+# --------------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage placed
+write_verilog $build_dir/placed.v
+
+# Stop on an endpoint, register or loop that the constraints leave untimed
+with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+if {[string trim $gaps] ne ""} {
+  puts $gaps
+  error "place: the constraints leave paths untimed"
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin net} -digits 1 > $build_dir/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/place_electrical.txt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area

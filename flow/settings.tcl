@@ -1,0 +1,89 @@
+# ==========================================================================
+# settings.tcl
+# Libraries, layers and wire values of the layout stages
+# ==========================================================================
+
+set design    olt
+set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/olt"}]
+set sdc_file  constraints/olt_func.sdc
+
+set_thread_count 8
+
+# --------------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set site     asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/fakeram_256x64.lef \
+  $platform/lef/fakeram7_256x32.lef]
+
+# Slow corner, 0.63 V and 100 C, the macros last
+set liberty_files {}
+foreach flavor {LVT RVT} {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+}
+lappend liberty_files $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
+
+# Repair may size the scan flops but adds no flops, gates or small cells.
+set dont_use {DFFHQx4_* DFFL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# --------------------------------------------------------------------------
+# Layers
+# --------------------------------------------------------------------------
+
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# --------------------------------------------------------------------------
+# Opening a stage
+# --------------------------------------------------------------------------
+
+# Every stage starts from the synthesized netlist or from the database of
+# the stage before it.
+proc open_stage {input} {
+  global lef_files liberty_files platform sdc_file dont_use design
+
+  if {[file extension $input] eq ".v"} {
+    foreach lef $lef_files { read_lef $lef }
+    foreach lib $liberty_files { read_liberty $lib }
+    read_verilog $input
+    link_design $design
+  } else {
+    foreach lib $liberty_files { read_liberty $lib }
+    read_db $input
+  }
+  read_sdc $sdc_file
+
+  # The kit's figures, correlated on routed blocks, except for the clock,
+  # whose trunks run on M5 at 19 ohm/um rather than the mean 51.
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+
+  set_dont_use $dont_use
+  if {[llength [[ord::get_db_block] getTrackGrids]]} { route_layers }
+}
+
+# The floorplan calls this once its tracks exist.
+proc route_layers {} {
+  global signal_layers clock_layers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
