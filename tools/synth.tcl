@@ -66,7 +66,9 @@ set_timing_derate -late -cell_delay 1.15 [get_lib_cells {*/fakeram_256x64 */fake
 # Build
 # --------------------------------------------------------------------------
 
-synthesize
+# The stages of synthesis go with the hints, so that the equivalence check
+# follows each step (seconds in place of minutes on this design).
+synthesize -stages $build_dir/stages
 
 write_netlist -flat -paths $build_dir/synth.v
 write_netlist $build_dir/synth_hier.v
