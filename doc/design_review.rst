@@ -62,8 +62,9 @@ following table.
        closed gates unclocked, so the scanner later reissues keys from before
        the reset, and a unit enable that resets to off leaves its unit unknown.
      - High
-     - The synchronized core reset is ORed into every unit and leaf gate
-       enable, and the minimum ``rst_n`` length counts the enable register.
+     - The synchronized core reset is ORed into every clock-gate enable,
+       after any enable register, so gated flops take the reset at the same
+       edge as the others.
      - ``resets``, four-state simulation after reset
    * - R5
      - The init pass writes one generation, so a result issued before a core
@@ -145,10 +146,14 @@ following table.
        while it is the allocator's next choice, so lost lookups hung the
        block.
      - High
-     - The restriction applies only to a bank that holds a ready staged
-       context while a request waits. Any other idle slot can be claimed by
-       the scanner.
-     - ``review_cases``, cycle model
+     - While no request waits, the scanner may claim any bank that the
+       result pipeline and the reissue unit leave free. While one waits, it
+       may claim a bank with nothing staged and nothing to refill, or a bank
+       whose two staged contexts are both ready while another open bank
+       besides the round-robin choice remains. After 15 cycles deferred by
+       this rule it claims its bank regardless, so every pass ends, in about
+       16,400 cycles at most for 1,024 allocated contexts.
+     - ``review``, cycle model
    * - S2
      - A CRC failure that met a full reissue FIFO stalled the result
        pipeline, while the reissues waited for issue credits that the
@@ -158,7 +163,7 @@ following table.
      - The CRC-failed result is dropped and counted in CRC_DROP_COUNT, and its
        context is left to the timeout scanner. Results never wait for issue
        capacity.
-     - ``review_cases``, message model
+     - ``review``, message model
    * - S3
      - The drain after a core reset lasted the maximum result age at its
        reset value, so with a larger age or prescale set before the reset, a
@@ -167,4 +172,4 @@ following table.
      - The drain is a constant 4,096 cycles, which covers the largest age
        that the maximum-result-age register and the prescale can express
        (511 x 8 = 4,088 cycles).
-     - ``review_cases``, ``resets``
+     - ``review``, ``resets``

@@ -95,10 +95,12 @@ The issue and result links are credit links without a ready signal. A
 transfer is one cycle with valid high, and the sender may transfer only while
 it holds a credit. Each cycle in which the credit signal is high returns one
 credit. On an issue link the tracker sends and the coprocessor grants
-credits, at most 31 outstanding per link. On a result link the coprocessor
-sends and the tracker grants ``RESULT_CREDITS`` credits per link, which count
-its four buffer entries and its link and CRC registers. A result sent without
-a credit is a protocol error, and its outcome is not defined.
+credits. The tracker's credit counter holds at most 31 credits per link, so a
+coprocessor must never have more than 31 granted and unused. On a result link
+the coprocessor sends and the tracker grants ``RESULT_CREDITS`` credits per
+link. They count the link register, the CRC register and the receive buffer,
+which has ``RESULT_CREDITS`` - 2 entries. A result sent without a credit is a
+protocol error, and its outcome is not defined.
 
 Issues on one link leave in the order in which they entered the issue queue.
 Results on the result links may return in any order and on any link. Each
@@ -179,9 +181,9 @@ Cycle    Step
 =======  ==================================================================
 
 The tracker's share of the loop is therefore 3 cycles and the loop 5.
-``RESULT_CREDITS`` is 6, one for each register that can hold a result (the
-link register, the CRC register and four buffer entries), so it covers a loop
-of up to 6 cycles. A longer loop needs it raised. On an issue link the
+``RESULT_CREDITS`` is 6 by default, one for each register that can hold a
+result (Section 3.1), so it covers a loop of up to 6 cycles. A longer loop
+needs it raised, which deepens the receive buffer. On an issue link the
 tracker's share, from a credit at the pin to the next issue at the pin, is 2
 cycles. A coprocessor that must take one issue a cycle grants at least as many
 issue credits as the cycles of its whole issue loop.
@@ -192,10 +194,11 @@ issue credits as the cycles of its whole issue loop.
 After a core reset the tracker holds no issue credits. It counts issue credits
 from cycle 8 of the start-up sequence (Specification, Section 10.4) and
 ignores credit pulses before it. Each receive unit sends its
-``RESULT_CREDITS`` initial credits one a cycle, in cycles 8 to 13, and then
-one for each freed slot. The coprocessor endpoints are reset with the block
-and keep the same rules. They send their initial issue credits one a cycle
-from cycle 8 and count result credits from cycle 8. Results that arrive before
+``RESULT_CREDITS`` initial credits one a cycle from cycle 8 (cycles 8 to 13 at
+the default of 6), and then one for each freed slot. The coprocessor
+endpoints are reset with the block and keep the same rules. They send their
+initial issue credits one a cycle from cycle 8 and count result credits from
+cycle 8. Results that arrive before
 ``req_ready`` first rises are dropped and their credits returned.
 
 4. Response Status
@@ -212,8 +215,9 @@ Bits     Field                 Values
 [7:4]    retry count           number of reissues of the lookup
 =======  ====================  ==================================================================
 
-An abandon's code follows the cause of the reissue that found the retry count
-at RETRY_LIMIT. On an abandon ``rsp_result`` is all zero.
+An abandon's code follows the cause of the reissue-FIFO entry that was
+abandoned (Specification, Section 8.2). On an abandon ``rsp_result`` is all
+zero.
 
 5. Register Ring
 ================
@@ -255,13 +259,17 @@ data for a read or the data unchanged for a write, and drops ``request``. The
 register file drops ``acknowledge`` when it sees ``request`` low. While clk
 runs the answer leaves within 8 ring_clk cycles of the word's arrival.
 
+The register file also holds ``acknowledge`` high while the core is in reset,
+and after the reset until it has seen the synchronized ``request`` low. It
+serves a request only while ``acknowledge`` is low. A word that the node
+answered with an error during a core reset is therefore never also performed
+afterwards, even when ``request`` was still high as the core left reset.
+
 The node can take a new word for itself as soon as its answer has left. It
 raises ``request`` for that word only after it has seen the previous
-``acknowledge`` low. A word for this node that arrives while the node holds
-another is answered at once with done = 1 and error = 1 and has no effect. The
-register file serves a request only after it has seen ``request`` low since
-its last access or its reset. No register is cleared on read, so a repeated
-access is harmless.
+``acknowledge`` low. A second word for this node that arrives while the node
+holds one is answered at once with done = 1 and error = 1 and has no effect.
+No register is cleared on read, so a repeated access is harmless.
 
 5.4 The Ring During Resets
 --------------------------
@@ -272,9 +280,10 @@ unchanged, and raises no request. A word that the node holds when the core
 reset asserts is answered at once in the same way, unless the node has
 already seen the acknowledge. Either way every register holds its reset value
 once the reset ends. The node sees the end of a core reset two or three
-ring_clk edges after ``rst_n`` rises, later than the core does, and a word
-that arrives in that window may be answered with an error or performed. The
-order is free.
+ring_clk edges after ``rst_n`` rises, which can be before or after the core
+sees it. A word that arrives around that time is either answered with an
+error or performed once the core is out of reset, never both, and which of
+the two is free.
 
 During a ring reset ``ring_out_valid`` is low and ``ring_in`` is ignored. A
 word that the node held when the ring reset asserted is lost, and a write that
@@ -308,16 +317,16 @@ Address          Name               Access  Bits     Reset          Meaning
 
 Unused bits read 0 and ignore writes. An access to an unmapped address, or a
 write to a read-only register, is answered with done = 1 and error = 1 and
-changes nothing. A read answered with an error carries data 0.
+changes nothing. A read answered with an error carries data 0. Only bits
+[15:0] of the write data are used, because no writable field is wider.
 
 The counters are 32 bits wide and wrap. A result dropped as stale counts in
 STALE_COUNT whether or not its CRC failed, and a failed one also counts in
 CRC_ERROR_COUNT. A CRC failure that is passed to the reissue unit counts only
-in CRC_ERROR_COUNT, and its reissue counts nothing more. A context is stale
-for a timeout when (now - issue time) mod 2^16 > TIMEOUT, and TIMEOUT values
-of 0x8000 and above are treated as 0x7FFF. A lookup that is due for reissue
-with a retry count equal to RETRY_LIMIT is abandoned. The use of each
-register is specified in the Specification, Sections 7 to 9.
+in CRC_ERROR_COUNT, and its reissue counts nothing more.
+
+TIMEOUT reads back as written, and a value of 0x8000 or more acts as 0x7FFF.
+The use of each register is specified in the Specification, Sections 7 to 9.
 
 7. Table Map
 ============
@@ -342,7 +351,11 @@ lookup goes to the same coprocessor under the same local table.
 ======================
 
 No port accepts a transfer while the logic behind it is in reset. The
-following table gives each port's behaviour from the assertion of a core
+outputs ``req_ready``, ``rsp_valid``, ``iss{k}_valid`` and ``res{k}_credit``
+are masked combinationally by the core reset, which asserts asynchronously
+with ``rst_n``, and ``ring_out_valid`` is masked in the same way by the ring
+reset. No transfer therefore completes at the first clock edge of a reset.
+The following table gives each port's behaviour from the assertion of a core
 reset until the point named.
 
 =====================  ============================================  ==================================================
@@ -395,7 +408,9 @@ given in the following table, or the order is stated to be free.
      - The reissue takes the queue's write slot, and the allocation waits one
        cycle, so the reissue leaves first.
    * - A CRC push and a timeout push into the reissue FIFO in one cycle
-     - Both are taken. Their order in the FIFO is free.
+     - Both are taken when the FIFO has room for both, the CRC push first.
+       Otherwise the timeout push is dropped, as the Specification, Section
+       8.2, gives.
    * - A CRC failure meeting a full reissue FIFO
      - The result is dropped and counts in CRC_ERROR_COUNT and
        CRC_DROP_COUNT. Its context stays ALLOCATED and is reissued after its

@@ -74,37 +74,42 @@ other side samples them. The core reset reaches the ring domain through an
 =====================
 
 Each unit is one module. The SRAMs, clock gates and synchronizers sit behind
-wrappers, one module each. The flop and cell counts in the following table
-are estimates at an issue-queue depth of 4, to be replaced by the first
-synthesis.
+wrappers, one module each (``olt_sram_256x64``, ``olt_sram_256x32``,
+``olt_clock_gate``, ``olt_synchronizer`` and ``olt_reset_synchronizer``), and
+each wrapper is counted in the unit that holds it. The flop and cell counts in
+the following table come from the first synthesis (the run record r01), at an
+issue-queue depth of 4. The cell counts include the 16 SRAM macros.
 
 =======================  =======================  ==================================================  ======  ======
 Unit                     Module                   Function                                            Flops   Cells
 =======================  =======================  ==================================================  ======  ======
-Request input            ``olt_request_in``       skid buffer, table-map lookup                       600     2,500
-Allocator                ``olt_allocator``        free and quarantine bitmaps, find-first,            2,500   8,500
+Request input            ``olt_request_in``       skid buffer, table-map lookup                       759     2,640
+Allocator                ``olt_allocator``        free and quarantine bitmaps, find-first,            2,234   16,872
                                                   staged contexts, bank choice, bank write
-Context bank x4          ``olt_bank``             four macros, slot arbitration, read capture         800     3,000
-Issue queue x4           ``olt_issue_queue``      queue entries of 180 bits, credit counter,          3,700   11,000
+Context bank x4          ``olt_bank``             four macros, slot arbitration, read capture         4       94
+Issue queue x4           ``olt_issue_queue``      queue entries of 180 bits, credit counter,          916     1,838
                                                   link register
-Receive unit x4          ``olt_receive``          link register, CRC-32 check, four-entry buffer      3,300   10,000
-Result pipeline          ``olt_result``           link arbitration, context read, generation check    500     2,000
-Response output          ``olt_response_out``     four-entry FIFO, link register                      750     2,000
-Timeout scanner          ``olt_timeout_scanner``  walk of the state words, time counter               300     1,500
-Reissue unit             ``olt_reissue``          reissue FIFO, context read, state update, abandon   400     1,500
-Register file            ``olt_registers``        configuration, table map, counters                  2,000   5,500
-Ring node                ``olt_ring_node``        ring word pass-through, handshake                   250     800
-Wrappers                 see below                                                                            600
-Total                                                                                                 15,100  48,900
+Receive unit x4          ``olt_receive``          link register, CRC-32 check, CRC register,          915     2,640
+                                                  buffer of ``RESULT_CREDITS`` - 2 entries
+Result pipeline          ``olt_result``           link arbitration, context read, generation check    300     929
+Response output          ``olt_response_out``     four-entry FIFO, link register                      775     2,123
+Timeout scanner          ``olt_timeout_scanner``  start-up sequence, time counter, walk of the        115     1,059
+                                                  state words
+Reissue unit             ``olt_reissue``          reissue FIFO, context read, state update, abandon   350     1,063
+Register file            ``olt_registers``        configuration, table map, counters                  1,859   4,397
+Ring node                ``olt_ring_node``        ring word pass-through, handshake                   151     398
+Top level                ``olt``                  logic between the units                             0       1,865
+Total                                                                                                 13,889  49,628
 =======================  =======================  ==================================================  ======  ======
 
-The wrappers are ``olt_sram_256x64``, ``olt_sram_256x32``, ``olt_clock_gate``,
-``olt_synchronizer`` and ``olt_reset_synchronizer``.
+The rows of the units that occur four times give one instance, rounded, so
+the rows do not add up exactly to the totals.
 
 The sizing parameter is ``ISSUE_QUEUE_DEPTH`` (2 to 6, default 4). Each step
-moves about 720 flops and 1,600 cells. After the first synthesis it is set,
-within its range, to come nearest 50,000 cells. ``RESULT_CREDITS`` (default
-6) sets the credits of each result link (Interface Specification, Section 3.4).
+moves about 720 flops and 1,600 cells. The depth is set, within its range, to
+come nearest 50,000 cells. Depth 4 lies 372 cells under it and depth 5 about
+1,230 over it, so the depth stays at 4. ``RESULT_CREDITS`` (default 6) sets
+the credits of each result link (Interface Specification, Section 3.4).
 
 3.1 Request Path
 ----------------
@@ -139,14 +144,15 @@ Cycle    Work                                                   Loaded at the en
 0        result at the pins                                     link register
 1        CRC check                                              CRC register
 2        arbitration among the four links, FIFO reservation     bank claim
-3        read of macros C and S                                 SRAM output
-4        generation and allocation check, decision              response FIFO entry
+3        context read of macros C and S, context-state lookup   SRAM output, state register
+4        check and decision, FIFO write                         response FIFO entry
 5        FIFO head to the link                                  response link register
 6        ``rsp_valid`` high at the pin
 =======  =====================================================  ==========================
 
-Both figures are the targets that the RTL implements, without contention.
-They are confirmed by the testbench's latency run.
+Both figures hold without contention. They are the latencies that the
+testbench's latency run measures, 4 cycles from request to issue and 6 from
+result to response.
 
 4. Memories
 ===========
@@ -195,19 +201,35 @@ Priority   Operation                            Macros          Decided
 =========  ===================================  ==============  ===============================================
 
 The claims are registered, and the allocator sees them as bank-busy at the
-start of the cycle. A result claim wins over a reissue claim for the same
-bank and cycle, and the reissue unit claims again for the next cycle.
+start of the cycle. The reissue unit does not claim a bank that the result
+pipeline claims for the same cycle, and it tries again a cycle later.
 
-The scanner claims only a bank that neither the result pipeline nor the
-reissue unit claims for that cycle. It claims a bank that holds a ready staged
-context, while a request waits for allocation, only when another bank, neither
-this one nor the allocator's next round-robin choice, holds a ready staged
-context and stays unclaimed. Any other idle slot can be claimed by the
-scanner. A bank without a ready staged context can therefore always be
-claimed, so the scanner makes progress even when all 1,024 contexts are
-outstanding, all are quarantined, or only one bank has free contexts. The
-scanner also claims only while the reissue FIFO holds at most 4 of its 8
-entries, which leaves room for the reads it has in flight.
+The scanner claims the bank of the next context in its walk (Section 9). It
+never claims a bank that the result pipeline or the reissue unit claims for
+the same cycle, and it claims only while the reissue FIFO holds at most 4 of
+its 8 entries, which leaves room for the reads it has in flight. Within these
+limits, the bank that it may claim depends on whether a request waits for
+allocation in the request stage, as the following table gives. A bank stays
+open when it holds a ready staged context after the allocation of the current
+cycle and has no result or reissue claim for the next cycle.
+
+========================  ====================================================================
+Request stage             The scanner may claim
+========================  ====================================================================
+empty                     any bank
+holds a request           a bank with no staged context, ready or waiting for its prefetch, or
+                          a bank whose two staged contexts are both ready while another bank,
+                          neither this one nor the allocator's next round-robin choice, stays
+                          open
+========================  ====================================================================
+
+The rule keeps the scanner off a bank whose refill it would hold up, and off a
+bank that the allocator may need in the next cycle. Once the rule has
+deferred the scanner in 15 cycles since its last claim, the scanner claims its
+bank at the next chance regardless of the rule, still yielding to result and
+reissue claims and to a reissue FIFO of more than 4 entries. Every pass of the
+scanner therefore ends, even when all 1,024 contexts are outstanding, all are
+quarantined, or only one bank has free contexts. Section 9 bounds its length.
 
 The allocator chooses, in round-robin order, among the banks that have no
 claim and hold a ready staged context. A bank with no claim and no allocation
@@ -289,8 +311,10 @@ generation that it saw. Between its read and its write the context is under
 reissue, and a result for it is dropped as stale.
 
 The retry limit is the RETRY_LIMIT register (0 to 15). A lookup that is due
-for reissue with a retry count equal to RETRY_LIMIT is abandoned instead. It
-gets a response with an abandon code, and its context is quarantined.
+for reissue with a retry count at or above RETRY_LIMIT is abandoned instead.
+It gets a response with an abandon code, and its context is quarantined. The
+comparison holds when RETRY_LIMIT is lowered below the count of a lookup that
+is being retried, so the 4-bit count never wraps.
 
 7.3 Quarantine
 --------------
@@ -359,17 +383,29 @@ CRC good, generation matches                          response {result, tag from
                                                       DONE_COUNT + 1
 ====================================================  ===========================================================
 
+The state of the context is looked up in the read cycle from the registered
+context ID, and the answer is registered with the completions, abandons and
+expiries of that cycle applied. The decision therefore sees the same state as
+a lookup in its own cycle would. No allocation can change the state in
+between, because the result pipeline holds the bank in the read cycle. The
+reissue unit and the scanner look up the state of the contexts that they read
+in the same way.
+
 A result never waits for reissue capacity. A CRC-failed result that finds the
 reissue FIFO full is left to the timeout scanner, so no loop can form between
 results and issues. A response FIFO entry is reserved at arbitration, and a
-link is granted only when an entry is free after the reservations, so the
-result pipeline never overflows the FIFO.
+link is granted only when an entry is free after the reservations, or two
+while the reissue unit waits (Section 8.2). The result pipeline therefore
+never overflows the FIFO.
 
 8.2 Reissue Decisions
 ---------------------
 
 The reissue FIFO holds 8 entries of {ctx, generation, cause}. The result
-pipeline and the scanner may both push in one cycle. For the head entry the
+pipeline and the scanner may both push in one cycle, and the push of the
+result pipeline enters first. A timeout push that finds the FIFO full, after
+that push, is dropped without a count. Its context stays ALLOCATED and stale,
+and the scanner finds it again on its next pass. For the head entry the
 reissue unit claims the bank, reads A, B, C and S, and then decides as the
 following table gives.
 
@@ -377,7 +413,7 @@ following table gives.
 Condition                                             Action
 ====================================================  ===========================================================
 context not ALLOCATED, or S generation differs        entry dropped
-retry count = RETRY_LIMIT                             abandon with response {result 0, tag, code 1 for a timeout
+retry count at or above RETRY_LIMIT                   abandon with response {result 0, tag, code 1 for a timeout
                                                       or 2 for a CRC failure, target coprocessor, retry count},
                                                       context quarantined, ABANDON_COUNT + 1
 otherwise                                             reissue once the target's issue queue has room: S and the
@@ -387,15 +423,19 @@ otherwise                                             reissue once the target's 
 
 The response FIFO entry for a possible abandon is reserved before the read.
 The reissue unit reserves only while two or more entries are free, which
-leaves one for the result pipeline.
+leaves one for the result pipeline. While it has an entry to start and fewer
+than two entries are free, it waits and raises a registered flag, and the
+result pipeline then grants a link only while two or more entries are free.
+The reissue unit therefore cannot starve under a steady stream of results.
 
 9. Timeout Scanner
 ==================
 
 The scanner walks indices 0 to 255 of bank 0, then banks 1, 2 and 3, and
 starts again. It reads the state word in the slots that the claim rules of
-Section 5 give it. Free and staged contexts may be skipped without a read. On
-the read data it acts as the following table gives.
+Section 5 give it. Contexts whose free bit was set in the previous cycle are
+skipped without a read. On the read data it acts as the following table
+gives.
 
 =============  =====================================================  ================================================
 State          Condition                                              Action
@@ -405,13 +445,17 @@ ALLOCATED      (now - issue time) mod 2^16 > TIMEOUT                  push {ctx,
 QUARANTINE     (now - issue time) mod 2^16 >= MAX_RESULT_AGE          free the context
 =============  =====================================================  ================================================
 
-The scanner stops while no context is ALLOCATED or QUARANTINED. TIMEOUT
-values of 0x8000 and above are treated as 0x7FFF, so a stale context is found
-as long as a sweep takes fewer than 32,768 ticks. At full load each bank
-spends about three quarters of its slots on allocations, prefetches and
-result reads, which leaves the scanner about one slot in four cycles. A bank
-then takes about 1,024 cycles and a sweep about 4,096 cycles, eight times
-below that bound at the fastest tick.
+The scanner stops during the start-up sequence and while no context is
+ALLOCATED or QUARANTINED. TIMEOUT acts as at most 0x7FFF (Interface
+Specification, Section 6), so a stale context is found as long as a pass
+takes fewer than 32,768 ticks. The claim rule of Section 5 lets the scanner
+wait at most 15 cycles for each read, besides the cycles in which result or
+reissue claims hold its bank or the reissue FIFO holds more than 4 entries.
+A pass over 1,024 allocated contexts therefore takes at most 16 x 1,024,
+about 16,400 cycles beyond those, half the bound above at the fastest tick and
+well inside the 16-bit wrap of the time counter. At full load the scanner
+gets about one slot in four cycles, so a pass usually takes about 4,096
+cycles.
 
 10. Resets and Start-up
 =======================
@@ -427,19 +471,19 @@ synchronizer flops are the only flops with one, and the only flops left off
 the scan chains.
 
 A core reset alone clears every context, queue, buffer, credit counter,
-counter and configuration register, the table map, the time counter and the
-core side of the ring handshake. It does not clear the SRAMs, which the init
-pass rewrites, and it does not touch the ring node. The ring node sees the
-core reset through its own reset synchronizer in the ring_clk domain, which
-asserts at once. While it is asserted, the node answers every word addressed
-to it at once, with ``done`` and ``error`` set, so the ring never waits on a
-core in reset. No port accepts a transfer while the logic behind it is in
-reset.
+counter and configuration register, the table map and the time counter, and
+it returns the core side of the ring handshake to its idle state with
+``acknowledge`` high (Interface Specification, Section 5.3). It does not clear
+the SRAMs, which the init pass rewrites, and it does not touch the ring node.
+The ring node sees the core reset through its own reset synchronizer in the
+ring_clk domain, which asserts at once. While it is asserted, the node answers
+every word addressed to it at once, with ``done`` and ``error`` set, so the
+ring never waits on a core in reset. The ports during a reset are given in
+the Interface Specification, Section 8.
 
-The synchronized reset is ORed into every clock-gate enable, unit and leaf,
-so that flops behind a closed gate are reset too. The unit-gate enables are
-registered, so the reset reaches a gated flop one edge after it reaches the
-enable register.
+The synchronized reset is ORed into every clock-gate enable, after any enable
+register, so a flop behind a closed gate takes its reset at the same edge as
+an ungated one.
 
 10.2 Ring Reset
 ---------------
@@ -463,15 +507,15 @@ clk running.
 ===========================================================  ==========
 Step                                                         clk cycles
 ===========================================================  ==========
+Fall of ``rst_n`` within a setup window, taken an edge late   1
 Reset synchronizer, two stages                               2
-Unit-gate enable register, forced on by the reset            1
 Edge at which every flop, gated or not, takes its reset      1
 Minimum ``rst_n`` low time                                   4 (4.44 ns)
 ===========================================================  ==========
 
-The core side of the ring handshake is cleared at the same edge. The ring
-node sees the core reset through an asynchronous assertion, so the length of
-``rst_n`` does not depend on ring_clk.
+The core side of the ring handshake takes its reset state at the same edge.
+The ring node sees the core reset through an asynchronous assertion, so the
+length of ``rst_n`` does not depend on ring_clk.
 
 The following table derives the minimum of ``ring_rst_n``, counted in
 ring_clk cycles with both clocks running.
@@ -496,18 +540,22 @@ acknowledge.
 ----------------------
 
 Cycle 0 is the first clk cycle in which the synchronized core reset is low.
-It begins at the second rising edge of clk after ``rst_n`` rises, or the
-third if the rise falls within the synchronizer's setup window. The following
-table gives the sequence.
+It begins with the second rising edge of clk after ``rst_n`` rises, one edge
+for each synchronizer stage, or the third if the rise falls within the
+synchronizer's setup window. The following table gives the sequence.
 
 =================  ===================================================================
 Cycles             Action
 =================  ===================================================================
 0 to 255           init pass, each bank writes S = 0 at index = cycle, all four at once
+from 7             credit enable high inside the block, for the receive units and issue
+                   queues, whose credit port registers act from the next cycle
 8 to 13            each receive unit sends its 6 initial result credits, one a cycle
+                   (cycles 8 to 7 + ``RESULT_CREDITS`` in general)
 from 8             issue credits are counted, earlier credit pulses are ignored
 256 to 4,351       drain, every arriving result is dropped and counted as stale
-from 4,352         ``req_ready`` may rise
+from 4,352         the request path may take requests, and ``req_ready``, a register
+                   output, can be high from cycle 4,353
 =================  ===================================================================
 
 Out of reset the free bitmaps are all ones, the quarantine bitmaps all zero
@@ -546,8 +594,8 @@ The models and what they check are described in Section 11.
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
 holds the ring domain alone, so no chain crosses clocks. The core-domain flops
-are spread evenly over chains 1 to 15, about 990 flops each by the estimate of
-Section 3. Flops are swapped for SDFH scan flops after the floorplan and
+are spread evenly over chains 1 to 15, about 915 flops each by the first
+synthesis. Flops are swapped for SDFH scan flops after the floorplan and
 stitched by location after global placement. Scan flops have only a QN
 output, so each flop inverts the shifted data. The reset synchronizer flops
 are the only flops off the chains. Every clock gate's test enable is driven by
@@ -557,18 +605,22 @@ are the only flops off the chains. Every clock gate's test enable is driven by
 ================
 
 At least 90% of flops sit behind clock gates (ICG cells behind
-``olt_clock_gate``). Gating has two levels. A unit gate near the clock root
-shuts each large unit off while it is idle, and its enable is registered a
-cycle early so that the gate has a full cycle. Leaf gates cover register
+``olt_clock_gate``). The first synthesis has 2,337 clock gates, and 97% of its
+flops sit behind one. Almost all of them are leaf gates, which cover register
 groups, such as each queue and buffer entry, each table-map entry, each staged
 slot and each 16-bit group of the free and quarantine bitmaps. A leaf gate is
 inferred from a register's enable, and the synchronized reset is part of
 every enable.
 
-Arrivals at the ports cannot be predicted, so the port input registers
-(request, result links, credits and ring) are not behind unit gates. They sit
-on leaf gates enabled straight from their own valid or credit pin, which the
-port budgets allow.
+The timeout scanner is idle whenever no context is ALLOCATED or QUARANTINED,
+so its walk, claim and check registers also sit behind a unit gate. The gate's
+enable is registered a cycle early, so that the gate has a full cycle, and it
+stays high while the scanner's reads are in flight.
+
+Arrivals at the ports cannot be predicted, so the port input registers of the
+request, the result links and the ring sit on leaf gates enabled straight from
+their own valid pin, which the port budgets allow. The valid and credit flops
+behind the pins are not gated.
 
 15. Floorplan and Clocking
 ==========================
@@ -579,18 +631,26 @@ port budgets allow.
 The outline is a 2:1 rectangle with its long edges north and south. Starting
 utilization is the standard-cell area of the scan-inserted netlist over the
 core area left to standard cells, that is the core less the macros and their
-halos. It is 49% at RTL freeze. The following table derives the outline from
-the estimated cell area, which the first synthesis replaces.
+halos. The outline is sized for 49%. The following table derives it from the
+cell area of the first synthesis (the run record r01), with every flop counted
+as its scan flop. The floorplan of the run record r02 has these figures.
 
-=============================================  ===============================
-Quantity                                       Value
-=============================================  ===============================
-Macro area                                     12 x 702.2 + 4 x 351.1 = 9,831 um2
-Halos of 2 um                                  about 3,000 um2
-Standard-cell area (estimate)                  8,200 um2
-Core area                                      8,200 / 0.49 + 9,831 + 3,000 = 29,560 um2
-Core outline (2:1, estimate)                   about 243 x 122 um
-=============================================  ===============================
+==================================  ===============================================================
+Quantity                            Value
+==================================  ===============================================================
+Macro area                          12 x 702.2 + 4 x 351.1 = 9,831 um2
+Macro group                         74.52 x 84 um, or 76.52 x 86 um with 2 um halos on its inner
+                                    sides
+Macros and halos                    2 x (76.52 x 86 - 2 x 4 x 86) = 11,785 um2, the middle 4 um of
+                                    each pin channel being free of halos
+Standard-cell area                  8,154 um2, or 9,366 um2 with scan flops
+Core area at 49%                    9,366 / 0.49 + 11,785 = 30,899 um2
+Core height                         (30,899 / 2)^0.5 = 124.3 um, rounded to whole row pairs of
+                                    0.54 um: 124.20 um
+Core outline                        248.40 x 124.20 um = 30,851 um2
+Left to standard cells              30,851 - 11,785 = 19,066 um2
+Starting utilization                9,366 / 19,066 = 49.1%
+==================================  ===============================================================
 
 15.2 Macro Placement
 --------------------
@@ -599,10 +659,9 @@ The macros (16.72 x 42 um and 8.36 x 42 um) are placed unrotated, flush with
 the core's south corners, in two groups. Banks 0 and 1 form the west group and
 banks 2 and 3 the east group, one bank a row. In each row the macros stand in
 mirrored pairs whose pin edges (left edge, M4) face a shared channel of about
-8 um. C and S form the inner pair, nearest the centre column. A group is about
-75 um wide and 88 um tall, which leaves a north band of about 34 um and a
-centre column of about 93 um. Soft blockages keep the mouths of the channels
-clear.
+8 um. C and S form the inner pair, nearest the centre column. With its halos a
+group takes 76.52 x 86 um, which leaves a north band of 38.2 um and a centre
+column of 95.4 um. Soft blockages keep the mouths of the channels clear.
 
 15.3 Placement Regions
 ----------------------
