@@ -1,0 +1,73 @@
+# ==========================================================================
+# olt.toml
+# Sign-off configuration of the base revision
+# ==========================================================================
+
+include = "signoff/olt.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/olt/synth.v"
+def   = "build/olt/final.def"
+gds   = "build/olt/final.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/olt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/olt_shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "both resets are asserted asynchronously and released by a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.ring_request", "u_registers.ring_acknowledge"]
+reason = "request and acknowledge of the four-phase ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.ring_write", "u_ring_node.ring_address", "u_ring_node.ring_write_data",
+          "u_registers.ring_read_data", "u_registers.ring_error"]
+reason = "held stable while the request or acknowledge that qualifies them is high"
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
