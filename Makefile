@@ -58,7 +58,7 @@ model-check: cases-check
 SIGNOFF_OUT := build/signoff
 
 signoff-function:
-	signoff run signoff/olt.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/olt.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/placed.def
 	signoff run signoff/olt.toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
