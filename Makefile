@@ -58,7 +58,7 @@ model-check: cases-check
 SIGNOFF_OUT := build/signoff
 
 signoff-function:
-	signoff run signoff/olt.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/olt.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
 
 early: $(BUILD)/placed.def
 	signoff run signoff/olt.toml --early $(BUILD)/placed.def --out $(SIGNOFF_OUT)/early
@@ -140,3 +140,16 @@ bad-inputs:
 	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated.json FULL_POWER=$(FULL_POWER))
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+
+# The whole layout, the sign-off command on it, then the own checks on the
+# final netlist; both run before the verdict.
+.PHONY: signoff
+
+signoff: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run signoff/olt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
+	$(MAKE) --no-print-directory own-checks NETLIST=$(BUILD)/final.v; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0
