@@ -33,7 +33,6 @@ type
   Retry      : 0..RETRY_LIMIT;
   Age        : 0..MAX_AGE;
   Phase      : enum { FREE, ALLOCATED, QUARANTINE };
-  Cause      : enum { TIMED_OUT, CRC_FAILED };
 
   -- state word and bitmaps of one context
   Word : record
@@ -58,7 +57,6 @@ type
   Entry : record
     context    : Context;
     generation : Generation;
-    cause      : Cause;
     lookup     : Tag;
   end;
 
@@ -75,6 +73,8 @@ var
   held        : Entry;
   draining    : boolean;
   drain_ticks : 0..DRAIN_TICKS;
+
+  -- requests still owed a response, the checker's own record
   outstanding : array [Tag] of boolean;
 
 -- -----------------------------------------------------------------------------
@@ -207,12 +207,11 @@ begin
   queue_count := queue_count + 1;
 end;
 
-procedure push(c : Context; g : Generation; cause : Cause);
+procedure push(c : Context; g : Generation);
 begin
   assert fifo_count < FIFO_DEPTH "reissue FIFO overflow";
   fifo[fifo_count].context := c;
   fifo[fifo_count].generation := g;
-  fifo[fifo_count].cause := cause;
   fifo[fifo_count].lookup := word[c].tag;
   fifo_count := fifo_count + 1;
 end;
@@ -297,7 +296,7 @@ end;
 procedure receive_bad(c : Context; g : Generation);
 begin
   if matches(c, g) & fifo_count < FIFO_DEPTH then
-    push(c, g, CRC_FAILED);
+    push(c, g);
   endif;
 end;
 
@@ -545,7 +544,7 @@ ruleset c : Context do
     word[c].phase = ALLOCATED & word[c].age > TIMEOUT & fifo_count < FIFO_DEPTH
   ==>
   begin
-    push(c, word[c].generation, TIMED_OUT);
+    push(c, word[c].generation);
   end;
 
   rule "scanner frees"
