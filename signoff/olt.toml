@@ -7,10 +7,14 @@ include = "signoff/olt.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The layout's folder; a frozen copy can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/olt"
+
 [files]
-synth = "build/olt/synth.v"
-def   = "build/olt/final.def"
-gds   = "build/olt/final.gds"
+synth = "$layout/synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # --------------------------------------------------------------------------
 # Macros
