@@ -45,7 +45,12 @@ set group_layout [dict create \
   c [list [expr {2 * $wide_width + $channel}]     MY] \
   s [list [expr {3 * $wide_width + 2 * $channel}] R0]]
 set group_width [expr {3 * $wide_width + $narrow_width + 2 * $channel}]
-set group_height [expr {2 * $macro_height}]
+# The upper row stands one gap above the lower: the read-data pins of A and
+# B lie 48 nm inside their south edge, which leaves no legal wire to them
+# against the lower macro's obstruction when the rows touch. 2.16 um is a
+# whole number of M4 tracks and of rows.
+set row_gap      2.16
+set group_height [expr {2 * $macro_height + $row_gap}]
 
 # The area lost to macros and halos: each group with its halo on the two
 # inner sides, less the parts of the channels that stay free of halos.
@@ -87,7 +92,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   }
   set width [expr {$role eq "s" ? $narrow_width : $wide_width}]
   lassign [dict get $group_layout $role] offset orient
-  set y [expr {($bank % 2) * $macro_height}]
+  set y [expr {($bank % 2) * ($macro_height + $row_gap)}]
   if {$bank < 2} {
     set x $offset
   } else {

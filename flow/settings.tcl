@@ -37,6 +37,10 @@ foreach flavor {LVT RVT} {
 }
 lappend liberty_files $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_256x32.lib
 
+# Fast corner, for hold from the clock tree on. The SRAMs have a typical
+# view only, which serves both corners.
+set fast_liberty_files [lmap lib $liberty_files { string map {_SS_ _FF_} $lib }]
+
 # Repair may size the scan flops but adds no flops, gates or small cells.
 set dont_use {DFFHQx4_* DFFL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
@@ -48,24 +52,55 @@ set signal_layers M2-M7
 set clock_layers  M4-M7
 
 # --------------------------------------------------------------------------
+# Modes and corners
+# --------------------------------------------------------------------------
+
+# Up to placement only the functional mode is timed, at the slow corner.
+# From the clock tree on, both modes are timed at both corners, so that
+# the scan shift paths get their hold repair too.
+set mode_sdc [dict create \
+  func  constraints/olt_func.sdc \
+  shift constraints/olt_shift.sdc]
+
+proc read_modes {} {
+  global mode_sdc liberty_files fast_liberty_files
+  dict for {mode file} $mode_sdc { read_sdc -mode $mode $file }
+  if {[llength [get_scenes]] == 4} return
+  dict for {mode file} $mode_sdc {
+    define_scene ${mode}_slow -mode $mode -liberty $liberty_files
+    define_scene ${mode}_fast -mode $mode -liberty $fast_liberty_files
+  }
+}
+
+# --------------------------------------------------------------------------
 # Opening a stage
 # --------------------------------------------------------------------------
 
 # Every stage starts from the synthesized netlist or from the database of
-# the stage before it.
-proc open_stage {input} {
-  global lef_files liberty_files platform sdc_file dont_use design
+# the stage before it. The timing is either "placement" or "modes".
+proc open_stage {input {timing placement}} {
+  global lef_files liberty_files fast_liberty_files platform sdc_file dont_use design
 
+  set libraries $liberty_files
+  if {$timing eq "modes"} {
+    foreach lib $fast_liberty_files {
+      if {$lib ni $libraries} { lappend libraries $lib }
+    }
+  }
   if {[file extension $input] eq ".v"} {
     foreach lef $lef_files { read_lef $lef }
-    foreach lib $liberty_files { read_liberty $lib }
+    foreach lib $libraries { read_liberty $lib }
     read_verilog $input
     link_design $design
   } else {
-    foreach lib $liberty_files { read_liberty $lib }
+    foreach lib $libraries { read_liberty $lib }
     read_db $input
   }
-  read_sdc $sdc_file
+  if {$timing eq "modes"} {
+    read_modes
+  } else {
+    read_sdc $sdc_file
+  }
 
   # The kit's figures, correlated on routed blocks, except for the clock,
   # whose trunks run on M5 at 19 ohm/um rather than the mean 51.

@@ -21,6 +21,7 @@ ASPECT_TOLERANCE = 0.005
 HALO = 2.0
 CHANNEL = 8.0
 CHANNEL_TOLERANCE = 0.5
+ROW_GAP = 2.16
 CENTRE_TOLERANCE = 2.0
 TOP_LAYER = 7
 CHAINS = 16
@@ -272,7 +273,7 @@ def check_macros(report, design, cells, site_height):
     for bank, entries in sorted(rows.items()):
         entries.sort(key=lambda entry: entry[0][0])
         west = bank < 2
-        expected_y = core[1] + (bank % 2) * height
+        expected_y = core[1] + (bank % 2) * (height + ROW_GAP)
         if any(abs(box[1] - expected_y) > 1e-3 for box, _, _ in entries):
             faults.append(f"bank {bank} not in row {bank % 2} of its group")
         edge = entries[0][0][0] - core[0] if west else core[2] - entries[-1][0][2]
@@ -291,7 +292,7 @@ def check_macros(report, design, cells, site_height):
     report.item("macro groups", not faults, faults[0] if faults else "banks 0 and 1 west, 2 and 3 east, mirrored pairs with C and S inside")
 
     blockages = design["blockages"]
-    top = core[1] + 2 * height
+    top = core[1] + 2 * height + ROW_GAP
     mouths = [box for box in blockages if abs(box[1] - top) <= HALO]
     report.item("channel mouths", len(mouths) >= 4, f"{len(mouths)} soft blockages over the channels")
 

@@ -1,0 +1,157 @@
+# ==========================================================================
+# cts.tcl
+# Clock trees, timing and hold repair, legal placement
+# ==========================================================================
+
+source flow/settings.tcl
+open_stage $build_dir/placed.odb modes
+file mkdir $build_dir/reports
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# The buffers and inverters that a net fans out to, through each other
+proc buffer_tree {net} {
+  set cells {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      lappend cells $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $cells
+}
+
+# --------------------------------------------------------------------------
+# Scan enable tree
+# --------------------------------------------------------------------------
+
+# Scan enable is constant in both modes, so repair sees no slew on its
+# tree and would size it down. The tree keeps the buffers that placement
+# gave it.
+set scan_port [$block findBTerm scan_en]
+set scan_nets [list [$scan_port getNet]]
+foreach inst [buffer_tree [$scan_port getNet]] {
+  lappend scan_nets [[$inst findITerm Y] getNet]
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $scan_nets { set_dont_touch [get_nets [$net getName]] }
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own, balanced
+# apart from the registers. Their clock pins come off the clock for the
+# build and are hung on the register tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set sram_root [$pin getNet]
+  $pin disconnect
+  lappend srams $inst
+}
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay, and with it the derated skew, low.
+# The skew bound holds the port registers near the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+
+# --------------------------------------------------------------------------
+# SRAMs onto the register tree
+# --------------------------------------------------------------------------
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# same net as the nearest leaf buffer of its tree. The SRAM is then
+# clocked one gate delay ahead of the registers, which gives its inputs
+# hold margin and its read paths time, and the leaf nets keep their loads.
+# The walk starts at the SRAMs' own clock, so no SRAM can land on the ring
+# clock's tree.
+set leaf_buffers {}
+foreach inst [buffer_tree $sram_root] {
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} { dict set leaf_buffers $inst 1 }
+  }
+}
+
+set sram_buffer BUFx4_ASAP7_75t_L
+foreach inst $srams {
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best {}
+  foreach buffer [dict keys $leaf_buffers] {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
+  }
+  set feed [[[lindex $best 1] findITerm A] getNet]
+  $pin connect $feed
+  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+}
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# Setup repair may take out the buffer behind an input port, which every
+# port that switches must keep.
+buffer_ports -inputs
+
+# Hold is repaired 15 ps past its limit, for what routing and extraction
+# take back.
+repair_timing -hold -hold_margin 15 -skip_pin_swap
+
+# --------------------------------------------------------------------------
+# Legal placement
+# --------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage cts
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+source scripts/clock_report.tcl
+clock_report $build_dir/reports/cts_clock.txt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout input_pin net} -digits 1 > $build_dir/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $build_dir/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_electrical.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
