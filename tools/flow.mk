@@ -1,25 +1,32 @@
 # ==========================================================================
 # flow.mk
-# Synthesis and layout stages up to placement
+# Synthesis and layout stages up to the final GDS
 # ==========================================================================
 
 include tools/tools.mk
 
-LOGS    := $(BUILD)/logs
-RTL     := $(sort $(wildcard rtl/*.sv))
-SDC     := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl $(SDC)
+LOGS       := $(BUILD)/logs
+PYTHON_EXE ?= python3
+RTL        := $(sort $(wildcard rtl/*.sv))
+SDC        := $(wildcard constraints/*.sdc)
+SETTINGS   := flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan pdn scan place picture check_floorplan layout
+.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route finish gds report final_picture
 .DELETE_ON_ERROR:
 
-synth:     $(BUILD)/synth.v
-floorplan: $(BUILD)/floorplan.odb
-pdn:       $(BUILD)/pdn.odb
-scan:      $(BUILD)/scan.odb
-place:     $(BUILD)/placed.odb
-picture:   $(BUILD)/placed.png
-layout:    place picture check_floorplan
+synth:         $(BUILD)/synth.v
+floorplan:     $(BUILD)/floorplan.odb
+pdn:           $(BUILD)/pdn.odb
+scan:          $(BUILD)/scan.odb
+place:         $(BUILD)/placed.odb
+picture:       $(BUILD)/placed.png
+layout:        place picture check_floorplan
+cts:           $(BUILD)/cts.odb
+route:         $(BUILD)/route.odb
+finish:        $(BUILD)/final.odb
+gds:           $(BUILD)/final.gds
+report:        $(BUILD)/final.spef
+final_picture: $(BUILD)/final.png
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -51,11 +58,30 @@ $(BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/sc
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 
+$(BUILD)/cts.odb: flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/placed.odb
+	$(LAYOUT_RUN) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/route.odb: flow/route.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/cts.odb
+	$(LAYOUT_RUN) -log $(LOGS)/route.log flow/route.tcl > /dev/null
+
+$(BUILD)/final.odb: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
+	$(LAYOUT_RUN) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+$(BUILD)/final.spef: flow/report.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/final.odb
+	$(LAYOUT_RUN) -log $(LOGS)/report.log flow/report.tcl > /dev/null
+
+$(BUILD)/final.gds: flow/gds.py $(BUILD)/final.def
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1
+
 $(BUILD)/placed.png: flow/draw.tcl $(BUILD)/placed.def
 	$(VIEWER_RUN) flow/draw.tcl > $(LOGS)/draw.log 2>&1
 	convert $@ -resize 600x $(BUILD)/placed_small.png
-	mkdir -p doc
-	convert $@ -resize 600x -set comment "Made by make -f tools/flow.mk picture" doc/olt_placed.png
+
+$(BUILD)/final.png: flow/draw.tcl $(BUILD)/final.def
+	STAGE=final $(VIEWER_RUN) flow/draw.tcl > $(LOGS)/draw_final.log 2>&1
+	convert $@ -resize 600x -colors 32 PNG8:$(BUILD)/final_small.png
 
 check_floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --start $(BUILD)/scan.def $(BUILD)/placed.def
