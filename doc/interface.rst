@@ -411,6 +411,15 @@ given in the following table, or the order is stated to be free.
      - Both are taken when the FIFO has room for both, the CRC push first.
        Otherwise the timeout push is dropped, as the Specification, Section
        8.2, gives.
+   * - A completion or abandon of a lookup whose context has entries in the
+       reissue FIFO
+     - The entries are removed, one pushed in the same cycle included, and
+       cause no reissue or abandon (Specification, Section 8.2).
+   * - A new request while every staged context of the bank was issued
+       within the reuse age
+     - The bank allocates only once the reuse age has passed (Specification,
+       Section 6). The request waits meanwhile if no other bank can
+       allocate.
    * - A CRC failure meeting a full reissue FIFO
      - The result is dropped and counts in CRC_ERROR_COUNT and
        CRC_DROP_COUNT. Its context stays ALLOCATED and is reissued after its

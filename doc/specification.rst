@@ -217,7 +217,7 @@ cycle and has no result or reissue claim for the next cycle.
 Request stage             The scanner may claim
 ========================  ====================================================================
 empty                     any bank
-holds a request           a bank with no staged context, ready or waiting for its prefetch, or
+holds a request           a bank with no staged context that is ready or waits for its prefetch, or
                           a bank whose two staged contexts are both ready while another bank,
                           neither this one nor the allocator's next round-robin choice, stays
                           open
@@ -242,11 +242,21 @@ An allocation writes all four macros of its bank in one cycle, so the context
 and its generation must be known before it. Each bank therefore stages two
 free contexts. A staged slot is filled by a find-first over the bank's free
 bits that starts after the index last staged in that bank, and staging clears
-the context's free bit. The slot becomes ready once the prefetch has read its
-state word, and it keeps the generation that was read. An allocation takes
-the older ready slot and writes the generation plus one, modulo 64. One
-allocation a cycle needs one prefetch a cycle, and the second staged context
-lets a bank allocate again while its refill waits for a slot.
+the context's free bit. The prefetch reads the slot's state word, and the slot
+keeps the generation that was read. An allocation takes the older ready slot
+and writes the generation plus one, modulo 64. One allocation a cycle needs
+one prefetch a cycle, and the second staged context lets a bank allocate again
+while its refill waits for a slot.
+
+A slot is ready once its state word is read and the reuse age has passed
+since the issue time in that word, that is once (now - issue time) mod 2^16
+>= REUSE_AGE, with REUSE_AGE = (MAX_RESULT_AGE >> 5) + 1 ticks (1 to 16).
+The test is made on the read data and then on a registered copy of the low
+five bits of the issue time, so the ready bit is a register at the start of
+every cycle and stays set until the allocation. Section 7.5 gives the reason
+for the wait. It stalls a bank only when both of its staged contexts were
+issued in the last REUSE_AGE ticks, which happens when the bank has one or two
+free contexts.
 
 A staged context is still the bank's to allocate next, so all 1,024 contexts
 remain usable and none is reserved. Because the find-first rotates, a context
@@ -308,7 +318,12 @@ A reissue reads all four macros, then writes S with the generation plus one,
 the current time, the retry count plus one and the cause. Before that write
 the reissue unit checks again that the context is still ALLOCATED under the
 generation that it saw. Between its read and its write the context is under
-reissue, and a result for it is dropped as stale.
+reissue, and a result for it is dropped as stale. The unit flags the context
+from the cycle after its check through the cycle of its write. A result
+checked in the cycle of the unit's read completes the lookup, and the unit's
+check, which sees that completion, drops the entry. No result for the context
+can be checked in the unit's check cycle, because its read would have needed
+the bank slot of the unit's read.
 
 The retry limit is the RETRY_LIMIT register (0 to 15). A lookup that is due
 for reissue with a retry count at or above RETRY_LIMIT is abandoned instead.
@@ -353,13 +368,14 @@ registers can express is 511 ticks of 8 cycles, that is 4,088 cycles.
 A stale result is taken for a current one only if its context has been issued
 a multiple of 64 times since the result's own issue. One lookup has at most
 16 issues, and a lookup with more than one issue, or an abandon, leaves its
-context quarantined for MAX_RESULT_AGE ticks after its last issue. The check
-is therefore exact for every result whose age is below MAX_RESULT_AGE, with
-one exception. A second copy of an answer that completed a lookup without
-reissue finds its context already free, and it is rejected
-only while the context has been allocated fewer than 64 times since. Under
-traffic spread over the bank, the rotating find-first makes each of those
-allocations wait for a pass over the bank's other free contexts.
+context quarantined for MAX_RESULT_AGE ticks after its last issue. A lookup
+that completes with retry count 0 frees its context at once, although a copy
+of its answer may still be in flight. The reuse age of Section 6 covers this
+case. Without a quarantine in between, at most 15 of the 64 issues that bring
+the generation back are reissues, those of the lookup then outstanding. At
+least 49 are therefore allocations, each at least REUSE_AGE ticks after the
+issue before it, and 49 x ((MAX_RESULT_AGE >> 5) + 1) > MAX_RESULT_AGE. The
+check is therefore exact for every result whose age is below MAX_RESULT_AGE.
 
 8. Result and Reissue Decisions
 ===============================
@@ -405,9 +421,17 @@ The reissue FIFO holds 8 entries of {ctx, generation, cause}. The result
 pipeline and the scanner may both push in one cycle, and the push of the
 result pipeline enters first. A timeout push that finds the FIFO full, after
 that push, is dropped without a count. Its context stays ALLOCATED and stale,
-and the scanner finds it again on its next pass. For the head entry the
-reissue unit claims the bank, reads A, B, C and S, and then decides as the
-following table gives.
+and the scanner finds it again on its next pass.
+
+When a lookup completes in the result pipeline or is abandoned, every entry
+for its context is cancelled, including one pushed in the same cycle. The
+reissue unit pops a cancelled head entry without a read, in any state. The
+FIFO has no age bound, because the reissue unit can wait for issue-queue room
+as long as a coprocessor withholds credits, so an entry left in place could
+outlast 64 reuses of its context and then act on a lookup that never failed.
+
+For the head entry the reissue unit claims the bank, reads A, B, C and S, and
+then decides as the following table gives.
 
 ====================================================  ===========================================================
 Condition                                             Action
@@ -587,7 +611,28 @@ sustained allocation rate with results, reissues and the scanner active.
 12. Protocol Model Results
 ==========================
 
-The models and what they check are described in Section 11.
+The models and what they check are described in Section 11. They found four
+rules of the first protocol that fail, and the design takes the rules in the
+following table from them.
+
+=========================================  ====================================================
+Rule                                       Failure found without it
+=========================================  ====================================================
+Reuse age of a staged context (6)          a copy of an answer matches its context after 64
+                                           quick reuses, when the bank has one free context
+Entries cancelled at completion (8.2)      a reissue entry of a completed lookup acts on a
+                                           later lookup of the same context
+Timeout push dropped when no room (8.2)    CRC pushes fill the room kept for the scanner's
+                                           reads in flight, and the reissue FIFO overflows
+Scanner claims after 15 deferrals (5)      a bank that always holds a ready context defers
+                                           the scanner in every cycle
+=========================================  ====================================================
+
+The models also fixed three rules of the decisions. A context held in a
+staged slot is not ALLOCATED. The result, reissue and scanner decisions use
+the bitmaps and staged slots at the start of their decision cycle, so that a
+completion in the cycle of their read is seen. A result checked between the
+reissue unit's read and its write, both included, is stale (Section 7.2).
 
 13. Scan
 ========

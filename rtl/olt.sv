@@ -118,6 +118,7 @@ module olt #(
   logic                count_crc_drop;
   logic [10:0]         outstanding;
   logic                any_quarantine;
+  logic [4:0]          reuse_age;
 
   // Request stage
   logic [7:0]          map_index;
@@ -288,11 +289,15 @@ module olt #(
     .count_request     (count_request)
   );
 
+  // Reuse age, (MAX_RESULT_AGE >> 5) + 1 ticks
+  assign reuse_age = {1'b0, cfg_max_result_age[8:5]} + 5'd1;
+
   olt_allocator u_allocator (
     .clk                       (clk),
     .reset                     (reset),
     .init_active               (init_active),
     .now                       (now),
+    .reuse_age                 (reuse_age),
     .stage_valid               (stage_valid),
     .stage_key                 (stage_key),
     .stage_table               (stage_table),
@@ -545,6 +550,8 @@ module olt #(
     .scanner_push      (timeout_push),
     .scanner_ctx       (timeout_ctx),
     .scanner_gen       (timeout_gen),
+    .complete          (result_release),
+    .complete_ctx      (result_release_ctx),
     .full              (reissue_full),
     .scanner_room      (reissue_room),
     .result_claim_next (result_claim_next),

@@ -8,6 +8,7 @@ module olt_allocator (
   input  logic                reset,
   input  logic                init_active,
   input  logic [15:0]         now,
+  input  logic [4:0]          reuse_age,
 
   input  logic                stage_valid,
   input  logic [159:0]        stage_key,
@@ -104,7 +105,9 @@ module olt_allocator (
   logic [3:0][255:0]    free_map;
   logic [3:0][255:0]    quarantine_map;
   logic [3:0][1:0]      slot_valid;
+  logic [3:0][1:0]      slot_loaded;
   logic [3:0][1:0]      slot_ready;
+  logic [3:0][1:0][4:0] slot_time;
   logic [3:0][1:0][7:0] slot_index;
   logic [3:0][1:0][5:0] slot_generation;
   logic [3:0]           slot_older;
@@ -230,7 +233,7 @@ module olt_allocator (
     logic       prefetch_pick;
 
     for (genvar s = 0; s < 2; s++) begin : g_waiting
-      assign waiting[s] = slot_valid[b][s] & ~slot_ready[b][s] & ~(prefetch_data[b] & (prefetch_slot[b] == 1'(s)));
+      assign waiting[s] = slot_valid[b][s] & ~slot_loaded[b][s] & ~(prefetch_data[b] & (prefetch_slot[b] == 1'(s)));
     end
 
     assign bank_refill[b]    = |waiting;
@@ -239,28 +242,48 @@ module olt_allocator (
     assign prefetch_read[b]  = (|waiting) & ~claimed[b] & ~take;
     assign prefetch_index[b] = slot_index[b][prefetch_pick];
 
+    // Reuse age of the prefetched state word. Waiting it out keeps a
+    // generation from wrapping within MAX_RESULT_AGE, so a copy of the answer
+    // that freed the context is never taken for a later lookup.
+    logic [15:0] word_age;
+    logic        word_aged;
+
+    assign word_age  = now - bank_word_s[b][31:16];
+    assign word_aged = word_age >= {11'd0, reuse_age};
+
     // Staged slots
     for (genvar s = 0; s < 2; s++) begin : g_slot
-      logic fill_here;
-      logic take_here;
-      logic data_here;
+      logic       fill_here;
+      logic       take_here;
+      logic       data_here;
+      logic [4:0] slot_age;
 
       assign fill_here = fill & (fill_slot == 1'(s));
       assign take_here = take & (alloc_slot[b] == 1'(s));
       assign data_here = prefetch_data[b] & (prefetch_slot[b] == 1'(s));
 
+      // A slot still short of the reuse age is younger than 16 ticks, and
+      // now moves by at most one a cycle, so five bits of time suffice.
+      assign slot_age = now[4:0] - slot_time[b][s];
+
       always_ff @(posedge clk) begin
         if (reset) begin
-          slot_valid[b][s] <= 1'b0;
-          slot_ready[b][s] <= 1'b0;
+          slot_valid[b][s]  <= 1'b0;
+          slot_loaded[b][s] <= 1'b0;
+          slot_ready[b][s]  <= 1'b0;
         end else if (fill_here) begin
-          slot_valid[b][s] <= 1'b1;
-          slot_ready[b][s] <= 1'b0;
+          slot_valid[b][s]  <= 1'b1;
+          slot_loaded[b][s] <= 1'b0;
+          slot_ready[b][s]  <= 1'b0;
         end else if (take_here) begin
-          slot_valid[b][s] <= 1'b0;
-          slot_ready[b][s] <= 1'b0;
+          slot_valid[b][s]  <= 1'b0;
+          slot_loaded[b][s] <= 1'b0;
+          slot_ready[b][s]  <= 1'b0;
         end else if (data_here) begin
-          slot_ready[b][s] <= 1'b1;
+          slot_loaded[b][s] <= 1'b1;
+          slot_ready[b][s]  <= word_aged;
+        end else if (slot_loaded[b][s] & ~slot_ready[b][s]) begin
+          slot_ready[b][s]  <= slot_age >= reuse_age;
         end
       end
 
@@ -274,6 +297,7 @@ module olt_allocator (
       always_ff @(posedge clk) begin
         if (data_here) begin
           slot_generation[b][s] <= bank_word_s[b][15:10] + 6'd1;
+          slot_time[b][s]       <= bank_word_s[b][20:16];
         end
       end
     end

@@ -15,6 +15,8 @@ module olt_reissue (
   input  logic                scanner_push,
   input  logic [9:0]          scanner_ctx,
   input  logic [5:0]          scanner_gen,
+  input  logic                complete,
+  input  logic [9:0]          complete_ctx,
   output logic                full,
   output logic                scanner_room,
 
@@ -63,6 +65,7 @@ module olt_reissue (
 
   // Entry: {ctx, gen, cause}, cause 1 for a CRC failure
   logic [7:0][16:0] entry;
+  logic [7:0]       entry_live;
   logic [2:0]       write_pointer;
   logic [2:0]       read_pointer;
   logic [3:0]       count;
@@ -70,6 +73,11 @@ module olt_reissue (
   logic [2:0]       scanner_pointer;
   logic             pop;
   logic [16:0]      head;
+  logic             head_live;
+  logic             head_cancelled;
+  logic [3:0]       count_pushed;
+  logic             result_cancelled;
+  logic             scanner_cancelled;
 
   assign full         = count == 4'd8;
   assign scanner_room = count <= 4'd4;
@@ -79,16 +87,50 @@ module olt_reissue (
   assign scanner_accept  = scanner_push & (count + 4'(result_push) < 4'd8);
   assign scanner_pointer = write_pointer + 3'(result_push);
   assign head            = entry[read_pointer];
+  assign head_live       = (count != 4'd0) & entry_live[read_pointer];
+  assign head_cancelled  = (count != 4'd0) & ~entry_live[read_pointer];
+
+  // A completed or abandoned lookup cancels every entry of its context,
+  // one written in the same cycle included. Left in place, an entry could
+  // wait until the context is reused 64 times and then act on a lookup that
+  // never failed. The result pipeline never pushes and completes in one
+  // cycle, so its push is checked against abandons only.
+  assign result_cancelled  = abandon_mark & (abandon_ctx == result_ctx);
+  assign scanner_cancelled = (complete & (complete_ctx == scanner_ctx)) | (abandon_mark & (abandon_ctx == scanner_ctx));
 
   for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic write_result;
+    logic write_scanner;
+    logic cancel;
+
+    assign write_result  = result_push & (write_pointer == 3'(e));
+    assign write_scanner = scanner_accept & (scanner_pointer == 3'(e));
+    assign cancel        = (complete & (complete_ctx == entry[e][16:7])) | (abandon_mark & (abandon_ctx == entry[e][16:7]));
+
     always_ff @(posedge clk) begin
-      if (result_push & (write_pointer == 3'(e))) begin
+      if (write_result) begin
         entry[e] <= {result_ctx, result_gen, 1'b1};
-      end else if (scanner_accept & (scanner_pointer == 3'(e))) begin
+      end else if (write_scanner) begin
         entry[e] <= {scanner_ctx, scanner_gen, 1'b0};
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_live[e] <= 1'b0;
+      end else if (write_result) begin
+        entry_live[e] <= ~result_cancelled;
+      end else if (write_scanner) begin
+        entry_live[e] <= ~scanner_cancelled;
+      end else if (cancel) begin
+        entry_live[e] <= 1'b0;
+      end
+    end
   end
+
+  // The pop arrives late, from the result pipeline's bank claim, so it
+  // only selects between two counts.
+  assign count_pushed = count + 4'(result_push) + 4'(scanner_accept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -98,7 +140,7 @@ module olt_reissue (
     end else begin
       write_pointer <= write_pointer + 3'(result_push) + 3'(scanner_accept);
       read_pointer  <= read_pointer + 3'(pop);
-      count         <= count + 4'(result_push) + 4'(scanner_accept) - 4'(pop);
+      count         <= pop ? count_pushed - 4'd1 : count_pushed;
     end
   end
 
@@ -160,9 +202,10 @@ module olt_reissue (
   // the read data, which arrives late.
   assign can_start = (state == IDLE) | (state == WRITE & queue_space[target]);
 
-  // The abandon entry is reserved before the read.
-  assign go_read = can_start & (count != 4'd0) & (free_slots >= 3'd2) & ~result_claim_next[head[16:15]];
-  assign pop     = go_read;
+  // The abandon entry is reserved before the read. A cancelled head is
+  // popped without a read, in any state.
+  assign go_read = can_start & head_live & (free_slots >= 3'd2) & ~result_claim_next[head[16:15]];
+  assign pop     = go_read | head_cancelled;
 
   assign go_write = (state == WAIT) & queue_space[target] & ~result_claim_next[work_ctx[9:8]];
 
@@ -267,7 +310,7 @@ module olt_reissue (
     if (reset) begin
       waiting <= 1'b0;
     end else begin
-      waiting <= can_start & (count != 4'd0) & (free_slots < 3'd2);
+      waiting <= can_start & head_live & (free_slots < 3'd2);
     end
   end
 
