@@ -64,9 +64,8 @@ reason = "request and acknowledge of the four-phase ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.ring_write", "u_ring_node.ring_address", "u_ring_node.ring_write_data",
-          "u_registers.ring_read_data", "u_registers.ring_error"]
-reason = "held stable while the request or acknowledge that qualifies them is high"
+from   = ["u_ring_node.held", "u_registers.ring_read_data", "u_registers.ring_error"]
+reason = "the held ring word (write, address, data) and the read data and error stay stable while the request or acknowledge that qualifies them is high"
 
 # --------------------------------------------------------------------------
 # Power
