@@ -72,7 +72,7 @@ $(BUILD)/final.def: $(BUILD)/final.odb
 $(BUILD)/final.spef: flow/report.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/final.odb
 	$(LAYOUT_RUN) -log $(LOGS)/report.log flow/report.tcl > /dev/null
 
-$(BUILD)/final.gds: flow/gds.py $(BUILD)/final.def
+$(BUILD)/final.gds: flow/gds.py $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ > $(LOGS)/gds.log 2>&1
 
 $(BUILD)/placed.png: flow/draw.tcl $(BUILD)/placed.def
