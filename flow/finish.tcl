@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/route.odb modes
+open_stage $build_dir/eco.odb modes
 file mkdir $build_dir/reports
 
 # --------------------------------------------------------------------------
