@@ -11,7 +11,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route finish gds report final_picture
+.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture
 .DELETE_ON_ERROR:
 
 synth:         $(BUILD)/synth.v
@@ -23,6 +23,7 @@ picture:       $(BUILD)/placed.png
 layout:        place picture check_floorplan
 cts:           $(BUILD)/cts.odb
 route:         $(BUILD)/route.odb
+eco:           $(BUILD)/eco.odb
 finish:        $(BUILD)/final.odb
 gds:           $(BUILD)/final.gds
 report:        $(BUILD)/final.spef
@@ -64,7 +65,10 @@ $(BUILD)/cts.odb: flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/pla
 $(BUILD)/route.odb: flow/route.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/cts.odb
 	$(LAYOUT_RUN) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
-$(BUILD)/final.odb: flow/finish.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/eco.odb: flow/eco.tcl $(SETTINGS) $(BUILD)/route.odb
+	$(LAYOUT_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
+
+$(BUILD)/final.odb: flow/finish.tcl $(SETTINGS) $(BUILD)/eco.odb
 	$(LAYOUT_RUN) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
 
 $(BUILD)/final.def: $(BUILD)/final.odb
