@@ -48,6 +48,15 @@ The testbench's workload run must measure at least 893 M lookups/s. The
 issue-queue depth changes only the tolerance to coprocessor backpressure, not
 the peak rate.
 
+1.2 RTL Freeze
+--------------
+
+The RTL of the base revision is frozen at commit d9fdb39, the last change
+being the reuse age and the cancelling of reissue entries that the protocol
+models called for. The outline of Section 15.1 is fixed from the netlist of
+that RTL. From then on an RTL change needs a reason from a report, a review
+or a failing test.
+
 2. Clocks and Modes
 ===================
 
@@ -676,26 +685,31 @@ behind the pins are not gated.
 The outline is a 2:1 rectangle with its long edges north and south. Starting
 utilization is the standard-cell area of the scan-inserted netlist over the
 core area left to standard cells, that is the core less the macros and their
-halos. The outline is sized for 49%. The following table derives it from the
-cell area of the first synthesis (the run record r01), with every flop counted
-as its scan flop. The floorplan of the run record r02 has these figures.
+halos. The outline is fixed at RTL freeze for 49%, from the frozen netlist,
+and the die equals the core. The following table derives it from the cell
+area of the frozen RTL's synthesis, with every flop counted as its scan flop
+(the run record r03).
 
 ==================================  ===============================================================
 Quantity                            Value
 ==================================  ===============================================================
 Macro area                          12 x 702.2 + 4 x 351.1 = 9,831 um2
-Macro group                         74.52 x 84 um, or 76.52 x 86 um with 2 um halos on its inner
-                                    sides
-Macros and halos                    2 x (76.52 x 86 - 2 x 4 x 86) = 11,785 um2, the middle 4 um of
-                                    each pin channel being free of halos
-Standard-cell area                  8,154 um2, or 9,366 um2 with scan flops
-Core area at 49%                    9,366 / 0.49 + 11,785 = 30,899 um2
-Core height                         (30,899 / 2)^0.5 = 124.3 um, rounded to whole row pairs of
-                                    0.54 um: 124.20 um
-Core outline                        248.40 x 124.20 um = 30,851 um2
-Left to standard cells              30,851 - 11,785 = 19,066 um2
-Starting utilization                9,366 / 19,066 = 49.1%
+Macro group                         74.52 x 86.16 um (two rows of 42 um with a 2.16 um gap), or
+                                    76.52 x 88.16 um with 2 um halos on its inner sides
+Macros and halos                    2 x (76.52 x 88.16 - 2 x 4 x 88.16) = 12,081 um2, the middle
+                                    4 um of each pin channel being free of halos
+Standard-cell area                  9,479 um2 with scan flops
+Core area at 49%                    9,479 / 0.49 + 12,081 = 31,426 um2
+Core height                         (31,426 / 2)^0.5 = 125.4 um, rounded to whole row pairs of
+                                    0.54 um: 125.28 um
+Core and die outline                250.56 x 125.28 um = 31,390 um2
+Left to standard cells              31,390 - 12,081 = 19,309 um2
+Starting utilization                9,479 / 19,309 = 49.1%
 ==================================  ===============================================================
+
+The gap between the two macro rows of a group is needed because the read-data
+pins of macros A and B lie 48 nm inside their south edge. With the rows
+touching, no legal M4 wire reached them.
 
 15.2 Macro Placement
 --------------------
