@@ -14,13 +14,21 @@ estimated wire parasitics, so they are estimates until routing.
 
 The following table lists the runs in order.
 
-====  =======================  =========  ========  =========  =========  =========  ===  ===============
-Run   What changed             Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC  Cell area (um2)
-====  =======================  =========  ========  =========  =========  =========  ===  ===============
-r01   first full synthesis     synthesis  n/a       n/a        n/a        n/a        n/a  9,366 (scan)
-r02a  first placement          placement  -54.0     -332.8     not read   not read   n/a  not read
-r02b  synthesis derate +5%     placement  -106.2    -17,695.9  not read   not read   n/a  not read
-r02c  RTL fixes, setup repair  placement  +35.8     0.0        +10.8      3% > 100%  n/a  10,011
-====  =======================  =========  ========  =========  =========  =========  ===  ===============
+====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
+Run   What changed             Stage           WNS (ps)   TNS (ps)   Hold (ps)  Overflow   DRC          Cell area (um2)
+====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
+r01   first full synthesis     synthesis       n/a        n/a        n/a        n/a        n/a          9,366 (scan)
+r02a  first placement          placement       -54.0      -332.8     not read   not read   n/a          not read
+r02b  synthesis derate +5%     placement       -106.2     -17,695.9  not read   not read   n/a          not read
+r02c  RTL fixes, setup repair  placement       +35.8      0.0        +10.8      3% > 100%  n/a          10,011
+r03a  first routing            detailed route  +63.2 (s)  0.0        +12.0 (s)  0          6 + 1 short  11,143
+r03b  frozen RTL, row gap      sign-off        +25.9 (s)  0.0        not kept   0          0 (router)   not read
+r04   ECO on scan enable       sign-off        +25.8 (s)  0.0        +9.8 (s)   0          0            11,250
+====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
-Records: r01 and r02 (placement, three runs) in this folder.
+Figures marked (s) are the sign-off command's, with extracted parasitics at
+every corner; the others are the flow's own estimates. Records: r01, r02
+(three placements), r03 (first routing, first whole sign-off and the ECO)
+and r04 (whole sign-off of the ECO layout) in this folder. The main
+sign-off figures of the latest recorded run are in runs/signoff.csv,
+written by the sign-off command.
