@@ -113,3 +113,18 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_mlookups_per_s"
 min    = 893
+
+[[goal]]
+figure = "bench_latency_request_issue"
+max    = 5
+
+[[goal]]
+figure = "bench_latency_result_response"
+max    = 7
+
+# Outline fixed at RTL freeze: 250.56 x 125.28 um, 2:1, at 49% starting
+# utilization of the base revision
+[[goal]]
+figure = "die_area_um2"
+min    = 31389.0
+max    = 31391.0
