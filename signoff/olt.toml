@@ -8,8 +8,13 @@ design  = "design.json"
 patience = 3
 
 # The layout's folder; a frozen copy can be judged with -D layout=FOLDER.
+# The power run and its window default to the workload; the idle figure
+# takes the idle run's window with -D.
 [vars]
-layout = "build/olt"
+layout     = "build/olt"
+power_run  = "test=workload,seed=1"
+power_from = "workload_start_ns"
+power_to   = "workload_end_ns"
 
 [files]
 synth = "$layout/synth.v"
@@ -72,5 +77,6 @@ reason = "the held ring word (write, address, data) and the read data and error 
 # --------------------------------------------------------------------------
 
 [power]
-from_ns = "workload_start_ns"
-to_ns   = "workload_end_ns"
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
