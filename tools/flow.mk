@@ -8,6 +8,7 @@ include tools/tools.mk
 LOGS       := $(BUILD)/logs
 PYTHON_EXE ?= python3
 RTL        := $(sort $(wildcard rtl/*.sv))
+SYNTH_RTL  ?= rtl/*.sv
 SDC        := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings.tcl $(SDC)
 
@@ -33,9 +34,10 @@ final_picture: $(BUILD)/final.png
 # Synthesis
 # --------------------------------------------------------------------------
 
-$(BUILD)/synth.v: tools/synth.tcl $(RTL) $(SDC)
+# SYNTH_RTL and BUILD name another revision's sources and folder.
+$(BUILD)/synth.v: tools/synth.tcl $(wildcard $(SYNTH_RTL)) $(SDC)
 	mkdir -p $(LOGS)
-	$(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1
+	SYNTH_RTL='$(SYNTH_RTL)' $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1
 
 # --------------------------------------------------------------------------
 # Layout

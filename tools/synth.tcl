@@ -54,7 +54,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 # optimized across them.
 set_keep_hierarchy -all -across
 
-read_slang -top $top [lsort [glob rtl/*.sv]]
+set sources [expr {[info exists ::env(SYNTH_RTL)] ? $::env(SYNTH_RTL) : "rtl/*.sv"}]
+read_slang -top $top [lsort [glob {*}$sources]]
 read_sdc -read_dir /opt/signoff constraints/olt_func.sdc
 
 # Synthesis aims 5% past the layout's late derates, which leaves room for
