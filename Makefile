@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/verify.mk
 include tools/ci.mk
 -include model/murphi/model.mk
+include eco/final.mk
 
 # --------------------------------------------------------------------------
 # Sources
