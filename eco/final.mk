@@ -10,13 +10,17 @@ FINAL_TB_PATCH  := eco/olt_final_tb.patch
 
 .PHONY: final-sources final-lint final-synth
 
-# A fresh copy each time; a patch that no longer applies exactly stops here.
+# A fresh copy each time, which replaces only the files whose content
+# changed, so the layout stages after them stay valid. A patch that no
+# longer applies exactly stops here.
 final-sources:
-	rm -rf $(FINAL_SOURCES)
-	mkdir -p $(FINAL_SOURCES)
-	cp -r rtl tb $(FINAL_SOURCES)/
-	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(FINAL_RTL_PATCH)
-	$(if $(wildcard $(FINAL_TB_PATCH)),patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL_SOURCES) < $(FINAL_TB_PATCH))
+	rm -rf $(FINAL)/src.new
+	mkdir -p $(FINAL)/src.new $(FINAL_SOURCES)
+	cp -r rtl tb $(FINAL)/src.new/
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL)/src.new < $(FINAL_RTL_PATCH)
+	$(if $(wildcard $(FINAL_TB_PATCH)),patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL)/src.new < $(FINAL_TB_PATCH))
+	rsync -rc --delete $(FINAL)/src.new/ $(FINAL_SOURCES)/
+	rm -rf $(FINAL)/src.new
 	$(PYTHON) scripts/final_design.py design.json $(FINAL_SOURCES) $(FINAL)/design.json
 
 final-lint: final-sources
@@ -24,3 +28,20 @@ final-lint: final-sources
 
 final-synth: final-sources
 	$(MAKE) --no-print-directory synth BUILD=$(FINAL) SYNTH_RTL='$(FINAL_SOURCES)/rtl/*.sv'
+
+# --------------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------------
+
+# The final revision starts from the base's floorplan: outline, rows,
+# macros, pins and blockages; taps and grid are rebuilt by the same scripts.
+FINAL_FLOW    = $(MAKE) --no-print-directory BUILD=$(FINAL) SYNTH_RTL='$(FINAL_SOURCES)/rtl/*.sv' \
+                  FLOORPLAN_DEF=build/olt/floorplan.def
+
+.PHONY: final-place final-gds
+
+final-place: final-sources build/olt/floorplan.def
+	$(FINAL_FLOW) place picture check_floorplan
+
+final-gds: final-sources build/olt/floorplan.def
+	$(FINAL_FLOW) gds final_picture
