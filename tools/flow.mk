@@ -12,6 +12,9 @@ SYNTH_RTL  ?= rtl/*.sv
 SDC        := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings.tcl $(SDC)
 
+FLOORPLAN_DEF ?=
+export FLOORPLAN_DEF
+
 .PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture
 .DELETE_ON_ERROR:
 
@@ -45,7 +48,8 @@ $(BUILD)/synth.v: tools/synth.tcl $(wildcard $(SYNTH_RTL)) $(SDC)
 
 # Each stage starts from the database of the one before, so make restarts
 # from the stage whose script or input changed.
-$(BUILD)/floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(BUILD)/synth.v
+# FLOORPLAN_DEF names a base floorplan for a later revision to start from.
+$(BUILD)/floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(BUILD)/synth.v $(FLOORPLAN_DEF)
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null
 
