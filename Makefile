@@ -19,6 +19,7 @@ include eco/final.mk
 BENCH_SOURCES := tb/olt_tb_report.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
 SIM_MODELS    := $(sort $(wildcard tb/models/*.sv))
 BENCH_BUILD   := build/bench
+BENCH_DESIGN  := design.json
 
 # --------------------------------------------------------------------------
 # Testbench
@@ -40,7 +41,7 @@ $(BENCH_BUILD)/olt_tb: $(RTL) $(BENCH_SOURCES) $(SIM_MODELS)
 
 # Every run of design.json, one log each; a run passes on BENCH PASS
 bench: $(BENCH_BUILD)/olt_tb
-	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD)
+	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD) $(BENCH_DESIGN)
 
 # --------------------------------------------------------------------------
 # Reference model and cases

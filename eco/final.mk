@@ -35,13 +35,31 @@ final-synth: final-sources
 
 # The final revision starts from the base's floorplan: outline, rows,
 # macros, pins and blockages; taps and grid are rebuilt by the same scripts.
-FINAL_FLOW    = $(MAKE) --no-print-directory BUILD=$(FINAL) SYNTH_RTL='$(FINAL_SOURCES)/rtl/*.sv' \
-                  FLOORPLAN_DEF=build/olt/floorplan.def
+FINAL_FRAME := $(FINAL)/base_floorplan.def
+FINAL_FLOW   = $(MAKE) --no-print-directory BUILD=$(FINAL) SYNTH_RTL='$(FINAL_SOURCES)/rtl/*.sv' \
+                 FLOORPLAN_DEF=$(FINAL_FRAME)
 
 .PHONY: final-place final-gds
 
-final-place: final-sources build/olt/floorplan.def
+$(FINAL_FRAME): scripts/floorplan_frame.py build/olt/floorplan.def
+	mkdir -p $(FINAL)
+	$(PYTHON) scripts/floorplan_frame.py build/olt/floorplan.def $@
+
+final-place: final-sources $(FINAL_FRAME)
 	$(FINAL_FLOW) place picture check_floorplan
 
-final-gds: final-sources build/olt/floorplan.def
+final-gds: final-sources $(FINAL_FRAME)
 	$(FINAL_FLOW) gds final_picture
+
+# --------------------------------------------------------------------------
+# Testbench
+# --------------------------------------------------------------------------
+
+FINAL_BENCH_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(FINAL)/design.json'))['bench']['files']))")
+
+.PHONY: final-bench
+
+final-bench: final-sources
+	$(MAKE) --no-print-directory bench RTL='$(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))' \
+	  SIM_MODELS='$(sort $(wildcard $(FINAL_SOURCES)/tb/models/*.sv))' \
+	  BENCH_SOURCES='$(FINAL_BENCH_FILES)' BENCH_BUILD=$(FINAL)/bench BENCH_DESIGN=$(FINAL)/design.json

@@ -11,7 +11,8 @@ import sys
 import time
 
 binary, folder = sys.argv[1], pathlib.Path(sys.argv[2])
-design = json.loads(pathlib.Path("design.json").read_text())
+design_file = pathlib.Path(sys.argv[3] if len(sys.argv) > 3 else "design.json")
+design = json.loads(design_file.read_text())
 period = design["clocks"][0]["period_ns"]
 
 # Runs side by side, one log each
