@@ -37,7 +37,7 @@ final-synth: final-sources
 # macros, pins and blockages; taps and grid are rebuilt by the same scripts.
 FINAL_FRAME := $(FINAL)/base_floorplan.def
 FINAL_FLOW   = $(MAKE) --no-print-directory BUILD=$(FINAL) SYNTH_RTL='$(FINAL_SOURCES)/rtl/*.sv' \
-                 FLOORPLAN_DEF=$(FINAL_FRAME)
+                 FLOORPLAN_DEF=$(FINAL_FRAME) START_UTILIZATION=0.53
 
 .PHONY: final-place final-gds
 

@@ -229,7 +229,7 @@ def check_outline(report, design):
                 f"{right - left:.2f} x {top - bottom:.2f} um, {aspect:.3f}:1 (target {ASPECT:g}:1)")
 
 
-def check_utilization(report, design, cells, site_height):
+def check_utilization(report, design, cells, site_height, planned):
     core = core_box(design, site_height)
     macros = macros_of(design, cells)
     blocked = []
@@ -244,9 +244,9 @@ def check_utilization(report, design, cells, site_height):
         if cell["class"].startswith("CORE") and "WELLTAP" not in cell["class"]:
             area += cell["size"][0] * cell["size"][1]
     utilization = area / free
-    report.item("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.item("utilization", abs(utilization - planned) <= UTILIZATION_TOLERANCE,
                 f"{100 * utilization:.1f}% of {free:.0f} um2 in {os.path.basename(design['path'])}"
-                f" (target {100 * UTILIZATION:g} +- {100 * UTILIZATION_TOLERANCE:g})")
+                f" (target {100 * planned:g} +- {100 * UTILIZATION_TOLERANCE:g})")
 
 
 def check_macros(report, design, cells, site_height):
@@ -472,6 +472,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--start", help="DEF of the scan-inserted netlist in its floorplan, for the starting utilization")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="planned starting utilization (the final revision's is 0.53)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
@@ -496,7 +498,7 @@ def main():
 
     report = Report()
     check_outline(report, design)
-    check_utilization(report, start, cells, site_height)
+    check_utilization(report, start, cells, site_height, args.utilization)
     check_macros(report, design, cells, site_height)
     check_halos(report, design, cells)
     check_pins(report, design)
