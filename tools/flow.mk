@@ -93,5 +93,8 @@ $(BUILD)/final.png: flow/draw.tcl $(BUILD)/final.def
 	STAGE=final $(VIEWER_RUN) flow/draw.tcl > $(LOGS)/draw_final.log 2>&1
 	convert $@ -resize 600x -colors 32 PNG8:$(BUILD)/final_small.png
 
+# The planned starting utilization: 0.49 for the base, 0.53 for the final revision
+START_UTILIZATION ?= 0.49
+
 check_floorplan: $(BUILD)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --start $(BUILD)/scan.def $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --utilization $(START_UTILIZATION) --start $(BUILD)/scan.def $(BUILD)/placed.def
