@@ -7,6 +7,7 @@ FINAL           := build/olt_final
 FINAL_SOURCES   := $(FINAL)/src
 FINAL_RTL_PATCH := eco/olt_final_rtl.patch
 FINAL_TB_PATCH  := eco/olt_final_tb.patch
+FINAL_RUNS      := $(if $(wildcard $(FINAL_TB_PATCH)),"+test=replica +seed=1")
 
 .PHONY: final-sources final-lint final-synth
 
@@ -21,7 +22,7 @@ final-sources:
 	$(if $(wildcard $(FINAL_TB_PATCH)),patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(FINAL)/src.new < $(FINAL_TB_PATCH))
 	rsync -rc --delete $(FINAL)/src.new/ $(FINAL_SOURCES)/
 	rm -rf $(FINAL)/src.new
-	$(PYTHON) scripts/final_design.py design.json $(FINAL_SOURCES) $(FINAL)/design.json
+	$(PYTHON) scripts/final_design.py design.json $(FINAL_SOURCES) $(FINAL)/design.json $(FINAL_RUNS)
 
 final-lint: final-sources
 	$(MAKE) --no-print-directory lint RTL='$(FINAL_SOURCES)/rtl/*.sv' SIM_MODELS='$(FINAL_SOURCES)/tb/models/*.sv'
