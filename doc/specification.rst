@@ -184,7 +184,7 @@ C        [1:0]       zero
 S        [31:16]     issue time
 S        [15:10]     generation
 S        [9:6]       retry count
-S        [5]         last cause (0 timeout, 1 CRC failure)
+S        [5]         reserved, written 0
 S        [4:0]       zero
 =======  ==========  ==================================================================
 
@@ -306,8 +306,8 @@ only by the init pass, an allocation and a reissue.
 From          To            Event
 ============  ============  ==================================================================
 FREE          STAGED        find-first stages it
-STAGED        ALLOCATED     allocation writes S = {now, generation + 1, retry 0, cause 0}
-ALLOCATED     ALLOCATED     reissue writes S = {now, generation + 1, retry + 1, cause}
+STAGED        ALLOCATED     allocation writes S = {now, generation + 1, retry 0}
+ALLOCATED     ALLOCATED     reissue writes S = {now, generation + 1, retry + 1}
 ALLOCATED     FREE          good result with retry count 0
 ALLOCATED     QUARANTINE    good result with retry count above 0, or abandon
 QUARANTINE    FREE          scanner finds (now - issue time) mod 2^16 >= MAX_RESULT_AGE
@@ -324,10 +324,12 @@ The generation (6 bits) increments at every issue, whether an allocation or a
 reissue. An issue carries the context ID and its generation, and a result is
 accepted only if it carries the current generation of an ALLOCATED context.
 A reissue reads all four macros, then writes S with the generation plus one,
-the current time, the retry count plus one and the cause. Before that write
-the reissue unit checks again that the context is still ALLOCATED under the
-generation that it saw. Between its read and its write the context is under
-reissue, and a result for it is dropped as stale. The unit flags the context
+the current time and the retry count plus one. The cause of a reissue is not
+stored in S, whose bit 5 is reserved. It stays in the reissue FIFO entry, which
+gives the abandon code (Section 8.2). Before that write the reissue unit checks
+again that the context is still ALLOCATED under the generation that it saw.
+Between its read and its write the context is under reissue, and a result for
+it is dropped as stale. The unit flags the context
 from the cycle after its check through the cycle of its write. A result
 checked in the cycle of the unit's read completes the lookup, and the unit's
 check, which sees that completion, drops the entry. No result for the context

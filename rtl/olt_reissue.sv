@@ -286,7 +286,7 @@ module olt_reissue (
 
   // The queue can have filled in the claim cycle; the write then waits.
   assign bank_write   = (state == WRITE) & queue_space[target];
-  assign write_word_s = {now, generation, retry, work_cause, 5'd0};
+  assign write_word_s = {now, generation, retry, 6'd0};
   assign queue_write  = bank_write ? (4'b0001 << target) : 4'b0000;
   assign queue_data   = {key, local_table, work_ctx, generation};
 
