@@ -661,22 +661,144 @@ are the only flops off the chains. Every clock gate's test enable is driven by
 ================
 
 At least 90% of flops sit behind clock gates (ICG cells behind
-``olt_clock_gate``). The first synthesis has 2,337 clock gates, and 97% of its
-flops sit behind one. Almost all of them are leaf gates, which cover register
-groups, such as each queue and buffer entry, each table-map entry, each staged
-slot and each 16-bit group of the free and quarantine bitmaps. A leaf gate is
-inferred from a register's enable, and the synchronized reset is part of
-every enable.
+``olt_clock_gate``, test enable on ``scan_en``). Gating has two levels. A unit
+gate near the clock root stops a whole unit while it has no work, and leaf
+gates inside the unit cover its register groups. In idle, with both clocks
+running and no lookup outstanding, every unit gate is closed. The clock then
+switches only on the trunk to the unit gates and at the registers that must
+run, which Section 14.4 lists.
 
-The timeout scanner is idle whenever no context is ALLOCATED or QUARANTINED,
-so its walk, claim and check registers also sit behind a unit gate. The gate's
-enable is registered a cycle early, so that the gate has a full cycle, and it
-stays high while the scanner's reads are in flight.
+14.1 Leaf Gates
+---------------
 
-Arrivals at the ports cannot be predicted, so the port input registers of the
-request, the result links and the ring sit on leaf gates enabled straight from
-their own valid pin, which the port budgets allow. The valid and credit flops
-behind the pins are not gated.
+Leaf gates are inferred by synthesis from register enables. They cover
+register groups such as each queue and buffer entry, each table-map entry,
+each staged slot and each 16-bit group of the free and quarantine bitmaps.
+A leaf gate takes its clock from its unit's gate, or from the root clock for
+the registers of Section 14.3.
+
+14.2 Unit Gates
+---------------
+
+Each unit gate is an ``olt_clock_gate`` inside its unit, fed by an enable
+register on the root clock. The following table lists the gates by instance
+under ``olt``, with the flops behind each, counted from the RTL.
+
+==============================================  ===========================================  ======  ================================================
+Instance                                        Flops behind the gate                        Flops   Enable terms
+==============================================  ===========================================  ======  ================================================
+``u_request_in.u_clock_gate``                   skid buffer, stage register, ready           574     input register valid, stage valid, skid buffer
+                                                register                                             not empty, ready low, transfer at the pins
+``u_allocator.g_bank[b].u_clock_gate`` x4       bank b's free and quarantine bitmaps,        570     a staged slot not ready, allocator wake
+                                                staged slots, find-first pointer, and the
+                                                read-owner flags of ``g_bank[b].u_bank``
+``u_allocator.u_clock_gate``                    round-robin pointer, outstanding count,      18      any bank gate's terms, any bank gate open
+                                                quarantine flag, state query answers
+``g_issue[k].u_issue_queue.u_clock_gate`` x4    queue entries, pointers, fill level,         914     queue not empty, link register valid, credit
+                                                credit counter, issue link register                  at the pin, issue wake k
+``g_receive[k].u_receive.u_clock_gate`` x4      result buffer, head register, credit         738     link register, buffer or head valid, credits
+                                                return                                               not started or owed, credit register set,
+                                                                                                     ``res{k}_valid`` at the pin
+``u_result.u_clock_gate``                       arbitration, read and check stages           300     a bank claim, result wake
+``u_response_out.u_clock_gate``                 response FIFO, reservations, response        776     FIFO not empty, reservations, link register
+                                                link register                                        valid, response wake
+``u_reissue.u_clock_gate``                      reissue FIFO, control, reissue registers,    358     FIFO not empty, state not IDLE, reissue wake
+                                                claims
+``u_registers.u_clock_gate``                    table map, configuration, counters, read     1,825   access start, register wake
+                                                data
+``u_timeout_scanner.u_clock_gate``              walk, bank claim, age check                  79      scanner active, claim or read in flight, check
+                                                                                                     valid, scanner wake
+==============================================  ===========================================  ======  ================================================
+
+A unit's enable register is loaded in cycle t with the OR of the unit's own
+terms and its wake, and its gate then passes the clock edge that ends cycle
+t + 1. The own terms are the unit's state that still has work, such as a
+non-empty FIFO. Where the unit sits behind a port register, they also include
+the transfer at the pins that loads that register. The wake terms announce
+work that other units hand over in cycle t + 1. The following table gives
+them. Each is decoded from registers of the unit that causes the work, so the
+enable paths stay off the allocation loop.
+
+=============  ===========================================================  ===================================================
+Wake           Terms in cycle t                                             Work announced for cycle t + 1
+=============  ===========================================================  ===================================================
+allocator      request busy, receive busy, result claim, reissue busy,      allocation, result claim, read and release,
+               scanner busy                                                 reissue read and abandon, scanner read and expiry
+issue k        request busy, reissue unit in WAIT or WRITE for k            allocation write, reissue write
+result         receive busy                                                 a valid head register, arbitration
+response       receive busy, result claim, result check, reissue busy,      reservation, response push, release
+               scanner busy
+reissue        result claim, result check, scanner busy                     CRC and timeout pushes, completions
+registers      transfer at the request pins, result claim, reissue busy     counter pulses
+scanner        request busy, quarantine bitmaps not empty                   first ALLOCATED or QUARANTINED context
+=============  ===========================================================  ===================================================
+
+The terms are defined as follows. Request busy is a valid input register,
+stage register or skid buffer entry. Receive busy is a valid link register,
+buffer entry or head register in any receive unit. Result claim is the result
+pipeline's registered bank claim, and result check its read data arriving
+from a bank. Reissue busy is a non-empty reissue FIFO or a state other than
+IDLE. Scanner busy is an active scanner, a claim or read in flight, or a valid
+age check.
+
+Each term follows from the pipelines of Sections 3, 5 and 8. An allocation in
+t + 1 needs a request in the stage register, which is loaded only from the
+input register or the skid buffer. A head register valid in t + 1 comes from
+the link register, the buffer or the head register itself. A result is
+checked in the cycle after its bank claim, so the claim announces the
+release, the response push and the counters. A reissue write follows WAIT or
+WRITE for the same target. A push into the reissue FIFO in cycle t shows as
+a non-empty FIFO in t + 1, so the result check and the scanner's check also
+announce the reissue unit's read and its reservation of a response entry.
+Work in cycle t itself keeps a gate open for one more cycle, which covers the
+state that this work leaves behind. A unit gate therefore closes one cycle
+after its unit's last work.
+
+The scanner's wake also keeps its gate open at every allocation. The walk
+samples the free bits of its group at every edge of its gated clock, so the
+sample that a skip uses never predates an allocation.
+
+14.3 Port Registers
+-------------------
+
+Arrivals at the ports cannot be predicted a cycle ahead, so the port input
+registers of the request, the result links and the issue credits are not
+behind unit gates, and neither is the ring node's input register. They sit on
+the root clock (ring_clk for the ring node). The data registers have leaf gates
+enabled straight from their own valid pin, and the valid and credit flops are
+not gated. The unit behind a port register takes the same pin into its own
+enable terms, so its gate is open in the cycle after the port register loads.
+
+The core side of the ring handshake also stays on the root clock, that is the
+request synchronizer, the handshake flops and the access sample. A ring
+request crosses asynchronously and cannot be announced a cycle ahead. The
+access start loads the access sample, and it also opens the register file's
+gate for the next cycle, in which the register is written or read.
+
+14.4 Reset and Idle
+-------------------
+
+The synchronized core reset is ORed into every unit gate's enable after the
+enable register, and into every leaf gate's enable through the flops' reset.
+Every flop therefore takes its reset at the same edge, whether its gate was
+open or not, and the minimum reset length of Section 10.3 holds unchanged.
+The enable registers reset to open, except the scanner's, whose unit has no
+work during the start-up sequence. A unit gate is therefore open in the first
+cycle after the reset, and the start-up sequence and drain run with the
+gates open as their work requires.
+
+In idle every unit gate is closed. The root clock then reaches only the 19
+enable registers, the port input registers (13 valid and credit flops, and
+the leaf gates of their data registers), the time base (``now`` and its
+prescaler, which must advance in idle), the leaf gates of the start-up
+sequence, and the register file's request synchronizer, handshake flops and
+access sample. The ring node keeps ring_clk. Idle standard-cell power must
+stay at or under 15% of full load (Section 18).
+
+Each unit gate has two assertions beside it, which the testbench runs. The
+gated clock must pass every edge while ``scan_en`` is high. It must not pass
+the edge that ends cycle t + 1 when its unit was idle in cycle t (no own terms
+and no wake, reset low) and ``scan_en`` stays low.
 
 15. Floorplan and Clocking
 ==========================

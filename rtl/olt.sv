@@ -234,6 +234,24 @@ module olt #(
   logic                release_abandon;
   logic [2:0]          free_slots;
 
+  // Unit clock gates
+  logic                request_busy;
+  logic                request_accepted;
+  logic [3:0]          receive_busy;
+  logic                reissue_busy;
+  logic [3:0]          reissue_queue_wake;
+  logic                scanner_busy;
+  logic                any_quarantine_next;
+  logic                result_checking;
+  logic [3:0]          bank_clk;
+  logic                allocator_wake;
+  logic [3:0]          issue_wake;
+  logic                result_wake;
+  logic                response_wake;
+  logic                reissue_wake;
+  logic                registers_wake;
+  logic                scanner_wake;
+
   // Ring handshake
   logic                ring_request;
   logic                ring_write;
@@ -242,6 +260,23 @@ module olt #(
   logic                ring_acknowledge;
   logic [31:0]         ring_read_data;
   logic                ring_error;
+
+  // ------------------------------------------------------------------------
+  // Unit wake-ups
+  // ------------------------------------------------------------------------
+
+  // Each unit gate's enable register takes its unit's own state and these
+  // terms, which announce work from other units one cycle ahead. They are
+  // decoded from registers, to keep them off the allocation loop.
+  assign result_checking = |result_data;
+
+  assign allocator_wake = request_busy | (|receive_busy) | (|result_claim) | reissue_busy | scanner_busy;
+  assign issue_wake     = {4{request_busy}} | reissue_queue_wake;
+  assign result_wake    = |receive_busy;
+  assign response_wake  = (|receive_busy) | (|result_claim) | result_checking | reissue_busy | scanner_busy;
+  assign reissue_wake   = (|result_claim) | result_checking | scanner_busy;
+  assign registers_wake = request_accepted | (|result_claim) | reissue_busy;
+  assign scanner_wake   = request_busy | any_quarantine_next;
 
   // ------------------------------------------------------------------------
   // Link ports
@@ -271,6 +306,7 @@ module olt #(
   olt_request_in u_request_in (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
     .run               (run),
     .req_valid         (req_valid),
     .req_ready         (req_ready),
@@ -286,7 +322,9 @@ module olt #(
     .stage_coproc      (stage_coproc),
     .stage_local_table (stage_local_table),
     .stage_accept      (stage_accept),
-    .count_request     (count_request)
+    .count_request     (count_request),
+    .accepted          (request_accepted),
+    .busy              (request_busy)
   );
 
   // Reuse age, (MAX_RESULT_AGE >> 5) + 1 ticks
@@ -295,6 +333,9 @@ module olt #(
   olt_allocator u_allocator (
     .clk                       (clk),
     .reset                     (reset),
+    .test_enable               (scan_en),
+    .wake                      (allocator_wake),
+    .bank_clk                  (bank_clk),
     .init_active               (init_active),
     .now                       (now),
     .reuse_age                 (reuse_age),
@@ -344,7 +385,8 @@ module olt #(
     .bank_taken                (bank_taken),
     .next_bank                 (next_bank),
     .outstanding               (outstanding),
-    .any_quarantine            (any_quarantine)
+    .any_quarantine            (any_quarantine),
+    .any_quarantine_next       (any_quarantine_next)
   );
 
   // ------------------------------------------------------------------------
@@ -354,6 +396,7 @@ module olt #(
   for (genvar b = 0; b < 4; b++) begin : g_bank
     olt_bank u_bank (
       .clk            (clk),
+      .unit_clk       (bank_clk[b]),
       .reset          (reset),
       .init_write     (init_write),
       .init_index     (init_index),
@@ -395,6 +438,8 @@ module olt #(
     ) u_issue_queue (
       .clk           (clk),
       .reset         (reset),
+      .test_enable   (scan_en),
+      .wake          (issue_wake[k]),
       .credit_enable (credit_enable),
       .alloc_write   (alloc_queue_write[k]),
       .alloc_data    (alloc_queue_data),
@@ -417,6 +462,7 @@ module olt #(
     ) u_receive (
       .clk           (clk),
       .reset         (reset),
+      .test_enable   (scan_en),
       .credit_enable (credit_enable),
       .res_valid     (res_valid[k]),
       .res_data      (res_data[k]),
@@ -426,13 +472,16 @@ module olt #(
       .head_ctx      (head_ctx[k]),
       .head_gen      (head_gen[k]),
       .head_crc_ok   (head_crc_ok[k]),
-      .head_pop      (head_pop[k])
+      .head_pop      (head_pop[k]),
+      .busy          (receive_busy[k])
     );
   end
 
   olt_result u_result (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
+    .wake               (result_wake),
     .init_active        (init_active),
     .head_valid         (head_valid),
     .head_result        (head_result),
@@ -474,6 +523,8 @@ module olt #(
   olt_response_out u_response_out (
     .clk                 (clk),
     .reset               (reset),
+    .test_enable         (scan_en),
+    .wake                (response_wake),
     .result_push         (result_push),
     .result_push_result  (result_push_result),
     .result_push_tag     (result_push_tag),
@@ -502,6 +553,7 @@ module olt #(
     .clk                (clk),
     .reset              (reset),
     .test_enable        (scan_en),
+    .wake               (scanner_wake),
     .cfg_timeout        (cfg_timeout),
     .cfg_max_result_age (cfg_max_result_age),
     .cfg_time_prescale  (cfg_time_prescale),
@@ -536,12 +588,15 @@ module olt #(
     .timeout_ctx        (timeout_ctx),
     .timeout_gen        (timeout_gen),
     .expire_free        (expire_free),
-    .expire_ctx         (expire_ctx)
+    .expire_ctx         (expire_ctx),
+    .busy               (scanner_busy)
   );
 
   olt_reissue u_reissue (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (scan_en),
+    .wake              (reissue_wake),
     .cfg_retry_limit   (cfg_retry_limit),
     .now               (now),
     .result_push       (crc_push),
@@ -584,7 +639,9 @@ module olt #(
     .under_reissue_ctx (under_reissue_ctx),
     .waiting           (reissue_waiting),
     .count_abandon     (count_abandon),
-    .count_timeout     (count_timeout)
+    .count_timeout     (count_timeout),
+    .busy              (reissue_busy),
+    .queue_wake        (reissue_queue_wake)
   );
 
   // ------------------------------------------------------------------------
@@ -594,6 +651,8 @@ module olt #(
   olt_registers u_registers (
     .clk                (clk),
     .reset              (reset),
+    .test_enable        (scan_en),
+    .wake               (registers_wake),
     .ring_request       (ring_request),
     .ring_write         (ring_write),
     .ring_address       (ring_address),

@@ -6,6 +6,9 @@
 module olt_allocator (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
+  input  logic                wake,
+  output logic [3:0]          bank_clk,
   input  logic                init_active,
   input  logic [15:0]         now,
   input  logic [4:0]          reuse_age,
@@ -62,7 +65,8 @@ module olt_allocator (
   output logic [3:0]          bank_taken,
   output logic [1:0]          next_bank,
   output logic [10:0]         outstanding,
-  output logic                any_quarantine
+  output logic                any_quarantine,
+  output logic                any_quarantine_next
 );
 
   // ------------------------------------------------------------------------
@@ -105,15 +109,47 @@ module olt_allocator (
   logic [3:0][255:0]    free_map;
   logic [3:0][255:0]    quarantine_map;
   logic [3:0][1:0]      slot_valid;
-  logic [3:0][1:0]      slot_loaded;
   logic [3:0][1:0]      slot_ready;
-  logic [3:0][1:0][4:0] slot_time;
   logic [3:0][1:0][7:0] slot_index;
   logic [3:0][1:0][5:0] slot_generation;
   logic [3:0]           slot_older;
-  logic [3:0]           prefetch_slot;
-  logic [3:0][7:0]      last_staged;
   logic [1:0]           round_robin;
+
+  // ------------------------------------------------------------------------
+  // Unit clock gates
+  // ------------------------------------------------------------------------
+
+  // Each bank has its own gate, which is open while a staged slot is not
+  // ready, and whenever wake announces work from another unit. The common
+  // gate covers the choice, the counts and the state queries, and follows
+  // the bank gates a cycle longer for the quarantine flag.
+  logic [3:0] bank_idle;
+  logic [3:0] bank_open;
+  logic       common_idle;
+  logic       common_open;
+  logic       common_clk;
+
+  assign common_idle = (&bank_idle) & ~(|bank_open);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      common_open <= 1'b1;
+    else
+      common_open <= ~common_idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (common_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (common_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> common_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & common_idle, 2) |-> ~common_clk);
 
   // ------------------------------------------------------------------------
   // Bank choice
@@ -153,7 +189,7 @@ module olt_allocator (
   assign stage_accept = allocate;
   assign next_bank    = allocate ? choice + 2'd1 : round_robin;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge common_clk) begin
     if (reset) begin
       round_robin <= 2'd0;
     end else if (allocate) begin
@@ -185,6 +221,54 @@ module olt_allocator (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
 
+    // Bank state
+    logic [255:0]    free_bits;
+    logic [255:0]    quarantine_bits;
+    logic [1:0]      valid_bits;
+    logic [1:0]      loaded_bits;
+    logic [1:0]      ready_bits;
+    logic [1:0][4:0] time_bits;
+    logic [1:0][7:0] index_bits;
+    logic [1:0][5:0] generation_bits;
+    logic            older_bit;
+    logic [7:0]      last_index;
+    logic            prefetch_target;
+
+    assign free_map[b]        = free_bits;
+    assign quarantine_map[b]  = quarantine_bits;
+    assign slot_valid[b]      = valid_bits;
+    assign slot_ready[b]      = ready_bits;
+    assign slot_index[b]      = index_bits;
+    assign slot_generation[b] = generation_bits;
+    assign slot_older[b]      = older_bit;
+
+    // Bank clock gate
+    logic unit_clk;
+
+    assign bank_idle[b] = bank_full[b] & ~wake;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        bank_open[b] <= 1'b1;
+      else
+        bank_open[b] <= ~bank_idle[b];
+    end
+
+    olt_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_open[b] | reset),
+      .test_enable (test_enable),
+      .gated_clk   (unit_clk)
+    );
+
+    assign bank_clk[b] = unit_clk;
+
+    // Gate checks. An idle cycle closes the gate for the edge that ends the
+    // next cycle, whose pulse would show at the falling edge after that.
+    clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+    clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+      ~test_enable & $past(~test_enable & ~reset) & $past(~reset & bank_idle[b], 2) |-> ~unit_clk);
+
     // Rotating find-first over the free bits
     logic [15:0]      group_any;
     logic [15:0][3:0] group_first;
@@ -197,11 +281,11 @@ module olt_allocator (
     logic [7:0]       found_index;
 
     for (genvar g = 0; g < 16; g++) begin : g_group
-      assign {group_any[g], group_first[g]} = first_of_16(free_map[b][16*g +: 16]);
+      assign {group_any[g], group_first[g]} = first_of_16(free_bits[16*g +: 16]);
     end
 
-    assign pointer_group = last_staged[b][7:4];
-    assign pointer_bits  = free_map[b][16*pointer_group +: 16] & (16'hFFFE << last_staged[b][3:0]);
+    assign pointer_group = last_index[7:4];
+    assign pointer_bits  = free_bits[16*pointer_group +: 16] & (16'hFFFE << last_index[3:0]);
     assign own_search    = first_of_16(pointer_bits);
     assign upper_search  = first_of_16(group_any & (16'hFFFE << pointer_group));
     assign wrap_search   = first_of_16(group_any);
@@ -224,23 +308,23 @@ module olt_allocator (
     logic other_stays;
 
     assign take        = grant[b];
-    assign fill_slot   = slot_valid[b][0] ? (slot_valid[b][1] ? alloc_slot[b] : 1'b1) : 1'b0;
-    assign fill        = found & (~slot_valid[b][0] | ~slot_valid[b][1] | take);
-    assign other_stays = slot_valid[b][~fill_slot] & ~(take & (alloc_slot[b] == ~fill_slot));
+    assign fill_slot   = valid_bits[0] ? (valid_bits[1] ? alloc_slot[b] : 1'b1) : 1'b0;
+    assign fill        = found & (~valid_bits[0] | ~valid_bits[1] | take);
+    assign other_stays = valid_bits[~fill_slot] & ~(take & (alloc_slot[b] == ~fill_slot));
 
     // Prefetch of a waiting state word
     logic [1:0] waiting;
     logic       prefetch_pick;
 
     for (genvar s = 0; s < 2; s++) begin : g_waiting
-      assign waiting[s] = slot_valid[b][s] & ~slot_loaded[b][s] & ~(prefetch_data[b] & (prefetch_slot[b] == 1'(s)));
+      assign waiting[s] = valid_bits[s] & ~loaded_bits[s] & ~(prefetch_data[b] & (prefetch_target == 1'(s)));
     end
 
     assign bank_refill[b]    = |waiting;
-    assign bank_full[b]      = &slot_ready[b];
-    assign prefetch_pick     = ~(waiting[0] & (~waiting[1] | ~slot_older[b]));
+    assign bank_full[b]      = &ready_bits;
+    assign prefetch_pick     = ~(waiting[0] & (~waiting[1] | ~older_bit));
     assign prefetch_read[b]  = (|waiting) & ~claimed[b] & ~take;
-    assign prefetch_index[b] = slot_index[b][prefetch_pick];
+    assign prefetch_index[b] = index_bits[prefetch_pick];
 
     // Reuse age of the prefetched state word. Waiting it out keeps a
     // generation from wrapping within MAX_RESULT_AGE, so a copy of the answer
@@ -260,63 +344,63 @@ module olt_allocator (
 
       assign fill_here = fill & (fill_slot == 1'(s));
       assign take_here = take & (alloc_slot[b] == 1'(s));
-      assign data_here = prefetch_data[b] & (prefetch_slot[b] == 1'(s));
+      assign data_here = prefetch_data[b] & (prefetch_target == 1'(s));
 
       // A slot still short of the reuse age is younger than 16 ticks, and
       // now moves by at most one a cycle, so five bits of time suffice.
-      assign slot_age = now[4:0] - slot_time[b][s];
+      assign slot_age = now[4:0] - time_bits[s];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (reset) begin
-          slot_valid[b][s]  <= 1'b0;
-          slot_loaded[b][s] <= 1'b0;
-          slot_ready[b][s]  <= 1'b0;
+          valid_bits[s]  <= 1'b0;
+          loaded_bits[s] <= 1'b0;
+          ready_bits[s]  <= 1'b0;
         end else if (fill_here) begin
-          slot_valid[b][s]  <= 1'b1;
-          slot_loaded[b][s] <= 1'b0;
-          slot_ready[b][s]  <= 1'b0;
+          valid_bits[s]  <= 1'b1;
+          loaded_bits[s] <= 1'b0;
+          ready_bits[s]  <= 1'b0;
         end else if (take_here) begin
-          slot_valid[b][s]  <= 1'b0;
-          slot_loaded[b][s] <= 1'b0;
-          slot_ready[b][s]  <= 1'b0;
+          valid_bits[s]  <= 1'b0;
+          loaded_bits[s] <= 1'b0;
+          ready_bits[s]  <= 1'b0;
         end else if (data_here) begin
-          slot_loaded[b][s] <= 1'b1;
-          slot_ready[b][s]  <= word_aged;
-        end else if (slot_loaded[b][s] & ~slot_ready[b][s]) begin
-          slot_ready[b][s]  <= slot_age >= reuse_age;
+          loaded_bits[s] <= 1'b1;
+          ready_bits[s]  <= word_aged;
+        end else if (loaded_bits[s] & ~ready_bits[s]) begin
+          ready_bits[s]  <= slot_age >= reuse_age;
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (fill_here) begin
-          slot_index[b][s] <= found_index;
+          index_bits[s] <= found_index;
         end
       end
 
       // Keep the generation that the allocation will write
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (data_here) begin
-          slot_generation[b][s] <= bank_word_s[b][15:10] + 6'd1;
-          slot_time[b][s]       <= bank_word_s[b][20:16];
+          generation_bits[s] <= bank_word_s[b][15:10] + 6'd1;
+          time_bits[s]       <= bank_word_s[b][20:16];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (reset) begin
-        slot_older[b]  <= 1'b0;
-        last_staged[b] <= 8'hFF;
+        older_bit  <= 1'b0;
+        last_index <= 8'hFF;
       end else if (fill) begin
-        slot_older[b]  <= other_stays ? ~fill_slot : fill_slot;
-        last_staged[b] <= found_index;
-      end else if (take & (alloc_slot[b] == slot_older[b])) begin
-        slot_older[b]  <= ~slot_older[b];
+        older_bit  <= other_stays ? ~fill_slot : fill_slot;
+        last_index <= found_index;
+      end else if (take & (alloc_slot[b] == older_bit)) begin
+        older_bit  <= ~older_bit;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (prefetch_read[b]) begin
-        prefetch_slot[b] <= prefetch_pick;
+        prefetch_target <= prefetch_pick;
       end
     end
 
@@ -346,13 +430,13 @@ module olt_allocator (
       assign abandon_bits  = (abandon_here & (abandon_ctx[7:4] == 4'(g))) ? (16'd1 << abandon_ctx[3:0]) : 16'd0;
       assign expire_bits   = (expire_here & (expire_ctx[7:4] == 4'(g))) ? (16'd1 << expire_ctx[3:0]) : 16'd0;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clk) begin
         if (reset) begin
-          free_map[b][16*g +: 16]       <= 16'hFFFF;
-          quarantine_map[b][16*g +: 16] <= 16'h0000;
+          free_bits[16*g +: 16]       <= 16'hFFFF;
+          quarantine_bits[16*g +: 16] <= 16'h0000;
         end else if (group_enable[g]) begin
-          free_map[b][16*g +: 16]       <= (free_map[b][16*g +: 16] | expire_bits | (result_release_quarantine ? 16'd0 : complete_bits)) & ~stage_bits;
-          quarantine_map[b][16*g +: 16] <= (quarantine_map[b][16*g +: 16] | abandon_bits | (result_release_quarantine ? complete_bits : 16'd0)) & ~expire_bits;
+          free_bits[16*g +: 16]       <= (free_bits[16*g +: 16] | expire_bits | (result_release_quarantine ? 16'd0 : complete_bits)) & ~stage_bits;
+          quarantine_bits[16*g +: 16] <= (quarantine_bits[16*g +: 16] | abandon_bits | (result_release_quarantine ? complete_bits : 16'd0)) & ~expire_bits;
         end
       end
     end
@@ -386,7 +470,7 @@ module olt_allocator (
                              & ~staged(scanner_query_ctx, slot_valid, slot_index);
   assign scanner_quarantined = quarantine_map[scanner_query_ctx[9:8]][scanner_query_ctx[7:0]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge common_clk) begin
     result_query_allocated    <= result_allocated
                                & ~(result_release & (result_release_ctx == result_query_ctx))
                                & ~(abandon_mark & (abandon_ctx == result_query_ctx));
@@ -408,7 +492,7 @@ module olt_allocator (
   // Outstanding count
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge common_clk) begin
     if (reset) begin
       outstanding <= 11'd0;
     end else if (allocate | result_release | abandon_mark) begin
@@ -416,11 +500,13 @@ module olt_allocator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign any_quarantine_next = |quarantine_map;
+
+  always_ff @(posedge common_clk) begin
     if (reset) begin
       any_quarantine <= 1'b0;
     end else begin
-      any_quarantine <= |quarantine_map;
+      any_quarantine <= any_quarantine_next;
     end
   end
 

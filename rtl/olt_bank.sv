@@ -5,6 +5,7 @@
 
 module olt_bank (
   input  logic        clk,
+  input  logic        unit_clk,
   input  logic        reset,
 
   input  logic        init_write,
@@ -133,7 +134,8 @@ module olt_bank (
   // Read data owner
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // On the allocator's gate for this bank, which is open for every claim
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       result_data   <= 1'b0;
       reissue_data  <= 1'b0;

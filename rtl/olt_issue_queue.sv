@@ -8,6 +8,8 @@ module olt_issue_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
+  input  logic         wake,
   input  logic         credit_enable,
   input  logic         alloc_write,
   input  logic [179:0] alloc_data,
@@ -55,12 +57,49 @@ module olt_issue_queue #(
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // The credit port register stays on the root clock, so the gate opens in
+  // the cycle after a credit arrives, from the credit pin itself. Writes are
+  // announced a cycle ahead on wake.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign idle = (used == '0) & ~valid_register & ~(iss_credit & credit_counting) & ~wake;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
+  // Queue, credits and link
+  // ------------------------------------------------------------------------
+
   // Queue entries
   assign write      = alloc_write | reissue_write;
   assign write_data = reissue_write ? reissue_data : alloc_data;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (write & (write_pointer == POINTER_BITS'(i)))
         entry[i] <= write_data;
     end
@@ -71,7 +110,7 @@ module olt_issue_queue #(
   assign send         = (used != '0) & credit_ready;
   assign used_next    = used + COUNT_BITS'(write) - COUNT_BITS'(send);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -88,7 +127,7 @@ module olt_issue_queue #(
   end
 
   // Credit counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       credits <= '0;
     else
@@ -96,14 +135,14 @@ module olt_issue_queue #(
   end
 
   // Issue link register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       valid_register <= 1'b0;
     else
       valid_register <= send;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (send)
       iss_data <= entry[read_pointer];
   end

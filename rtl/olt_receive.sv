@@ -8,6 +8,7 @@ module olt_receive #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         credit_enable,
   input  logic         res_valid,
   input  logic [175:0] res_data,
@@ -17,7 +18,8 @@ module olt_receive #(
   output logic [9:0]   head_ctx,
   output logic [5:0]   head_gen,
   output logic         head_crc_ok,
-  input  logic         head_pop
+  input  logic         head_pop,
+  output logic         busy
 );
 
   logic credit_register;
@@ -101,6 +103,43 @@ module olt_receive #(
       link_data <= res_data;
   end
 
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // The link register stays on the root clock, so the gate opens in the
+  // cycle after a result arrives, from res_valid itself.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign busy = link_valid | (used != '0) | head_valid;
+  assign idle = ~busy & ~res_valid & credits_started & (owed == '0) & ~credit_register;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
+  // Check, buffer and head
+  // ------------------------------------------------------------------------
+
   // CRC check
   assign link_payload = link_data[175:32];
 
@@ -125,13 +164,13 @@ module olt_receive #(
 
   // Result buffer
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (buffer_push & (write_pointer == POINTER_BITS'(i)))
         buffer[i] <= link_entry;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -146,14 +185,14 @@ module olt_receive #(
   end
 
   // Head register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       head_valid <= 1'b0;
     else
       head_valid <= head_load | (head_valid & !head_pop);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (head_load) begin
       head_result <= head_next[144:17];
       head_ctx    <= head_next[16:7];
@@ -168,7 +207,7 @@ module olt_receive #(
   assign credits_start = credit_enable & !credits_started;
   assign owed_total    = owed + OWED_BITS'(head_taken) + (credits_start ? OWED_BITS'(RESULT_CREDITS) : '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       credits_started <= 1'b0;
       owed            <= '0;

@@ -6,6 +6,8 @@
 module olt_registers (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
+  input  logic        wake,
   input  logic        ring_request,
   input  logic        ring_write,
   input  logic [9:0]  ring_address,
@@ -114,6 +116,42 @@ module olt_registers (
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // The handshake and the access sample above stay on the root clock. The
+  // gate opens from start for the access, and from wake for the counters.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign idle = ~start & ~wake;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
+  // Access
+  // ------------------------------------------------------------------------
+
   // Address decode and read
   assign table_map_hit = access_address[9:8] == TABLE_MAP_PAGE;
   assign counter_hit   = (access_address[9:4] == COUNTER_PAGE) & (access_address[3:0] < 4'(COUNTERS));
@@ -161,7 +199,7 @@ module olt_registers (
   assign access_error = !mapped | (access_write & !writable);
   assign write_strobe = busy & access_write & !access_error;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       ring_read_data <= '0;
       ring_error     <= 1'b0;
@@ -172,28 +210,28 @@ module olt_registers (
   end
 
   // Configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       timeout <= 16'h0400;
     else if (write_strobe & (access_address == ADDRESS_TIMEOUT))
       timeout <= access_data[15:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       retry_limit <= 4'd3;
     else if (write_strobe & (access_address == ADDRESS_RETRY_LIMIT))
       retry_limit <= access_data[3:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       time_prescale <= 3'd0;
     else if (write_strobe & (access_address == ADDRESS_TIME_PRESCALE))
       time_prescale <= access_data[2:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       max_result_age <= 9'h100;
     else if (write_strobe & (access_address == ADDRESS_MAX_RESULT_AGE))
@@ -209,7 +247,7 @@ module olt_registers (
   // Table map
   for (genvar i = 0; i < 256; i++) begin : g_table_map
     localparam logic [7:0] INDEX = 8'(i);
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (reset)
         table_map[i] <= {INDEX[1:0], INDEX[5:2]};
       else if (write_strobe & table_map_hit & (access_address[7:0] == INDEX))
@@ -223,7 +261,7 @@ module olt_registers (
   assign count_pulse = {count_crc_drop, count_stale, count_crc_error, count_timeout, count_abandon, count_done, count_request};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (reset)
         counter[i] <= '0;
       else if (count_pulse[i])

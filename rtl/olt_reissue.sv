@@ -6,6 +6,8 @@
 module olt_reissue (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
+  input  logic                wake,
   input  logic [3:0]          cfg_retry_limit,
   input  logic [15:0]         now,
 
@@ -56,8 +58,42 @@ module olt_reissue (
   output logic                waiting,
 
   output logic                count_abandon,
-  output logic                count_timeout
+  output logic                count_timeout,
+
+  output logic                busy,
+  output logic [3:0]          queue_wake
 );
+
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // Pushes and completions are announced a cycle ahead on wake.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign idle = ~busy & ~wake;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
 
   // ------------------------------------------------------------------------
   // Reissue FIFO
@@ -107,7 +143,7 @@ module olt_reissue (
     assign write_scanner = scanner_accept & (scanner_pointer == 3'(e));
     assign cancel        = (complete & (complete_ctx == entry[e][16:7])) | (abandon_mark & (abandon_ctx == entry[e][16:7]));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (write_result) begin
         entry[e] <= {result_ctx, result_gen, 1'b1};
       end else if (write_scanner) begin
@@ -115,7 +151,7 @@ module olt_reissue (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (reset) begin
         entry_live[e] <= 1'b0;
       end else if (write_result) begin
@@ -132,7 +168,7 @@ module olt_reissue (
   // only selects between two counts.
   assign count_pushed = count + 4'(result_push) + 4'(scanner_accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       write_pointer <= 3'd0;
       read_pointer  <= 3'd0;
@@ -209,7 +245,7 @@ module olt_reissue (
 
   assign go_write = (state == WAIT) & queue_space[target] & ~result_claim_next[work_ctx[9:8]];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       state <= IDLE;
     end else begin
@@ -240,7 +276,7 @@ module olt_reissue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (go_read) begin
       work_ctx   <= head[16:7];
       work_gen   <= head[6:1];
@@ -248,7 +284,7 @@ module olt_reissue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reissue) begin
       key         <= {key_high, word_b, word_a};
       local_table <= word_local_table;
@@ -271,7 +307,7 @@ module olt_reissue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       claim       <= 4'b0000;
       queue_claim <= 4'b0000;
@@ -305,8 +341,13 @@ module olt_reissue (
   assign under_reissue     = (state == WAIT) | (state == WRITE);
   assign under_reissue_ctx = work_ctx;
 
+  // Work for the next cycle, for the other units' gates. A queue write
+  // follows WAIT or WRITE for the same target.
+  assign busy       = (count != 4'd0) | (state != IDLE);
+  assign queue_wake = under_reissue ? (4'b0001 << target) : 4'b0000;
+
   // Asks the result pipeline to leave a response entry free
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       waiting <= 1'b0;
     end else begin

@@ -6,6 +6,7 @@
 module olt_request_in (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
   input  logic         run,
   input  logic         req_valid,
   output logic         req_ready,
@@ -21,7 +22,9 @@ module olt_request_in (
   output logic [1:0]   stage_coproc,
   output logic [3:0]   stage_local_table,
   input  logic         stage_accept,
-  output logic         count_request
+  output logic         count_request,
+  output logic         accepted,
+  output logic         busy
 );
 
   logic ready_register;
@@ -53,7 +56,6 @@ module olt_request_in (
   logic                  skid_shift;
   logic [1:0]            skid_count_next;
 
-  logic                  accepted;
   logic [2:0]            occupancy_next;
 
   // Input register
@@ -95,35 +97,72 @@ module olt_request_in (
   assign skid_push_second = skid_push & !skid_push_first;
   assign skid_count_next  = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
-  // Skid buffer
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // The input register stays on the root clock, so the gate opens in the
+  // cycle after a transfer, from the transfer itself.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign busy = input_valid | stage_valid | (skid_count != 2'd0);
+  assign idle = ~busy & ~accepted & ready_register;
+
   always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
+  // Stage and skid buffer
+  // ------------------------------------------------------------------------
+
+  // Skid buffer
+  always_ff @(posedge unit_clk) begin
     if (reset)
       skid_count <= 2'd0;
     else
       skid_count <= skid_count_next;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (skid_shift)
       skid_first <= skid_second;
     else if (skid_push_first)
       skid_first <= input_entry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (skid_push_second)
       skid_second <= input_entry;
   end
 
   // Stage register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       stage_valid <= 1'b0;
     else
       stage_valid <= stage_load | (stage_valid & !stage_accept);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (stage_load) begin
       stage_key         <= stage_next[189:30];
       stage_table       <= stage_next[29:22];
@@ -138,7 +177,7 @@ module olt_request_in (
   // register and one more accepted in the cycle that ready falls.
   assign occupancy_next = {2'b00, stage_valid} + {1'b0, skid_count} + {2'b00, input_valid} + {2'b00, accepted} - {2'b00, stage_taken};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       ready_register <= 1'b0;
     else

@@ -8,6 +8,8 @@ module olt_response_out #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         test_enable,
+  input  logic         wake,
   input  logic         result_push,
   input  logic [127:0] result_push_result,
   input  logic [15:0]  result_push_tag,
@@ -55,6 +57,41 @@ module olt_response_out #(
   logic                    link_load;
   logic                    pop;
 
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // Pushes, reservations and releases are announced a cycle ahead on wake.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign idle = ~wake & (used == '0) & (reserved == '0) & ~valid_register;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
+  // FIFO and link
+  // ------------------------------------------------------------------------
+
   // Entries
   assign result_entry  = {result_push_result, result_push_tag, result_push_status};
   assign abandon_entry = {128'd0, abandon_push_tag, abandon_push_status};
@@ -63,7 +100,7 @@ module olt_response_out #(
   assign abandon_pointer      = result_push ? write_pointer_second : write_pointer;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (result_push & (write_pointer == POINTER_BITS'(i)))
         entry[i] <= result_entry;
       else if (abandon_push & (abandon_pointer == POINTER_BITS'(i)))
@@ -85,7 +122,7 @@ module olt_response_out #(
   assign reserved_next = reserved + COUNT_BITS'(reserve_result) + COUNT_BITS'(reserve_abandon) - COUNT_BITS'(release_result) - COUNT_BITS'(release_abandon) - pushes;
   assign free_hold     = FULL_COUNT - used_hold - reserved_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
@@ -106,14 +143,14 @@ module olt_response_out #(
   end
 
   // Response link register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset)
       valid_register <= 1'b0;
     else if (link_load)
       valid_register <= used != '0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pop) begin
       rsp_result <= entry[read_pointer][151:24];
       rsp_tag    <= entry[read_pointer][23:8];

@@ -6,6 +6,8 @@
 module olt_result (
   input  logic                clk,
   input  logic                reset,
+  input  logic                test_enable,
+  input  logic                wake,
   input  logic                init_active,
 
   input  logic [3:0]          head_valid,
@@ -54,6 +56,37 @@ module olt_result (
 );
 
   // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  // A head register that will be valid next cycle is announced on wake.
+  logic idle;
+  logic gate_open;
+  logic unit_clk;
+
+  assign idle = ~wake & (claim == 4'b0000);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      gate_open <= 1'b1;
+    else
+      gate_open <= ~idle;
+  end
+
+  olt_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_open | reset),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> unit_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~unit_clk);
+
+  // ------------------------------------------------------------------------
   // Link arbitration and bank claim
   // ------------------------------------------------------------------------
 
@@ -83,7 +116,7 @@ module olt_result (
   assign reserve_result = grant;
   assign claim_next     = grant ? (4'b0001 << head_ctx[link][9:8]) : 4'b0000;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (reset) begin
       round_robin <= 2'd0;
       claim       <= 4'b0000;
@@ -105,7 +138,7 @@ module olt_result (
   logic         read_crc_ok;
   logic [1:0]   read_link;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (grant) begin
       read_result <= head_result[link];
       read_ctx    <= head_ctx[link];
@@ -131,7 +164,7 @@ module olt_result (
   logic [1:0]   check_link;
   logic         check_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (|claim) begin
       check_result <= read_result;
       check_ctx    <= read_ctx;

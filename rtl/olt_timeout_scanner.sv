@@ -7,6 +7,7 @@ module olt_timeout_scanner (
   input  logic                clk,
   input  logic                reset,
   input  logic                test_enable,
+  input  logic                wake,
 
   input  logic [15:0]         cfg_timeout,
   input  logic [8:0]          cfg_max_result_age,
@@ -48,7 +49,8 @@ module olt_timeout_scanner (
   output logic [9:0]          timeout_ctx,
   output logic [5:0]          timeout_gen,
   output logic                expire_free,
-  output logic [9:0]          expire_ctx
+  output logic [9:0]          expire_ctx,
+  output logic                busy
 );
 
   // ------------------------------------------------------------------------
@@ -112,18 +114,24 @@ module olt_timeout_scanner (
   // ------------------------------------------------------------------------
 
   logic active;
+  logic idle;
   logic gate_open;
   logic scan_clk;
   logic judge_valid;
 
   assign active = run & ((outstanding != 11'd0) | any_quarantine);
+  assign busy   = active | (|claim) | (|bank_data) | judge_valid;
 
-  // Registered a cycle early and kept open while reads are in flight
+  // Registered a cycle early and kept open while reads are in flight. Wake
+  // announces an allocation or a quarantine mark, so the gate is open at
+  // every allocation and a skip never rests on free bits sampled before one.
+  assign idle = ~busy & ~wake;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       gate_open <= 1'b0;
     end else begin
-      gate_open <= active | (|claim) | (|bank_data) | judge_valid;
+      gate_open <= ~idle;
     end
   end
 
@@ -133,6 +141,12 @@ module olt_timeout_scanner (
     .test_enable (test_enable),
     .gated_clk   (scan_clk)
   );
+
+  // Gate checks. An idle cycle closes the gate for the edge that ends the
+  // next cycle, whose pulse would show at the falling edge after that.
+  clock_runs_in_shift: assert property (@(negedge clk) test_enable & $past(test_enable) |-> scan_clk);
+  clock_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~scan_clk);
 
   // ------------------------------------------------------------------------
   // Walk and bank claim
