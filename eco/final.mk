@@ -64,3 +64,27 @@ final-bench: final-sources
 	$(MAKE) --no-print-directory bench RTL='$(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))' \
 	  SIM_MODELS='$(sort $(wildcard $(FINAL_SOURCES)/tb/models/*.sv))' \
 	  BENCH_SOURCES='$(FINAL_BENCH_FILES)' BENCH_BUILD=$(FINAL)/bench BENCH_DESIGN=$(FINAL)/design.json
+
+# --------------------------------------------------------------------------
+# Continuous integration and own checks
+# --------------------------------------------------------------------------
+
+FINAL_RTL_FILES = $(sort $(wildcard $(FINAL_SOURCES)/rtl/*.sv))
+
+.PHONY: final-signoff-function final-ci-flow final-equivalence final-early final-test
+
+final-signoff-function: final-sources
+	signoff run signoff/olt_final.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/final_function
+
+final-ci-flow: final-place
+	$(FINAL_FLOW) flow-gate
+
+final-equivalence: final-place
+	$(MAKE) --no-print-directory equivalence BUILD=$(FINAL) RTL='$(FINAL_RTL_FILES)' \
+	  NETLIST=$(FINAL)/placed.v VERIFY=$(FINAL)/verify
+
+final-early: final-place
+	signoff run signoff/olt_final.toml --early $(FINAL)/placed.def --out $(SIGNOFF_OUT)/final_early
+
+final-test: final-signoff-function final-ci-flow final-equivalence final-early
