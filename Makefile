@@ -153,3 +153,109 @@ signoff: $(BUILD)/final.gds $(BUILD)/final.def
 	signoff run signoff/olt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(BUILD)/final.v; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Views of one revision's finished layout: make handoff LEVEL=olt BUILD=build/olt.
+# The power figures are copied from sign-off report.json files when given.
+LEVEL              ?= olt
+HANDOFF            ?= build/handoff/$(LEVEL)
+HANDOFF_IDLE_POWER ?=
+HANDOFF_FULL_POWER ?=
+MODEL_TOLERANCE_PS ?= 8
+CORNERS            := SS TT FF
+MODES              := func shift
+HANDOFF_ENV         = HANDOFF=$(HANDOFF) LEVEL=$(LEVEL)
+HANDOFF_LOGS       ?= $(HANDOFF)/logs
+STA_RUN            := sta -no_init -threads $(THREADS) -exit
+
+HANDOFF_VIEWS := $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(HANDOFF)/$(LEVEL)_$(corner).lib) \
+                 $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+
+.PHONY: handoff handoff-views handoff-power handoff-checks handoff-bad-inputs
+
+handoff: handoff-views handoff-power handoff-checks
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(LEVEL).gds: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef) &: \
+    flow/handoff_layout.tcl flow/settings.tcl $(BUILD)/final.def
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/layout.log flow/handoff_layout.tcl > /dev/null
+
+$(HANDOFF)/$(LEVEL)_%.sdc: flow/handoff_sdc.tcl constraints/olt_%.sdc constraints/olt_common.sdc $(HANDOFF)/$(LEVEL)_SS.spef
+	$(HANDOFF_ENV) MODE=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+
+# One session a corner
+$(HANDOFF)/$(LEVEL)_%.lib: flow/handoff_model.tcl $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_%.spef
+	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/model_$*.log flow/handoff_model.tcl > /dev/null
+
+handoff-power:
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_power.py $(LEVEL) $(HANDOFF)/$(LEVEL)_power.txt \
+	  --idle "$(HANDOFF_IDLE_POWER)" --full "$(HANDOFF_FULL_POWER)"
+
+# Each view is read back by the tool that uses it, and the models' port arcs
+# are compared with the block's own timing at the same corner. A read-back
+# passes only on its PASS line, since sta ends a failed script with exit 0.
+define read_back
+set -o pipefail; $(1) 2>&1 | tee $(HANDOFF_LOGS)/$(2).log | grep -E "^(PASS|FAIL|      )"; \
+  grep -q "^PASS" $(HANDOFF_LOGS)/$(2).log
+endef
+
+HANDOFF_CHECKS := gds lef liberty $(MODES:%=sdc-%) $(CORNERS:%=model-%)
+
+# No file carries these names, so every check runs each time.
+handoff-checks: $(HANDOFF_CHECKS:%=handoff-check-%)
+
+handoff-check-gds: $(HANDOFF_VIEWS)
+	$(call read_back,$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).lef,check_gds)
+
+handoff-check-lef: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) $(VIEWER_RUN) scripts/handoff_lef.tcl,check_lef)
+
+handoff-check-liberty: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) $(STA_RUN) scripts/handoff_liberty.tcl,check_liberty)
+
+handoff-check-sdc-%: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) MODE=$* $(STA_RUN) scripts/handoff_sdc.tcl,check_sdc_$*)
+
+# The block's own port timing, with its SPEF read back, then the comparison
+handoff-check-model-%: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) CORNER=$* $(STA_RUN) scripts/handoff_block.tcl,block_$*)
+	set -o pipefail; $(PYTHON) scripts/compare_model.py $(HANDOFF)/$(LEVEL)_$*.lib $(HANDOFF)/work/block_$*.tsv \
+	  $(HANDOFF)/work/$(LEVEL)_func_model.sdc --tolerance-ps $(MODEL_TOLERANCE_PS) --tolerance-pct 0 \
+	  --label $* --summary $(HANDOFF)/work/comparison_$*.tsv | tee $(HANDOFF_LOGS)/compare_$*.log
+
+# Each read-back and the comparison on a bad copy of one view, where it must
+# fail. The copy stands in a folder of links to the good views, which are
+# never remade there (-o), so that no write reaches the good ones.
+HANDOFF_BAD := $(HANDOFF)/bad
+
+define expect_handoff_failure
+@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
+  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_BAD)/; done && \
+  mkdir $(HANDOFF_BAD)/work && ln -s $(abspath $(HANDOFF)/work/$(LEVEL)_func_model.sdc) $(HANDOFF_BAD)/work/ && \
+  rm $(HANDOFF_BAD)/$(2) && sed -f tests/cases/$(1).sed $(HANDOFF)/$(2) > $(HANDOFF_BAD)/$(2)
+@if $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_BAD) HANDOFF_LOGS=$(HANDOFF_BAD) \
+    $(HANDOFF_VIEWS:$(HANDOFF)/%=-o $(HANDOFF_BAD)/%) $(3) > $(HANDOFF_BAD).$(1).log 2>&1; then \
+  echo "MISS  $(3) passed on $(1)"; exit 1; \
+else \
+  echo "ok    $(3) on $(1): $$(grep -m1 -E '^(FAIL|ERROR)' $(HANDOFF_BAD).$(1).log)"; \
+fi
+endef
+
+handoff-bad-inputs: $(HANDOFF_VIEWS)
+	$(call expect_handoff_failure,lef_pin_renamed,$(LEVEL).lef,handoff-check-gds)
+	$(call expect_handoff_failure,lef_ground_removed,$(LEVEL).lef,handoff-check-lef)
+	$(call expect_handoff_failure,model_arc_reclocked,$(LEVEL)_TT.lib,handoff-check-liberty)
+	$(call expect_handoff_failure,sdc_reference_pin_missing,$(LEVEL)_func.sdc,handoff-check-sdc-func)
+	$(call expect_handoff_failure,spef_net_dropped,$(LEVEL)_SS.spef,handoff-check-model-SS)
+	$(call expect_handoff_failure,model_setup_shifted,$(LEVEL)_SS.lib,handoff-check-model-SS)
