@@ -7,7 +7,7 @@ set design    olt
 set build_dir [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/olt"}]
 set sdc_file  constraints/olt_func.sdc
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # --------------------------------------------------------------------------
 # Kit
