@@ -13,8 +13,12 @@ file mkdir $build_dir/reports
 
 # A target density a little above the starting utilization spreads the
 # cells over the die and leaves room for the buffers of repair, the clock
-# tree and hold.
-global_placement -timing_driven -routability_driven -density 0.60
+# tree and hold. The placer's own repair passes run on a placement that is
+# still far from legal, and the buffers that they keep (about 6,000) stay
+# to the end, so they are turned off and repair runs once the cells have
+# spread.
+global_placement -timing_driven -routability_driven -density 0.60 \
+  -keep_resize_below_overflow 0
 
 # --------------------------------------------------------------------------
 # Scan chains
