@@ -65,8 +65,15 @@ foreach inst [$block getInsts] {
 # LVT buffers keep the insertion delay, and with it the derated skew, low.
 # The skew bound holds the port registers near the mean arrival.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# A clock gate drives five or six flops. At its synthesized size (x1) its
+# edge is too slow for them, and the tree gave each gate two leaf buffers.
+# Sized for its load, the gate drives its flops itself.
+set gate_sizes {ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_*}
+unset_dont_use $gate_sizes
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+set_dont_use $gate_sizes
 
 # --------------------------------------------------------------------------
 # SRAMs onto the register tree
