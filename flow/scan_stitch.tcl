@@ -72,29 +72,82 @@ proc takes_from_other_clock {inst root depth} {
 }
 
 # --------------------------------------------------------------------------
-# Order by location
+# Order by clock gate and location
 # --------------------------------------------------------------------------
+
+# The flops behind one clock gate share a branch of the clock tree, and a
+# scan path between two of them has almost no skew to cover. Each chain
+# therefore takes the flops of a gate one after another, and only the
+# steps from gate to gate need hold repair. A flop without a gate of its
+# own is a group by itself.
+proc gate_groups {flops} {
+  set members {}
+  foreach inst $flops {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    set key $inst
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set key [$driver getInst]
+    }
+    dict lappend members $key $inst
+  }
+  set groups {}
+  dict for {key insts} $members {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set x [expr {$x + $ix}]
+      set y [expr {$y + $iy}]
+    }
+    set count [llength $insts]
+    lappend groups [list [expr {$x / $count}] [expr {$y / $count}] $insts]
+  }
+  return $groups
+}
+
+# Flops of a group in the direction of travel
+proc group_flops {group direction} {
+  set by_x [lsort -integer -index 1 [lmap inst [lindex $group 2] { list $inst [lindex [$inst getLocation] 0] }]]
+  if {$direction < 0} { set by_x [lreverse $by_x] }
+  return [lmap entry $by_x { lindex $entry 0 }]
+}
+
+proc count_flops {groups} {
+  set count 0
+  foreach group $groups { incr count [llength [lindex $group 2]] }
+  return $count
+}
+
+# Groups split into those that hold the first half of the flops from the
+# south and the rest
+proc split_by_count {groups parts} {
+  set total [count_flops $groups]
+  set result [lrepeat $parts {}]
+  set taken 0
+  foreach group [lsort -real -index 1 $groups] {
+    set part [expr {min($parts - 1, $taken * $parts / $total)}]
+    lset result $part [concat [lindex $result $part] [list $group]]
+    incr taken [llength [lindex $group 2]]
+  }
+  return $result
+}
 
 # Each chain starts and ends at the west edge, next to the scan ports: it
 # runs east through the lower half of its band and back west through the
 # upper half.
-proc snake {flops} {
-  set by_y [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[$inst getLocation] }]]
-  set half [expr {[llength $by_y] / 2}]
-  set outward [lsort -integer -index 1 [lmap entry [lrange $by_y 0 [expr {$half - 1}]] { list [lindex $entry 0] [lindex $entry 1] }]]
-  set back [lsort -integer -decreasing -index 1 [lmap entry [lrange $by_y $half end] { list [lindex $entry 0] [lindex $entry 1] }]]
-  return [lmap entry [concat $outward $back] { lindex $entry 0 }]
+proc snake {groups} {
+  lassign [split_by_count $groups 2] lower upper
+  set order {}
+  foreach group [lsort -real -index 0 $lower] { lappend order {*}[group_flops $group 1] }
+  foreach group [lsort -real -decreasing -index 0 $upper] { lappend order {*}[group_flops $group -1] }
+  return $order
 }
 
 # Chain 0 holds the ring clock's flops alone. The core's flops are shared
-# out over bands of equal count, from south to north.
-set order [list [snake $ring_flops]]
-set by_y [lsort -integer -index 1 [lmap inst $core_flops { list $inst [lindex [$inst getLocation] 1] }]]
-set bands [expr {$chains - 1}]
-for {set band 0} {$band < $bands} {incr band} {
-  set first [expr {$band * [llength $by_y] / $bands}]
-  set last  [expr {($band + 1) * [llength $by_y] / $bands - 1}]
-  lappend order [snake [lmap entry [lrange $by_y $first $last] { lindex $entry 0 }]]
+# out over bands of about equal count, from south to north.
+set order [list [snake [gate_groups $ring_flops]]]
+foreach band [split_by_count [gate_groups $core_flops] [expr {$chains - 1}]] {
+  lappend order [snake $band]
 }
 
 # --------------------------------------------------------------------------
