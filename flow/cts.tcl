@@ -135,7 +135,9 @@ buffer_ports -inputs
 
 # Hold is repaired 15 ps past its limit, for what routing and extraction
 # take back.
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -skip_pin_swap
+set_dont_use $delay_cells
 
 # --------------------------------------------------------------------------
 # Legal placement

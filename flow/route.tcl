@@ -120,7 +120,9 @@ repair_timing -setup -skip_pin_swap
 # port that switches must keep.
 buffer_ports -inputs
 
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10 -skip_pin_swap
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion.rpt

@@ -44,6 +44,10 @@ set fast_liberty_files [lmap lib $liberty_files { string map {_SS_ _FF_} $lib }]
 # Repair may size the scan flops but adds no flops, gates or small cells.
 set dont_use {DFFHQx4_* DFFL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Hold repair may use the delay cells, which the small-cell pattern above
+# bars. One of them takes the place of two or three buffers.
+set delay_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+
 # --------------------------------------------------------------------------
 # Layers
 # --------------------------------------------------------------------------
