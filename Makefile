@@ -73,12 +73,20 @@ test: cases-check signoff-function ci-flow equivalence early check_floorplan
 # --------------------------------------------------------------------------
 
 START_CELLS ?= $(BUILD)/scan.def
-IDLE_POWER  ?= $(VERIFY)/power/idle.json
-FULL_POWER  ?= $(VERIFY)/power/workload.json
 LATENCY_LOG ?= $(VERIFY)/latency.log
 OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power latency
 
-.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power latency latency-run
+# Sign-off power runs over the bench's idle and workload windows, each with
+# its power/instances.tsv beside its report.json
+IDLE_POWER      ?= $(SIGNOFF_OUT)/idle/report.json
+FULL_POWER      ?= $(SIGNOFF_OUT)/olt/report.json
+POWER_REPORT    ?= $(FULL_POWER)
+POWER_INSTANCES ?= $(dir $(POWER_REPORT))power/instances.tsv
+POWER_NETLIST   ?= $(BUILD)/final.def
+LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS     := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
+
+.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(NETLIST)
@@ -89,9 +97,13 @@ clock-gating:
 start-utilization:
 	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS)
 
-# Either report may also be a sign-off report.json.
-idle-power: $(filter $(VERIFY)/power/%,$(IDLE_POWER) $(FULL_POWER))
-	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER)
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS)
+
+# Standard-cell power by class, the clock network traced in the layout
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_REPORT) --instances $(POWER_INSTANCES) \
+	  --netlist $(POWER_NETLIST) $(LAYOUT_LEFS)
 
 latency: $(if $(filter $(VERIFY)/latency.log,$(LATENCY_LOG)),latency-run)
 	$(PYTHON) scripts/latency.py $(LATENCY_LOG)
@@ -137,7 +149,10 @@ bad-inputs:
 	$(call expect_failure,clock-gating NETLIST=$(BAD)/clock_gating.v)
 	$(call expect_failure,vt-share NETLIST=$(BAD)/vt_share.v)
 	$(call expect_failure,start-utilization START_CELLS=$(BAD)/scan.def)
-	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated.json FULL_POWER=$(FULL_POWER))
+	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated/idle/report.json \
+	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json)
+	$(call expect_failure,power-breakdown POWER_REPORT=tests/cases/idle_power_ungated/full/report.json \
+	  POWER_INSTANCES=tests/cases/power_breakdown_short_line.tsv)
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
 

@@ -5,40 +5,66 @@
 # ==========================================================================
 
 import argparse
-import json
+import os
 import sys
+
+from power_breakdown import AGREEMENT, BreakdownError, read_instances, read_lef, read_report, standard_cell_mw
 
 LIMIT_PCT = 15.0
 
 
-def cell_power_mw(path):
-    """Standard-cell power of a sign-off report.json or a report_power JSON."""
-    with open(path) as report:
-        data = json.load(report)
-    if "figures" in data:
-        figures = data["figures"]
-        return figures["power_mw"] - figures["macro_power_mw"] - figures.get("pad_power_mw", 0.0)
-    return 1000.0 * (data["Total"]["total"] - data["Macro"]["total"] - data["Pad"]["total"])
+def run_power(report, instances, cells):
+    """Standard-cell power of one sign-off run, its window and its layout."""
+    data = read_report(report)
+    figures = data["figures"]
+    table_mw = 0.0
+    for instance, cell, internal, switching, leakage, total in read_instances(instances):
+        if cell not in cells:
+            raise BreakdownError(f"cell {cell} of {instance} is in no LEF")
+        if cells[cell]["class"] != "BLOCK":
+            table_mw += 1000.0 * total
+    power_mw = standard_cell_mw(figures)
+    if abs(table_mw - power_mw) > AGREEMENT * max(power_mw, 1e-9):
+        raise BreakdownError(f"{instances} adds up to {table_mw:.3f} mW of standard cells, {report} gives {power_mw:.3f}")
+
+    inputs = data.get("inputs")
+    layouts = [digest for path, digest in inputs.items() if path.endswith(".def")] if isinstance(inputs, dict) else []
+    if len(layouts) != 1:
+        raise BreakdownError(f"{report} names {len(layouts)} layouts, expected one")
+    if not isinstance(figures.get("workload_ns"), (int, float)):
+        raise BreakdownError(f"{report} has no figure workload_ns")
+    return power_mw, figures["workload_ns"], layouts[0]
 
 
 def main():
     parser = argparse.ArgumentParser(description="Idle standard-cell power as a share of the full-load figure.")
-    parser.add_argument("idle", help="power report of the idle window")
-    parser.add_argument("full", help="power report of the workload window")
+    parser.add_argument("idle", help="report.json of the sign-off power run over the idle window")
+    parser.add_argument("full", help="report.json of the sign-off power run over the workload window")
+    parser.add_argument("--idle-instances", help="its power/instances.tsv (default: beside the report)")
+    parser.add_argument("--full-instances", help="its power/instances.tsv (default: beside the report)")
+    parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros, once a file")
     args = parser.parse_args()
 
+    def beside(report):
+        return os.path.join(os.path.dirname(report), "power", "instances.tsv")
+
     try:
-        idle, full = cell_power_mw(args.idle), cell_power_mw(args.full)
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        print(f"FAIL  idle power: cannot run, {type(error).__name__} {error}")
+        cells = read_lef(args.lef)
+        idle, idle_ns, idle_layout = run_power(args.idle, args.idle_instances or beside(args.idle), cells)
+        full, full_ns, full_layout = run_power(args.full, args.full_instances or beside(args.full), cells)
+    except BreakdownError as error:
+        print(f"FAIL  idle power: cannot run, {error}")
         return 1
-    if full <= 0.0 or idle < 0.0:
-        print(f"FAIL  idle power: cannot run, {idle:.3f} mW idle and {full:.3f} mW full load")
+    if idle_layout != full_layout:
+        print("FAIL  idle power: cannot run, the two reports judge different layouts")
+        return 1
+    if full <= 0.0:
+        print(f"FAIL  idle power: cannot run, {full:.3f} mW at full load")
         return 1
 
     share = 100.0 * idle / full
-    print(f"      idle {idle:8.3f} mW  {args.idle}")
-    print(f"      full {full:8.3f} mW  {args.full}")
+    print(f"      idle {idle:8.3f} mW over {idle_ns:8.0f} ns  {args.idle}")
+    print(f"      full {full:8.3f} mW over {full_ns:8.0f} ns  {args.full}")
     print(f"FIGURE idle_power_pct {share:.1f}")
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     print(f"{verdict}  idle power {share:.1f}% of full load (limit {LIMIT_PCT:g}%)")
