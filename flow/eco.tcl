@@ -12,51 +12,47 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # --------------------------------------------------------------------------
-# Long scan-enable nets
+# Scan-enable slew on extracted wires
 # --------------------------------------------------------------------------
 
 # Scan enable is constant in both modes, so no repair times its tree, and
-# the tree is kept as placement built it. Sign-off reads up to 353 ps at the
-# far end of its longest net (limit 320 ps), where this tool's timer reads
-# 164 ps. Every driver in the tree whose net spans more than 60 um grows to
-# at least BUFx6f, which keeps such a net near 150 ps at sign-off.
-set long_span 60.0
-set strong    BUFx6f_ASAP7_75t_R
-set weak      {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+# the tree is kept as placement built it. The timer gives a net under case
+# analysis no slew at all (140 ps where sign-off reads 333), so the case is
+# lifted here and the tree is read on extracted wires. Every driver with a
+# load above 90% of the SS libraries' limit of 320 ps grows to BUFx12f,
+# which took the worst such load from 341 to 273 ps.
+set slew_limit 320.0
+set strong     BUFx12f_ASAP7_75t_R
 
-proc net_span {net} {
-  global dbu
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
-}
-
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/route.spef
+read_spef $build_dir/route.spef
+unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 
 set resized {}
 set nets [list [[$block findBTerm scan_en] getNet]]
 while {[llength $nets]} {
   set nets [lassign $nets net]
+  set worst 0.0
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    lappend nets $output
-    set master [[$inst getMaster] getName]
-    if {$master ni $weak || [net_span $output] <= $long_span} continue
-    unset_dont_touch [get_cells [$inst getName]]
-    replace_cell [get_cells [$inst getName]] $strong
-    set_dont_touch [get_cells [$inst getName]]
-    lappend resized [format "%-16s %-20s %-20s %6.1f um" [$inst getName] $master $strong [net_span $output]]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
   }
+  if {$driver eq "" || $worst < 0.9 * $slew_limit} continue
+  set master [[$driver getMaster] getName]
+  if {$master eq $strong} continue
+  unset_dont_touch [get_cells [$driver getName]]
+  replace_cell [get_cells [$driver getName]] $strong
+  set_dont_touch [get_cells [$driver getName]]
+  lappend resized [format "%-16s %-20s %-20s %6.1f ps" [$driver getName] $master $strong $worst]
 }
 
 set report [open $build_dir/reports/eco_resized.txt w]

@@ -25,9 +25,13 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   report_checks -scene $scene -path_delay min -group_path_count 10 -sort_by_slack \
     -format full_clock_expanded -digits 1 > $build_dir/reports/final_hold_$scene.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_tns -min -digits 1
 report_design_area
+
+# The timer gives the nets of scan enable no slew while its case analysis
+# holds, so the limits are checked with the case lifted.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
