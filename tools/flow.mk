@@ -11,7 +11,7 @@ RTL        := $(sort $(wildcard rtl/*.sv))
 SDC        := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture
+.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture cell_classes
 .DELETE_ON_ERROR:
 
 synth:         $(BUILD)/synth.v
@@ -89,3 +89,14 @@ $(BUILD)/final.png: flow/draw.tcl $(BUILD)/final.def
 
 check_floorplan: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --start $(BUILD)/scan.def $(BUILD)/placed.def
+
+# Cells of each stage database by the step that added them
+CLASS_STAGES := scan placed cts global_route final
+
+cell_classes: $(foreach stage,$(CLASS_STAGES),$(BUILD)/$(stage).odb) scripts/cell_classes.tcl
+	rm -f $(BUILD)/reports/cell_classes.txt
+	for stage in $(CLASS_STAGES); do \
+	  CELL_DB=$(BUILD)/$$stage.odb CELL_NETLIST=$(BUILD)/synth.v CELL_REPORT=$(BUILD)/reports/cell_classes.txt \
+	    $(LAYOUT_RUN) -log $(LOGS)/cell_classes_$$stage.log scripts/cell_classes.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/reports/cell_classes.txt
