@@ -24,11 +24,14 @@ r02c  RTL fixes, setup repair  placement       +35.8      0.0        +10.8      
 r03a  first routing            detailed route  +63.2 (s)  0.0        +12.0 (s)  0          6 + 1 short  11,143
 r03b  frozen RTL, row gap      sign-off        +25.9 (s)  0.0        not kept   0          0 (router)   not read
 r04   ECO on scan enable       sign-off        +25.8 (s)  0.0        +9.8 (s)   0          0            11,250
+r05   gates sized, chains      sign-off        +50.5 (s)  0.0        +12.3 (s)  0          0 (router)   10,334
+      by gate, fewer buffers
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
 every corner; the others are the flow's own estimates. Records: r01, r02
-(three placements), r03 (first routing, first whole sign-off and the ECO)
-and r04 (whole sign-off of the ECO layout) in this folder. The main
+(three placements), r03 (first routing, first whole sign-off and the ECO),
+r04 (whole sign-off of the ECO layout) and r05 (cell growth through the
+layout, with sign-off of slack, electrical and clocks) in this folder. The main
 sign-off figures of the latest recorded run are in runs/signoff.csv,
 written by the sign-off command.
