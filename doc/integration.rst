@@ -21,7 +21,7 @@ time and power the block.
 Every revision is delivered as the views in the following table, built by
 ``make handoff`` from the revision's finished layout. The timing figures in
 these notes come from the views of the base revision on the layout that the
-whole sign-off r04 judged (run record r20).
+whole sign-off r04 judged (run record r07).
 
 ======================  ==========================================================
 View                    Contents
@@ -202,7 +202,7 @@ early, to match the block's own timing. The following notes apply as well.
 * ``scan_en`` and ``scan_in`` have no arcs, because ``func`` holds them low.
 
 At each corner the models' port arcs were compared with the block's own
-timing on its netlist, SPEF and SDC, and agree within 8 ps (run record r20).
+timing on its netlist, SPEF and SDC, and agree within 8 ps (run record r07).
 The largest differences, all at SS, are 4.9 ps on setup, 3.9 ps on hold
 and 7.3 ps on clock to output. The last is on the issue link outputs, whose
 10 fF load falls between the model's table points of 5.8 and 46 fF.

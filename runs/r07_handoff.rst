@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. r20_handoff.rst
+.. r07_handoff.rst
 .. Hand-off views of the base revision, read back
 .. ==========================================================================
 
 =========================================
-r20: Hand-off views of the base revision
+r07: Hand-off views of the base revision
 =========================================
 
 1. Run
@@ -42,7 +42,7 @@ outputs of the receive units' full adders, 17 other full-adder outputs and
 and SDC, with OpenSTA, is given in the following table beside r04's.
 
 =======  ====================  ====================  ====================
-Corner   Setup, r20 (ps)       Setup, r04 (ps)       Hold, r20 (ps)
+Corner   Setup, r07 (ps)       Setup, r04 (ps)       Hold, r07 (ps)
 =======  ====================  ====================  ====================
 SS       +25.0                 +25.8                 +36.8
 TT       +190.0                +193.6                +21.3
