@@ -47,7 +47,23 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // Response output
    logic                result_push;
    logic [127:0]        result_push_result;
-@@ -364,6 +379,7 @@
+@@ -244,6 +259,7 @@
+   logic                any_quarantine_next;
+   logic                result_checking;
+   logic [3:0]          bank_clk;
++  logic                allocator_clk;
+   logic                allocator_wake;
+   logic [3:0]          issue_wake;
+   logic                result_wake;
+@@ -336,6 +352,7 @@
+     .test_enable               (scan_en),
+     .wake                      (allocator_wake),
+     .bank_clk                  (bank_clk),
++    .common_clk                (allocator_clk),
+     .init_active               (init_active),
+     .now                       (now),
+     .reuse_age                 (reuse_age),
+@@ -407,6 +424,7 @@
        .reissue_write  (reissue_write),
        .reissue_index  (reissue_index),
        .reissue_word_s (reissue_word_s),
@@ -55,7 +71,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
        .scanner_claim  (scanner_claim[b]),
        .scanner_index  (scanner_index),
        .alloc_write    (alloc_write[b]),
-@@ -460,6 +476,7 @@
+@@ -509,6 +527,7 @@
      .response_status    (result_push_status),
      .release_valid      (result_release),
      .release_ctx        (result_release_ctx),
@@ -63,7 +79,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .release_quarantine (result_release_quarantine),
      .crc_push           (crc_push),
      .crc_ctx            (crc_ctx),
-@@ -561,6 +578,7 @@
+@@ -616,6 +635,7 @@
      .bank_read         (reissue_read),
      .bank_write        (reissue_write),
      .write_word_s      (reissue_word_s),
@@ -71,7 +87,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .bank_data         (reissue_data),
      .bank_word_a       (word_a),
      .bank_word_b       (word_b),
-@@ -568,6 +586,13 @@
+@@ -623,6 +643,13 @@
      .bank_word_s       (word_s),
      .query_ctx         (reissue_query_ctx),
      .query_allocated   (reissue_query_allocated),
@@ -85,7 +101,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .queue_space       (queue_space),
      .queue_claim       (reissue_queue_claim),
      .queue_write       (reissue_queue_write),
-@@ -580,6 +605,10 @@
+@@ -635,6 +662,10 @@
      .abandon_status    (abandon_push_status),
      .abandon_mark      (abandon_mark),
      .abandon_ctx       (abandon_ctx),
@@ -96,12 +112,13 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .under_reissue     (under_reissue),
      .under_reissue_ctx (under_reissue_ctx),
      .waiting           (reissue_waiting),
-@@ -587,6 +616,21 @@
-     .count_timeout     (count_timeout)
+@@ -644,6 +675,22 @@
+     .queue_wake        (reissue_queue_wake)
    );
  
 +  olt_outstanding_count u_outstanding_count (
 +    .clk             (clk),
++    .unit_clk        (allocator_clk),
 +    .reset           (reset),
 +    .alloc_push      (alloc_queue_write),
 +    .complete        (result_release),
@@ -118,7 +135,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // ------------------------------------------------------------------------
    // Registers and ring
    // ------------------------------------------------------------------------
-@@ -603,6 +647,12 @@
+@@ -662,6 +709,12 @@
      .ring_error         (ring_error),
      .map_index          (map_index),
      .map_entry          (map_entry),
@@ -131,7 +148,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .cfg_timeout        (cfg_timeout),
      .cfg_retry_limit    (cfg_retry_limit),
      .cfg_time_prescale  (cfg_time_prescale),
-@@ -614,7 +664,8 @@
+@@ -673,7 +726,8 @@
      .count_crc_error    (count_crc_error),
      .count_stale        (count_stale),
      .count_crc_drop     (count_crc_drop),
@@ -144,7 +161,31 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
 diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
 --- a/rtl/olt_allocator.sv
 +++ b/rtl/olt_allocator.sv
-@@ -173,7 +173,7 @@
+@@ -9,6 +9,7 @@
+   input  logic                test_enable,
+   input  logic                wake,
+   output logic [3:0]          bank_clk,
++  output logic                common_clk,
+   input  logic                init_active,
+   input  logic [15:0]         now,
+   input  logic [4:0]          reuse_age,
+@@ -122,12 +123,13 @@
+   // Each bank has its own gate, which is open while a staged slot is not
+   // ready, and whenever wake announces work from another unit. The common
+   // gate covers the choice, the counts and the state queries, and follows
+-  // the bank gates a cycle longer for the quarantine flag.
++  // the bank gates a cycle longer for the quarantine flag. Its clock also
++  // drives the counts per target, which change with the outstanding count
++  // or at a reissue push, both announced on wake.
+   logic [3:0] bank_idle;
+   logic [3:0] bank_open;
+   logic       common_idle;
+   logic       common_open;
+-  logic       common_clk;
+ 
+   assign common_idle = (&bank_idle) & ~(|bank_open);
+ 
+@@ -209,7 +211,7 @@
    assign bank_write   = grant;
    assign write_word_a = stage_key[63:0];
    assign write_word_b = stage_key[127:64];
@@ -156,7 +197,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
 diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
 --- a/rtl/olt_bank.sv
 +++ b/rtl/olt_bank.sv
-@@ -18,6 +18,7 @@
+@@ -19,6 +19,7 @@
    input  logic        reissue_write,
    input  logic [7:0]  reissue_index,
    input  logic [31:0] reissue_word_s,
@@ -164,7 +205,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
  
    input  logic        scanner_claim,
    input  logic [7:0]  scanner_index,
-@@ -69,7 +70,9 @@
+@@ -70,7 +71,9 @@
    logic        enable_key;
    logic        enable_c;
    logic        enable_s;
@@ -174,7 +215,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    logic [31:0] write_data_s;
  
    assign address = ({8{select_init}}     & init_index)
-@@ -80,11 +83,16 @@
+@@ -81,11 +84,16 @@
                   | ({8{select_prefetch}} & prefetch_index);
  
    assign enable_key = select_alloc | (select_reissue & reissue_read);
@@ -192,7 +233,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    // Init writes zero
    assign write_data_s = ({32{select_alloc}} & alloc_word_s)
                        | ({32{select_reissue}} & reissue_word_s);
-@@ -114,9 +122,9 @@
+@@ -115,9 +123,9 @@
    olt_sram_256x64 u_sram_c (
      .clk        (clk),
      .enable     (enable_c),
@@ -207,7 +248,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
 diff -ruN a/rtl/olt_outstanding_count.sv b/rtl/olt_outstanding_count.sv
 --- a/rtl/olt_outstanding_count.sv
 +++ b/rtl/olt_outstanding_count.sv
-@@ -0,0 +1,60 @@
+@@ -0,0 +1,69 @@
 +// ==========================================================================
 +// olt_outstanding_count.sv
 +// Outstanding lookups per coprocessor
@@ -215,6 +256,7 @@ diff -ruN a/rtl/olt_outstanding_count.sv b/rtl/olt_outstanding_count.sv
 +
 +module olt_outstanding_count (
 +  input  logic             clk,
++  input  logic             unit_clk,
 +  input  logic             reset,
 +
 +  input  logic [3:0]       alloc_push,
@@ -234,7 +276,9 @@ diff -ruN a/rtl/olt_outstanding_count.sv b/rtl/olt_outstanding_count.sv
 +  // Counters
 +  // ------------------------------------------------------------------------
 +
-+  // A move to the same target adds and takes one, so it changes nothing.
++  // On the allocator's common gate, which is open in every cycle that
++  // changes the outstanding count and at every reissue push. A move to the
++  // same target adds and takes one, so it changes nothing.
 +  logic [3:0][1:0] up;
 +  logic [3:0][1:0] down;
 +
@@ -244,7 +288,7 @@ diff -ruN a/rtl/olt_outstanding_count.sv b/rtl/olt_outstanding_count.sv
 +                   + 2'(abandon & (abandon_target == 2'(k)))
 +                   + 2'(move & (move_from == 2'(k)));
 +
-+    always_ff @(posedge clk) begin
++    always_ff @(posedge unit_clk) begin
 +      if (reset)
 +        count[k] <= 11'd0;
 +      else
@@ -257,10 +301,16 @@ diff -ruN a/rtl/olt_outstanding_count.sv b/rtl/olt_outstanding_count.sv
 +  // ------------------------------------------------------------------------
 +
 +  logic [12:0] total;
++  logic        change;
 +
-+  assign total = 13'(count[0]) + 13'(count[1]) + 13'(count[2]) + 13'(count[3]);
++  assign total  = 13'(count[0]) + 13'(count[1]) + 13'(count[2]) + 13'(count[3]);
++  assign change = (|alloc_push) | complete | abandon | move;
 +
 +  sum_matches_outstanding: assert property (@(posedge clk) disable iff (reset) total == 13'(outstanding));
++
++  // The edge that ends a cycle with an update must pass the gate. Its
++  // pulse shows at the falling edge after it.
++  clock_runs_at_change: assert property (@(negedge clk) disable iff (reset) $past(~reset & change) |-> unit_clk);
 +
 +  for (genvar k = 0; k < 4; k++) begin : g_check
 +    no_underflow: assert property (@(posedge clk) disable iff (reset) 12'(count[k]) + 12'(up[k]) >= 12'(down[k]));
@@ -279,7 +329,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  // ==========================================================================
  
  module olt_registers (
-@@ -17,6 +17,12 @@
+@@ -19,6 +19,12 @@
    output logic        ring_error,
    input  logic [7:0]  map_index,
    output logic [5:0]  map_entry,
@@ -292,7 +342,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    output logic [15:0] cfg_timeout,
    output logic [3:0]  cfg_retry_limit,
    output logic [2:0]  cfg_time_prescale,
-@@ -28,7 +34,8 @@
+@@ -30,7 +36,8 @@
    input  logic        count_crc_error,
    input  logic        count_stale,
    input  logic        count_crc_drop,
@@ -302,7 +352,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  );
  
    // Register map
-@@ -39,9 +46,11 @@
+@@ -41,9 +48,11 @@
    localparam logic [9:0]  ADDRESS_MAX_RESULT_AGE = 10'h004;
    localparam logic [9:0]  ADDRESS_OUTSTANDING    = 10'h017;
    localparam logic [5:0]  COUNTER_PAGE           = 6'h01;
@@ -315,7 +365,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    localparam int          COUNTERS               = 7;
  
    logic        request_seen;
-@@ -55,7 +64,9 @@
+@@ -57,7 +66,9 @@
    logic [15:0] access_data;
  
    logic        table_map_hit;
@@ -325,7 +375,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    logic        mapped;
    logic        writable;
    logic        access_error;
-@@ -67,6 +78,8 @@
+@@ -69,6 +80,8 @@
    logic [2:0]  time_prescale;
    logic [8:0]  max_result_age;
    logic [5:0]  table_map [256];
@@ -334,8 +384,8 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  
    logic [COUNTERS-1:0] count_pulse;
    logic [31:0]         counter [COUNTERS];
-@@ -115,8 +128,10 @@
-   end
+@@ -153,8 +166,10 @@
+   // ------------------------------------------------------------------------
  
    // Address decode and read
 -  assign table_map_hit = access_address[9:8] == TABLE_MAP_PAGE;
@@ -347,7 +397,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  
    always_comb begin
      read_value = '0;
-@@ -125,8 +140,13 @@
+@@ -163,8 +178,13 @@
      if (table_map_hit) begin
        read_value[5:0] = table_map[access_address[7:0]];
        writable        = 1'b1;
@@ -361,14 +411,14 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
      end else begin
        case (access_address)
          ADDRESS_ID: begin
-@@ -219,6 +239,27 @@
+@@ -257,6 +277,28 @@
  
    assign map_entry = table_map[map_index];
  
 +  // Replica map
 +  for (genvar i = 0; i < 256; i++) begin : g_replica_map
 +    localparam logic [7:0] INDEX = 8'(i);
-+    always_ff @(posedge clk) begin
++    always_ff @(posedge unit_clk) begin
 +      if (reset)
 +        replica_map[i] <= 4'd0;
 +      else if (write_strobe & replica_map_hit & (access_address[7:0] == INDEX))
@@ -377,7 +427,8 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
 +  end
 +
 +  // The ring and the reissue unit share one read port. The ring has it in
-+  // the cycle of its access, and the reissue unit's lookup waits.
++  // the cycle of its access, and the reissue unit's lookup waits. The port
++  // and its arbitration need no edge of this gate.
 +  assign replica_busy       = busy & replica_map_hit;
 +  assign replica_read_index = replica_busy ? access_address[7:0] : replica_table;
 +  assign replica_entry      = replica_map[replica_read_index];
@@ -400,7 +451,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
  // ==========================================================================
  
  module olt_reissue (
-@@ -27,6 +27,7 @@
+@@ -29,6 +29,7 @@
    output logic                bank_read,
    output logic                bank_write,
    output logic [31:0]         write_word_s,
@@ -408,7 +459,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
  
    input  logic [3:0]          bank_data,
    input  logic [3:0][63:0]    bank_word_a,
-@@ -37,6 +38,14 @@
+@@ -39,6 +40,14 @@
    output logic [9:0]          query_ctx,
    input  logic                query_allocated,
  
@@ -423,7 +474,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    input  logic [3:0]          queue_space,
    output logic [3:0]          queue_claim,
    output logic [3:0]          queue_write,
-@@ -51,6 +60,10 @@
+@@ -53,6 +62,10 @@
  
    output logic                abandon_mark,
    output logic [9:0]          abandon_ctx,
@@ -434,7 +485,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    output logic                under_reissue,
    output logic [9:0]          under_reissue_ctx,
    output logic                waiting,
-@@ -148,11 +161,12 @@
+@@ -184,11 +197,12 @@
    // Control
    // ------------------------------------------------------------------------
  
@@ -452,7 +503,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    } state_t;
  
    state_t      state;
-@@ -165,19 +179,36 @@
+@@ -201,19 +215,37 @@
    logic        live;
    logic        at_limit;
    logic        reissue;
@@ -475,6 +526,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  logic [3:0]      home_bit;
 +  logic [3:0]      candidates;
 +  logic [3:0]      candidates_next;
++  logic [3:0][3:0] fewer_now;
 +  logic [3:0][3:0] fewer;
 +  logic [3:0]      eligible;
 +  logic [3:0]      winner;
@@ -489,7 +541,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    logic [3:0]  word_local_table;
    logic [5:0]  word_generation;
    logic [3:0]  word_retry;
-@@ -187,6 +218,7 @@
+@@ -223,6 +255,7 @@
    assign key_high         = bank_word_c[work_ctx[9:8]][63:32];
    assign tag              = bank_word_c[work_ctx[9:8]][23:8];
    assign word_target      = bank_word_c[work_ctx[9:8]][7:6];
@@ -497,7 +549,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    assign word_local_table = bank_word_c[work_ctx[9:8]][5:2];
    assign word_generation  = bank_word_s[work_ctx[9:8]][15:10];
    assign word_retry       = bank_word_s[work_ctx[9:8]][9:6];
-@@ -200,14 +232,15 @@
+@@ -236,14 +269,15 @@
  
    // The next entry starts in the cycle of the write. Claims never depend on
    // the read data, which arrives late.
@@ -513,9 +565,9 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  assign lookup_done = (state == LOOKUP) & ~replica_busy;
 +  assign go_write    = (state == WAIT) & (|(candidates_next & queue_space)) & ~result_claim_next[work_ctx[9:8]];
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge unit_clk) begin
      if (reset) begin
-@@ -221,7 +254,12 @@
+@@ -257,7 +291,12 @@
          end
          READ: begin
            if (checking) begin
@@ -529,7 +581,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
            end
          end
          WAIT: begin
-@@ -230,7 +268,7 @@
+@@ -266,7 +305,7 @@
            end
          end
          default: begin
@@ -538,7 +590,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
              state <= WAIT;
            end else begin
              state <= go_read ? READ : IDLE;
-@@ -255,9 +293,74 @@
+@@ -291,9 +330,76 @@
        target      <= word_target;
        retry       <= word_retry + 4'd1;
        generation  <= word_generation + 6'd1;
@@ -559,7 +611,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  assign replica_hit   = replica_write & (replica_address == table_id);
 +  assign replicas_next = replica_hit ? replica_data : replicas;
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge unit_clk) begin
 +    if (lookup_done) begin
 +      replicas <= replica_entry;
 +    end else begin
@@ -576,17 +628,19 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  // ------------------------------------------------------------------------
 +
 +  // The count comparisons are registered, so the choice sees the counts of
-+  // a cycle before.
++  // a cycle before. This gate is open in the cycle before every push.
 +  for (genvar k = 0; k < 4; k++) begin : g_fewer
 +    for (genvar j = 0; j < 4; j++) begin : g_other
 +      if (j != k) begin : g_pair
 +        logic below;
-+        always_ff @(posedge clk) begin
-+          below <= target_count[k] < target_count[j];
++        assign fewer_now[k][j] = target_count[k] < target_count[j];
++        always_ff @(posedge unit_clk) begin
++          below <= fewer_now[k][j];
 +        end
 +        assign fewer[k][j] = below;
 +      end else begin : g_self
-+        assign fewer[k][j] = 1'b0;
++        assign fewer_now[k][j] = 1'b0;
++        assign fewer[k][j]     = 1'b0;
 +      end
 +    end
 +  end
@@ -613,7 +667,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    // ------------------------------------------------------------------------
    // Bank and queue claims
    // ------------------------------------------------------------------------
-@@ -277,19 +380,25 @@
+@@ -313,19 +419,25 @@
        queue_claim <= 4'b0000;
      end else begin
        claim       <= claim_next;
@@ -630,7 +684,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  // Every candidate's queue is claimed. Those that filled in the claim
 +  // cycle drop out of the choice, and with none left the write waits.
 +  assign bank_write   = push;
-   assign write_word_s = {now, generation, retry, work_cause, 5'd0};
+   assign write_word_s = {now, generation, retry, 6'd0};
 -  assign queue_write  = bank_write ? (4'b0001 << target) : 4'b0000;
 +  assign write_word_c = {key[159:128], table_id, flow_tag, new_target, local_table, home};
 +  assign queue_write  = winner;
@@ -643,7 +697,7 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
    // ------------------------------------------------------------------------
    // Abandon and status
    // ------------------------------------------------------------------------
-@@ -301,8 +410,9 @@
+@@ -337,14 +449,17 @@
    assign abandon_status  = {word_retry, word_target, work_cause ? 2'd2 : 2'd1};
    assign abandon_mark    = abandon_push;
    assign abandon_ctx     = work_ctx;
@@ -653,8 +707,18 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +  assign under_reissue     = (state == LOOKUP) | (state == WAIT) | (state == WRITE);
    assign under_reissue_ctx = work_ctx;
  
+   // Work for the next cycle, for the other units' gates. A queue write
+-  // follows WAIT or WRITE for the same target.
++  // follows WAIT or WRITE, into one of the candidates of the next cycle.
++  // The lookup stage and the wait for room keep busy, and with it this
++  // gate, open.
+   assign busy       = (count != 4'd0) | (state != IDLE);
+-  assign queue_wake = under_reissue ? (4'b0001 << target) : 4'b0000;
++  assign queue_wake = ((state == WAIT) | (state == WRITE)) ? candidates_next : 4'b0000;
+ 
    // Asks the result pipeline to leave a response entry free
-@@ -317,4 +427,11 @@
+   always_ff @(posedge unit_clk) begin
+@@ -358,4 +473,14 @@
    assign count_abandon = abandon_push;
    assign count_timeout = bank_write & ~work_cause;
  
@@ -664,12 +728,15 @@ diff -ruN a/rtl/olt_reissue.sv b/rtl/olt_reissue.sv
 +
 +  claimed_queues: assert property (@(posedge clk) disable iff (reset) (state == WRITE) |-> ((candidates & ~queue_claim) == 4'b0000));
 +  one_winner:     assert property (@(posedge clk) disable iff (reset) push |-> $onehot(winner));
++  current_map:    assert property (@(posedge clk) disable iff (reset)
++    ((state == WAIT) | (state == WRITE)) & ~replica_busy |-> replicas == replica_entry);
++  current_counts: assert property (@(posedge clk) disable iff (reset) push |-> fewer == $past(fewer_now));
 +
  endmodule
 diff -ruN a/rtl/olt_result.sv b/rtl/olt_result.sv
 --- a/rtl/olt_result.sv
 +++ b/rtl/olt_result.sv
-@@ -40,6 +40,7 @@
+@@ -42,6 +42,7 @@
  
    output logic                release_valid,
    output logic [9:0]          release_ctx,
@@ -677,7 +744,7 @@ diff -ruN a/rtl/olt_result.sv b/rtl/olt_result.sv
    output logic                release_quarantine,
  
    output logic                crc_push,
-@@ -169,6 +170,7 @@
+@@ -202,6 +203,7 @@
    // A context that was reissued may still have results in flight.
    assign release_valid      = response_push;
    assign release_ctx        = check_ctx;
