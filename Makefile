@@ -96,8 +96,10 @@ vt-share:
 clock-gating:
 	$(PYTHON) scripts/clock_gating.py $(NETLIST)
 
+START_TARGET ?= 49
+
 start-utilization:
-	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS)
+	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS) --target $(START_TARGET)
 
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS)
@@ -162,13 +164,28 @@ bad-inputs:
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The whole layout, the sign-off command on it, then the own checks on the
-# final netlist; both run before the verdict.
-.PHONY: signoff
+# Each level: its layout, the whole sign-off, the power of the bench's idle
+# window by the same analysis, then the own checks on the final netlist.
+# All run before the verdict. SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+IDLE_WINDOW   := -D power_run=test=idle,seed=1 -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run signoff/olt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
+.PHONY: signoff signoff-olt signoff-olt-final
+
+signoff: signoff-olt signoff-olt-final
+
+signoff-olt: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run signoff/olt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
+	signoff run signoff/olt.toml --only power -j $(THREADS) $(IDLE_WINDOW) --out $(SIGNOFF_OUT)/idle; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(BUILD)/final.v; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0
+
+signoff-olt-final: final-gds final-bench
+	signoff run signoff/olt_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olt_final; status=$$?; \
+	signoff run signoff/olt_final.toml --only power -j $(THREADS) $(IDLE_WINDOW) --out $(SIGNOFF_OUT)/final_idle; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(FINAL) NETLIST=$(FINAL)/final.v VERIFY=$(FINAL)/verify \
+	  RTL='$(FINAL_RTL_FILES)' XPROP_RTL='$(FINAL_RTL_FILES)' BENCH_BUILD=$(FINAL)/bench START_TARGET=53 \
+	  IDLE_POWER=$(SIGNOFF_OUT)/final_idle/report.json FULL_POWER=$(SIGNOFF_OUT)/olt_final/report.json; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
 
 # --------------------------------------------------------------------------

@@ -79,6 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description="Cell area of the scan-inserted netlist over the core less macros and halos.")
     parser.add_argument("placed", help="placed DEF, for the core and the macros")
     parser.add_argument("--cells", required=True, help="DEF of the scan-inserted netlist, for the cell area")
+    parser.add_argument("--target", type=float, default=TARGET_PCT, help="planned share in percent (final revision 53)")
     parser.add_argument("--lef-dir", default=LEF_DIR)
     args = parser.parse_args()
 
@@ -119,8 +120,8 @@ def main():
     print(f"      core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(keep_outs)} macros, {free:.0f} um2 free")
     print(f"      cells {area:.0f} um2 in {args.cells}")
     print(f"FIGURE start_utilization_pct {share:.1f}")
-    verdict = "PASS" if abs(share - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
-    print(f"{verdict}  start utilization {share:.1f}% (target {TARGET_PCT:g} +- {TOLERANCE_PCT:g})")
+    verdict = "PASS" if abs(share - args.target) <= TOLERANCE_PCT else "FAIL"
+    print(f"{verdict}  start utilization {share:.1f}% (target {args.target:g} +- {TOLERANCE_PCT:g})")
     return 0 if verdict == "PASS" else 1
 
 
