@@ -63,6 +63,8 @@ $(BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/sc
 	$(LAYOUT_RUN) -log $(LOGS)/place.log flow/place.tcl > /dev/null
 	$(LAYOUT_RUN) -log $(LOGS)/place_review.log tools/place_review.tcl > /dev/null
 
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
+
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 
 $(BUILD)/cts.odb: flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/placed.odb
