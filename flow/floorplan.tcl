@@ -119,12 +119,14 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # --------------------------------------------------------------------------
 
 if {$base_floorplan eq ""} {
-  # Soft blockages keep the placer out of the channel mouths, which the wires
-  # of the macro pins need. Repair and hold buffers may still go there.
+  # Soft blockages keep the placer out of the pin channels and their mouths,
+  # which the wires of the macro pins need. Logic placed inside a channel
+  # sends its wires over the inner macros on M6, which overflowed there.
+  # Repair and hold buffers may still go into the channels.
   set mouth_depth 8.0
   foreach channel_left [list $wide_width [expr {3 * $wide_width + $channel}]] {
     foreach left [list $channel_left [expr {$core_width - $channel_left - $channel}]] {
-      create_blockage -soft -region [list $left $group_height [expr {$left + $channel}] [expr {$group_height + $mouth_depth}]]
+      create_blockage -soft -region [list $left 0 [expr {$left + $channel}] [expr {$group_height + $mouth_depth}]]
     }
   }
 
