@@ -47,7 +47,7 @@
   "bench": {
     "top": "olt_tb",
     "files": [
-      "tb/olt_tb_report.sv",
+      "tb/olt_tb_common.sv",
       "tb/olt_tb_coprocessor.sv",
       "tb/olt_tb_ring.sv",
       "tb/olt_tb.sv"
@@ -68,7 +68,8 @@
       "+test=outstanding +seed=1",
       "+test=latency +seed=1",
       "+test=cases +seed=1",
-      "+test=review +seed=1"
+      "+test=review +seed=1",
+      "+test=protocol +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

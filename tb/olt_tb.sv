@@ -184,11 +184,11 @@ module olt_tb;
   int    seed;
 
   function automatic void fail(input string text);
-    olt_tb_report::fail(test_name, text);
+    olt_tb_common::fail(test_name, text);
   endfunction
 
   function automatic void note(input string text);
-    if (!olt_tb_report::finished)
+    if (!olt_tb_common::finished)
       $display("NOTE %0t ns %s: %s", $realtime, test_name, text);
   endfunction
 
@@ -198,14 +198,16 @@ module olt_tb;
 
   int           buffer_entries  [4];
   logic         accept_issues   [4];
+  logic         return_credits  [4];
   logic         send_results    [4];
   logic [3:0]   hold_banks      [4];
   logic         release_held    [4];
   logic         release_late    [4];
+  logic         discard_held    [4];
   logic         early_credits;
   logic         plan_valid;
   logic [159:0] plan_key;
-  logic [31:0]  plan_word;
+  logic [63:0]  plan_word;
 
   int           sent_total      [4];
   int           sent_duplicate  [4];
@@ -232,10 +234,12 @@ module olt_tb;
       .res_credit      (res_credit[k]),
       .buffer_entries  (buffer_entries[k]),
       .accept_issues   (accept_issues[k]),
+      .return_credits  (return_credits[k]),
       .send_results    (send_results[k]),
       .hold_banks      (hold_banks[k]),
       .release_held    (release_held[k]),
       .release_late    (release_late[k]),
+      .discard_held    (discard_held[k]),
       .early_credits   (early_credits),
       .plan_valid      (plan_valid),
       .plan_key        (plan_key),
@@ -298,7 +302,7 @@ module olt_tb;
     logic [159:0] key;
     logic [7:0]   table_id;
     logic [15:0]  tag;
-    logic [31:0]  plan;
+    logic [63:0]  plan;
     logic         loose;
     logic         from_case;
   } offer_t;
@@ -312,7 +316,7 @@ module olt_tb;
     logic [7:0]   status;
     logic         loose;
     logic         from_case;
-    logic [31:0]  plan;
+    logic [63:0]  plan;
     logic [9:0]   ctx;
     logic [5:0]   gen;
     logic [7:0]   issues;
@@ -328,6 +332,15 @@ module olt_tb;
   int           tag_of_key[logic [159:0]];
   logic [135:0] case_expect[int];
   longint       result_cycle[65536];
+
+  // History of each context since the last core reset
+  logic [5:0]   ctx_generation[CONTEXTS];
+  longint       ctx_issue_cycle[CONTEXTS];
+  bit           ctx_quarantined[CONTEXTS];
+
+  // Outcome of finished lookups, by tag, for the directed sequences
+  logic [7:0]   outcome_status[int];
+  int           outcome_issues[int];
 
   // Register copies, reset with the core
   logic [5:0]   table_map[256];
@@ -366,6 +379,13 @@ module olt_tb;
   bit           watch_bank;
   bit           trace;
 
+  // Spacing of the issues of one context, for the directed sequences
+  bit           watch_ctx;
+  logic [9:0]   watched_ctx;
+  int           spacing_count;
+  longint       spacing_min;
+  longint       spacing_max;
+
   // ------------------------------------------------------------------------
   // Traffic settings
   // ------------------------------------------------------------------------
@@ -401,14 +421,22 @@ module olt_tb;
     return key[127:0] ^ {4{key[159:128]}} ^ {120'd0, entry[5:4], 2'b00, entry[3:0]};
   endfunction
 
-  function automatic logic [31:0] make_plan_word(input int delay, input int lose, input int bad,
+  function automatic logic [63:0] make_plan_word(input int delay, input int lose, input int bad,
                                                  input bit duplicate, input bit keep_late,
                                                  input int duplicate_delay = 0);
-    return {6'(duplicate_delay / 4), keep_late, duplicate, 4'(bad), 4'(lose), 16'(delay)};
+    return {32'h000F_0000, 6'(duplicate_delay / 4), keep_late, duplicate, 4'(bad), 4'(lose), 16'(delay)};
+  endfunction
+
+  // A good copy of the answer to issue number copied (15 for the good one),
+  // sent copy_delay cycles after that issue, or at once when the context is
+  // issued again under the same generation if early is set
+  function automatic logic [63:0] copy_plan_word(input int delay, input int lose, input int bad, input int copied,
+                                                 input int copy_delay, input bit early = 1'b0);
+    return {11'd0, early, 4'(copied), 16'(copy_delay), 6'd0, 1'b0, 1'b1, 4'(bad), 4'(lose), 16'(delay)};
   endfunction
 
   // Outcome of a lookup whose first answers are lost, then bad, then good
-  function automatic void predict(input logic [159:0] key, input logic [5:0] entry, input logic [31:0] plan,
+  function automatic void predict(input logic [159:0] key, input logic [5:0] entry, input logic [63:0] plan,
                                   output logic [127:0] result, output logic [7:0] status);
     int lose;
     int bad;
@@ -447,6 +475,11 @@ module olt_tb;
     ready_seen         = 1'b0;
     lookups.delete();
     tag_of_key.delete();
+    for (int i = 0; i < CONTEXTS; i++) begin
+      ctx_generation[i]  = 6'd0;
+      ctx_issue_cycle[i] = -1;
+      ctx_quarantined[i] = 1'b0;
+    end
   endfunction
 
   // ------------------------------------------------------------------------
@@ -478,7 +511,7 @@ module olt_tb;
     return table_id;
   endfunction
 
-  function automatic logic [31:0] random_plan();
+  function automatic logic [63:0] random_plan();
     int delay;
     int lose;
     int bad;
@@ -568,6 +601,31 @@ module olt_tb;
   // Issue, result and response checks
   // ------------------------------------------------------------------------
 
+  // Cycles from one issue of a context to the next allocation of it, for an
+  // issue whose allocation was two cycles before it at the pins. A context
+  // freed at once waits for the reuse age, a quarantined one for
+  // MAX_RESULT_AGE, both counted in ticks of TIME_PRESCALE + 1 cycles.
+  function automatic longint least_spacing(input bit quarantined);
+    longint ticks;
+    ticks = longint'(cfg_max_result_age[8:5]) + 1;
+    if (quarantined && longint'(cfg_max_result_age) > ticks)
+      ticks = longint'(cfg_max_result_age);
+    return (ticks - 1) * (longint'(cfg_time_prescale) + 1) + 1;
+  endfunction
+
+  function automatic void check_spacing(input logic [9:0] ctx, input longint spacing);
+    longint least;
+    least = least_spacing(ctx_quarantined[ctx]);
+    if (spacing < least)
+      fail($sformatf("ctx %h allocated %0d cycles after its last issue, %s needs %0d", ctx, spacing,
+                     ctx_quarantined[ctx] ? "the quarantine" : "the reuse age", least));
+    if (spacing_count == 0 || spacing < spacing_min)
+      spacing_min = spacing;
+    if (spacing_count == 0 || spacing > spacing_max)
+      spacing_max = spacing;
+    spacing_count++;
+  endfunction
+
   function automatic void check_issue(input int link, input logic [179:0] data);
     logic [159:0] key;
     logic [3:0]   local_table;
@@ -582,7 +640,15 @@ module olt_tb;
     ctx         = data[15:6];
     gen         = data[5:0];
 
+    // Every issue of a context, allocation or reissue, takes the next
+    // generation, and the init pass leaves generation 0
+    if (gen != ctx_generation[ctx] + 6'd1)
+      fail($sformatf("ctx %h issued on link %0d with generation %0d, after generation %0d", ctx, link, gen,
+                     ctx_generation[ctx]));
+    ctx_generation[ctx] = gen;
+
     if (!tag_of_key.exists(key)) begin
+      ctx_issue_cycle[ctx] = cycle;
       fail($sformatf("issue on link %0d (ctx %h gen %0d) for key %h, which no outstanding request has",
                      link, ctx, gen, key));
       return;
@@ -601,6 +667,8 @@ module olt_tb;
       if (check_latency && latency > REQUEST_LATENCY_LIMIT)
         fail($sformatf("tag %h issued %0d cycles after the request, limit %0d", tag, latency,
                        REQUEST_LATENCY_LIMIT));
+      if (watch_ctx && ctx == watched_ctx && ctx_issue_cycle[ctx] >= 0)
+        check_spacing(ctx, cycle - ctx_issue_cycle[ctx]);
     end else begin
       if (!lookup.loose && !lookup.from_case && int'(lookup.issues) > int'(lookup.plan[19:16]) + int'(lookup.plan[23:20]))
         fail($sformatf("tag %h reissued after its good answer was sent within the timeout", tag));
@@ -609,6 +677,7 @@ module olt_tb;
       if (gen != lookup.gen + 6'd1)
         fail($sformatf("tag %h reissued with generation %0d after %0d", tag, gen, lookup.gen));
     end
+    ctx_issue_cycle[ctx] = cycle;
     lookup.ctx = ctx;
     lookup.gen = gen;
     lookup.issues++;
@@ -683,6 +752,9 @@ module olt_tb;
     if (watch_bank && !watched_bank[lookup.ctx[9:8]])
       responses_other_bank++;
 
+    ctx_quarantined[lookup.ctx] = code != 2'd0 || retries != 4'd0;
+    outcome_status[tag] = rsp_status;
+    outcome_issues[tag] = int'(lookup.issues);
     lookups.delete(tag);
     tag_of_key.delete(lookup.key);
   endfunction
@@ -1121,10 +1193,12 @@ module olt_tb;
     for (int k = 0; k < 4; k++) begin
       buffer_entries[k] = 8;
       accept_issues[k]  = 1'b1;
+      return_credits[k] = 1'b1;
       send_results[k]   = 1'b1;
       hold_banks[k]     = 4'b0000;
       release_held[k]   = 1'b0;
       release_late[k]   = 1'b0;
+      discard_held[k]   = 1'b0;
     end
     early_credits = 1'b0;
   endtask
@@ -1161,7 +1235,7 @@ module olt_tb;
   endtask
 
   function automatic void print_figure(input string name, input longint value);
-    if (!olt_tb_report::finished)
+    if (!olt_tb_common::finished)
       $display("FIGURE %s %0d", name, value);
   endfunction
 
@@ -2112,6 +2186,523 @@ module olt_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Run: protocol
+  // ------------------------------------------------------------------------
+  // One directed sequence for each counterexample of the two protocol
+  // models, named after the model and the rule whose absence it shows.
+
+  function automatic void sequence_start(input string name);
+    if (!olt_tb_common::finished)
+      $display("SEQUENCE %0t ns %s", $realtime, name);
+  endfunction
+
+  task automatic offer_one(input logic [3:0] coprocessors, input logic [63:0] plan, input bit loose,
+                           output offer_t offer);
+    table_coprocessors = coprocessors;
+    offer       = random_offer();
+    offer.plan  = plan;
+    offer.loose = offer.loose || loose;
+    offers.push_back(offer);
+  endtask
+
+  // Lookups with one plan, all taken before the task returns
+  task automatic offer_many(input int count, input logic [3:0] coprocessors, input logic [63:0] plan,
+                            input bit loose, input int limit);
+    offer_t offer;
+    int     waited;
+    for (int i = 0; i < count; i++)
+      offer_one(coprocessors, plan, loose, offer);
+    waited = 0;
+    while ((offers.size() > 0 || offering) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d of %0d requests not taken within %0d cycles", offers.size() + int'(offering), count,
+                     limit));
+    wait_cycles(8);
+  endtask
+
+  function automatic bit issued(input logic [15:0] tag);
+    if (lookups.exists(int'(tag)))
+      return lookups[int'(tag)].issues > 0;
+    return outcome_status.exists(int'(tag));
+  endfunction
+
+  task automatic wait_issue(input logic [15:0] tag, input int limit);
+    int waited;
+    waited = 0;
+    while (!issued(tag) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!issued(tag))
+      fail($sformatf("tag %h not issued within %0d cycles", tag, limit));
+  endtask
+
+  task automatic wait_response(input logic [15:0] tag, input int limit);
+    int waited;
+    waited = 0;
+    while (!outcome_status.exists(int'(tag)) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!outcome_status.exists(int'(tag)))
+      fail($sformatf("tag %h not answered within %0d cycles", tag, limit));
+  endtask
+
+  function automatic logic [15:0] issue_of(input logic [15:0] tag);
+    if (lookups.exists(int'(tag)))
+      return {lookups[int'(tag)].ctx, lookups[int'(tag)].gen};
+    return 16'hFFFF;
+  endfunction
+
+  // Core reset that drops whatever a sequence left outstanding. Endpoint
+  // settings for the next sequence are made before it, because credits are
+  // granted from cycle 8.
+  task automatic clean_reset();
+    generator_on = 1'b0;
+    watch_ctx    = 1'b0;
+    core_reset(4);
+    offers.delete();
+    offering = 1'b0;
+    default_traffic();
+    outcome_status.delete();
+    outcome_issues.delete();
+    wait_ready();
+  endtask
+
+  task automatic expect_count(input logic [9:0] address, input logic [31:0] previous, input int added,
+                              input string label);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != previous + 32'(added))
+      fail($sformatf("%s: register %h moved from %0d to %0d, expected %0d more", label, address, previous, value,
+                     added));
+  endtask
+
+  // Every context but one held by lookups whose answers are lost, so that
+  // each new lookup of the given coprocessors lands on the one left
+  task automatic hold_all_but_one(input logic [3:0] coprocessors, output logic [9:0] ctx, output logic [5:0] gen);
+    offer_t offer;
+    offer_many(CONTEXTS - 1, 4'b1111, make_plan_word(10, 15, 0, 1'b0, 1'b0), 1'b1, 4000);
+    offer_one(coprocessors, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+    wait_issue(offer.tag, 400);
+    {ctx, gen} = issue_of(offer.tag);
+    wait_response(offer.tag, 400);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Sequences on one context left free, largest result age
+  // ------------------------------------------------------------------------
+
+  task automatic one_free_context();
+    offer_t      offer;
+    offer_t      first;
+    offer_t      last;
+    logic [9:0]  ctx;
+    logic [5:0]  gen;
+    logic [31:0] stale;
+    logic [31:0] crc_errors;
+    longint      reuse_cycles;
+
+    reg_write(ADDRESS_TIME_PRESCALE, 32'h7);
+    reg_write(ADDRESS_MAX_RESULT_AGE, 32'h1FF);
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    hold_all_but_one(4'b0010, ctx, gen);
+    note($sformatf("ctx %h is the only context left", ctx));
+    reuse_cycles = (longint'(cfg_max_result_age[8:5]) + 1) * (longint'(cfg_time_prescale) + 1);
+    watched_ctx   = ctx;
+    spacing_count = 0;
+    watch_ctx     = 1'b1;
+
+    // A copy of an answer that finds its context staged is stale
+    sequence_start("bank_cycle_staged_slot (olt_bank_cycle FAULT 1)");
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    offer_one(4'b0010, copy_plan_word(10, 0, 0, 15, 200), 1'b0, offer);
+    wait_response(offer.tag, 400);
+    wait_cycles(300);
+    expect_count(ADDRESS_STALE_COUNT, stale, 1, "copy to a staged context");
+
+    // A copy that arrives once the context is allocated again carries the
+    // old generation
+    sequence_start("messages_generation_check (olt_messages FAULT 1)");
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    offer_one(4'b0010, copy_plan_word(10, 0, 0, 15, int'(2 * reuse_cycles) + 50), 1'b0, first);
+    offer_one(4'b0010, make_plan_word(int'(4 * reuse_cycles), 0, 0, 1'b0, 1'b0), 1'b0, last);
+    wait_issue(last.tag, int'(2 * reuse_cycles) + 100);
+    if (issue_of(last.tag) != {ctx, gen + 6'd3})
+      fail($sformatf("second lookup issued as %h, not ctx %h gen %0d", issue_of(last.tag), ctx, gen + 6'd3));
+    wait_response(last.tag, int'(6 * reuse_cycles));
+    expect_count(ADDRESS_STALE_COUNT, stale, 1, "copy to a reused context");
+
+    // A lookup reissued after a CRC failure is quarantined, and a good copy
+    // of its first answer at nearly the largest age is stale
+    sequence_start("messages_quarantine_wait (olt_messages FAULT 7)");
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    reg_read(ADDRESS_CRC_ERROR_COUNT, crc_errors);
+    offer_one(4'b0010, copy_plan_word(10, 0, 1, 0, 3900), 1'b0, first);
+    offer_one(4'b0010, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, last);
+    wait_response(first.tag, 400);
+    wait_issue(last.tag, 8000);
+    wait_response(last.tag, 400);
+    expect_count(ADDRESS_STALE_COUNT, stale, 1, "copy to a quarantined context");
+    expect_count(ADDRESS_CRC_ERROR_COUNT, crc_errors, 1, "copy to a quarantined context");
+
+    // 64 quick reuses, each after the reuse age; a copy of the first answer
+    // is sent at nearly the largest age, or at once when the context comes
+    // back to its generation, which must take longer
+    sequence_start("messages_reuse_age (olt_messages FAULT 5)");
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    offer_one(4'b0010, copy_plan_word(10, 0, 0, 15, 3900, 1'b1), 1'b0, first);
+    wait_issue(first.tag, int'(2 * reuse_cycles) + 100);
+    {ctx, gen} = issue_of(first.tag);
+    spacing_count = 0;
+    for (int i = 0; i < 64; i++)
+      offer_one(4'b0010, make_plan_word((i == 63) ? 100 : 10, 0, 0, 1'b0, 1'b0), 1'b0, last);
+    wait_issue(last.tag, int'(70 * reuse_cycles));
+    if (issue_of(last.tag) != {ctx, gen})
+      fail($sformatf("64th reuse issued as %h, not ctx %h gen %0d", issue_of(last.tag), ctx, gen));
+    wait_response(last.tag, 400);
+    note($sformatf("%0d reuses %0d to %0d cycles apart, reuse age %0d cycles", spacing_count, spacing_min,
+                   spacing_max, reuse_cycles));
+    if (spacing_count != 64 || spacing_max > reuse_cycles + 16)
+      fail($sformatf("%0d reuses up to %0d cycles apart, expected 64 within %0d", spacing_count, spacing_max,
+                     reuse_cycles + 16));
+    expect_count(ADDRESS_STALE_COUNT, stale, 1, "copy after 64 reuses");
+    watch_ctx = 1'b0;
+  endtask
+
+  // Answers from before a core reset arrive during the drain, up to the
+  // largest result age, while requests wait from the first cycle; the first
+  // lookups after the reset take the same contexts and generations
+  task automatic old_answers_after_reset();
+    offer_t offer;
+    int     old;
+
+    sequence_start("messages_drain_length (olt_messages FAULT 3)");
+    reg_write(ADDRESS_MAX_RESULT_AGE, 32'h1FF);
+    reg_write(ADDRESS_TIME_PRESCALE, 32'h7);
+    for (int i = 0; i < 16; i++) begin
+      offer      = random_offer();
+      offer.plan = make_plan_word((i % 3 == 0) ? 30 : (i % 3 == 1) ? 2000 : 4060, 0, 0, 1'b0, 1'b0);
+      offers.push_back(offer);
+    end
+    wait_issue(offer.tag, 200);
+    wait_cycles(2);
+    core_reset(4, 1'b0);
+    delay_min = 1;
+    delay_max = 1;
+    for (int i = 0; i < 32; i++)
+      offers.push_back(random_offer());
+    wait_ready();
+    wait_quiet(6000);
+    old = 0;
+    for (int k = 0; k < 4; k++)
+      old += sent_old[k];
+    if (old != 16)
+      fail($sformatf("%0d answers from before the reset sent, expected 16", old));
+    check_counters("old answers in the drain");
+
+    // Answers just under the largest age: a plain one completes its lookup,
+    // a copy of a reissued lookup's first answer is stale
+    sequence_start("messages_result_age (olt_messages FAULT 4)");
+    reg_write(ADDRESS_MAX_RESULT_AGE, 32'h1FF);
+    reg_write(ADDRESS_TIME_PRESCALE, 32'h7);
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    offer_one(4'b1111, make_plan_word(4060, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+    offer_one(4'b1111, copy_plan_word(10, 0, 1, 0, 4060), 1'b0, offer);
+    wait_quiet(6000);
+    check_counters("answers at the largest age");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Sequences on the reissue unit
+  // ------------------------------------------------------------------------
+
+  // Z's reissue waits for room in coprocessor 0's full queue and holds the
+  // reissue unit. Y's CRC failure queues an entry behind it, Y completes on
+  // a good copy, and Y's context is reused 64 times before Z moves on.
+  task automatic cancelled_entry();
+    offer_t      offer;
+    offer_t      blocker;
+    offer_t      late;
+    offer_t      last;
+    logic [9:0]  ctx;
+    logic [5:0]  gen;
+    logic [15:0] queued[$];
+
+    sequence_start("messages_cancel_at_completion (olt_messages FAULT 6)");
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    offer_one(4'b0001, make_plan_word(10, 0, 1, 1'b0, 1'b0), 1'b0, blocker);
+    for (int i = 0; i < ISSUE_QUEUE_DEPTH; i++) begin
+      offer_one(4'b0001, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+      queued.push_back(offer.tag);
+    end
+    wait_cycles(60);
+    offer_many(CONTEXTS - 2 - ISSUE_QUEUE_DEPTH, 4'b1110, make_plan_word(10, 15, 0, 1'b0, 1'b0), 1'b1, 4000);
+    offer_one(4'b0010, copy_plan_word(10, 0, 1, 0, 30), 1'b1, late);
+    wait_issue(late.tag, 200);
+    {ctx, gen} = issue_of(late.tag);
+    wait_response(late.tag, 200);
+    if (outcome_status.exists(int'(late.tag)) && outcome_status[int'(late.tag)][7:4] != 4'd0)
+      fail($sformatf("tag %h answered with status %h, its reissue was not held back", late.tag,
+                     outcome_status[int'(late.tag)]));
+    for (int i = 0; i < 64; i++)
+      offer_one(4'b0010, make_plan_word((i == 63) ? 300 : 2, 0, 0, 1'b0, 1'b0), 1'b0, last);
+    wait_issue(last.tag, 64 * 40);
+    if (issue_of(last.tag) != {ctx, gen})
+      fail($sformatf("64th reuse issued as %h, not ctx %h gen %0d", issue_of(last.tag), ctx, gen));
+    return_credits[0] = 1'b1;
+    wait_response(last.tag, 600);
+    wait_response(blocker.tag, 600);
+    foreach (queued[i])
+      wait_response(queued[i], 600);
+  endtask
+
+  // A's reissue after a CRC failure waits for room in coprocessor 1's full
+  // queue while a good copy of A's first answer arrives
+  task automatic answer_during_reissue();
+    offer_t      offer;
+    logic [31:0] stale;
+    int          completed;
+    int          reissued;
+
+    sequence_start("messages_reissue_in_work (olt_messages FAULT 2)");
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    offer_one(4'b0010, copy_plan_word(10, 0, 1, 0, 200), 1'b0, offer);
+    for (int i = 0; i < ISSUE_QUEUE_DEPTH; i++)
+      offer_one(4'b0010, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+    wait_cycles(400);
+    expect_count(ADDRESS_STALE_COUNT, stale, 1, "answer while the reissue waits");
+    return_credits[1] = 1'b1;
+    wait_quiet(2000);
+    check_counters("answer while the reissue waits");
+
+    // A good copy of the failed answer 1 to 12 cycles after it: read before
+    // the reissue unit's read it completes the lookup, from the cycle after
+    // the unit's check it is stale and the reissue answers
+    sequence_start("bank_cycle_under_reissue (olt_bank_cycle FAULT 2)");
+    completed = 0;
+    reissued  = 0;
+    for (int offset = 1; offset <= 12; offset++) begin
+      reg_read(ADDRESS_STALE_COUNT, stale);
+      offer_one(4'b0100, copy_plan_word(10, 0, 1, 0, 10 + offset), 1'b1, offer);
+      wait_response(offer.tag, 400);
+      wait_cycles(40);
+      if (!outcome_status.exists(int'(offer.tag)))
+        continue;
+      if (outcome_status[int'(offer.tag)][7:4] == 4'd0 && outcome_issues[int'(offer.tag)] == 1) begin
+        completed++;
+        expect_count(ADDRESS_STALE_COUNT, stale, 0, $sformatf("copy %0d cycles after the failure", offset));
+      end else if (outcome_status[int'(offer.tag)][7:4] == 4'd1 && outcome_issues[int'(offer.tag)] == 2) begin
+        reissued++;
+        expect_count(ADDRESS_STALE_COUNT, stale, 1, $sformatf("copy %0d cycles after the failure", offset));
+      end else begin
+        fail($sformatf("copy %0d cycles after the failure: status %h after %0d issues", offset,
+                       outcome_status[int'(offer.tag)], outcome_issues[int'(offer.tag)]));
+      end
+    end
+    note($sformatf("%0d lookups completed by the copy, %0d by their reissue", completed, reissued));
+    if (completed == 0 || reissued == 0)
+      fail("the copies did not reach both sides of the reissue unit's read");
+
+    // Two good answers of one issue a cycle or more apart: the second is
+    // read in the cycle of the first's decision and must see it
+    sequence_start("bank_cycle_decision_state (olt_bank_cycle FAULT 5)");
+    reg_read(ADDRESS_STALE_COUNT, stale);
+    for (int offset = 1; offset <= 3; offset++)
+      offer_one(4'b1000, copy_plan_word(10, 0, 0, 15, 10 + offset), 1'b0, offer);
+    wait_quiet(1000);
+    expect_count(ADDRESS_STALE_COUNT, stale, 3, "copies after the good answer");
+    check_counters("reissue unit", 1'b1);
+  endtask
+
+  // Timed-out lookups of a saturated coprocessor 0 hold the reissue FIFO,
+  // and CRC failures on the other links arrive meanwhile
+  task automatic reissue_fifo_room();
+    logic [31:0] value;
+    offer_t      offer;
+
+    sequence_start("bank_cycle_scanner_room (olt_bank_cycle FAULT 3)");
+    reg_write(ADDRESS_TIMEOUT, 32'h0040);
+    accept_issues[0]   = 1'b0;
+    loose_coprocessors = 4'b0001;
+    for (int i = 0; i < buffer_entries[0] + ISSUE_QUEUE_DEPTH; i++)
+      offer_one(4'b0001, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b1, offer);
+    wait_cycles(1500);
+    table_coprocessors = 4'b1110;
+    bad_permille       = 1000;
+    bad_max            = 1;
+    delay_min          = 10;
+    delay_max          = 30;
+    generated          = 0;
+    generate_limit     = 60;
+    offer_permille     = 100;
+    generator_on       = 1'b1;
+    wait_cycles(1500);
+    generator_on       = 1'b0;
+    reg_read(ADDRESS_CRC_DROP_COUNT, value);
+    note($sformatf("CRC_DROP_COUNT %0d with the reissue FIFO held", value));
+    if (value == 0)
+      fail("no CRC failure dropped while the reissue FIFO was held");
+    accept_issues[0] = 1'b1;
+    wait_quiet(20000);
+    loose_coprocessors = 4'b0000;
+    check_counters("reissue FIFO held", 1'b1);
+  endtask
+
+  // Requests in every cycle land in bank 2, the only bank whose answers
+  // come back, so bank 2 always holds a ready context; the lookups held in
+  // the other banks must still be timed out and abandoned
+  task automatic scanner_patience();
+    int waited;
+    int pending;
+    int patience_tags[$];
+
+    sequence_start("bank_cycle_scanner_patience (olt_bank_cycle FAULT 4)");
+    reg_write(ADDRESS_TIMEOUT, 32'h40);
+    reg_write(ADDRESS_RETRY_LIMIT, 32'h1);
+    set_hold(4'b1011);
+    loose_coprocessors = 4'b1111;
+    delay_min          = 1;
+    delay_max          = 4;
+    lose_permille      = 50;
+    lose_max           = 1;
+    generator_on       = 1'b1;
+    waited = 0;
+    while (count_accepted < CONTEXTS && waited < 4000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+    foreach (lookups[tag])
+      if (lookups[tag].issues > 0 && lookups[tag].ctx[9:8] != 2'd2)
+        patience_tags.push_back(tag);
+    note($sformatf("%0d lookups outside bank 2 wait for their abandon", patience_tags.size()));
+    if (patience_tags.size() < 600)
+      fail($sformatf("only %0d lookups held outside bank 2", patience_tags.size()));
+    waited = 0;
+    do begin
+      wait_cycles(100);
+      waited += 100;
+      pending = 0;
+      foreach (patience_tags[i])
+        if (lookups.exists(patience_tags[i]))
+          pending++;
+    end while (pending > 0 && waited < 40000);
+    note($sformatf("%0d of them outstanding after %0d cycles of requests", pending, waited));
+    if (pending > 0)
+      fail($sformatf("%0d lookups outside bank 2 not abandoned within 40,000 cycles", pending));
+    generator_on = 1'b0;
+    for (int k = 0; k < 4; k++)
+      discard_held[k] = 1'b1;
+    wait_quiet(8000);
+    for (int k = 0; k < 4; k++)
+      discard_held[k] = 1'b0;
+    set_hold(4'b0000);
+    loose_coprocessors = 4'b0000;
+    lose_permille      = 0;
+    check_counters("scanner patience", 1'b1);
+  endtask
+
+  // Every context through a quarantine: 1,024 lookups fail their CRC once,
+  // then all 1,024 contexts must be allocated at once again
+  task automatic quarantine_every_context();
+    int waited;
+
+    sequence_start("quarantine of every context");
+    reg_write(ADDRESS_MAX_RESULT_AGE, 32'h40);
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    set_hold(4'b1111);
+    offer_many(CONTEXTS, 4'b1111, make_plan_word(10, 0, 1, 1'b0, 1'b0), 1'b1, 4000);
+
+    // Failures that find the reissue FIFO full are timed out instead, and
+    // either way every lookup completes on its second issue
+    reg_write(ADDRESS_TIMEOUT, 32'h100);
+    set_hold(4'b0000);
+    pulse_release_held();
+    wait_quiet(30000);
+    for (int i = 0; i < CONTEXTS; i++)
+      if (!ctx_quarantined[i])
+        fail($sformatf("ctx %h was not quarantined", i));
+
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    set_hold(4'b1111);
+    offer_many(CONTEXTS, 4'b1111, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, 8000);
+    reg_expect(ADDRESS_OUTSTANDING, CONTEXTS, "every context allocated after its quarantine");
+    set_hold(4'b0000);
+    pulse_release_held();
+    wait_quiet(8000);
+    check_counters("every context quarantined", 1'b1);
+  endtask
+
+  // scan_en high for some cycles while idle and while busy, then a core reset
+  task automatic scan_enable_pulses();
+    offer_t offer;
+    @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(40);
+    @(negedge clk);
+    scan_en = 1'b0;
+    generate_limit = 200;
+    generator_on   = 1'b1;
+    wait_cycles(100);
+    @(negedge clk);
+    scan_en = 1'b1;
+    wait_cycles(40);
+    @(negedge clk);
+    scan_en = 1'b0;
+    core_reset(4);
+    generator_on = 1'b0;
+    offers.delete();
+    offering = 1'b0;
+    default_traffic();
+    wait_ready();
+    generate_limit = 400;
+    generated      = 0;
+    generator_on   = 1'b1;
+    wait_cycles(500);
+    generator_on = 1'b0;
+    wait_quiet(3000);
+    check_counters("after scan enable");
+  endtask
+
+  task automatic test_protocol();
+    start_up();
+    wait_ready();
+    scan_enable_pulses();
+
+    one_free_context();
+    clean_reset();
+    old_answers_after_reset();
+
+    buffer_entries[0] = 1;
+    return_credits[0] = 1'b0;
+    clean_reset();
+    cancelled_entry();
+
+    default_endpoints();
+    buffer_entries[1] = 1;
+    return_credits[1] = 1'b0;
+    clean_reset();
+    answer_during_reissue();
+
+    default_endpoints();
+    buffer_entries[0] = 2;
+    clean_reset();
+    reissue_fifo_room();
+
+    default_endpoints();
+    clean_reset();
+    scanner_patience();
+
+    clean_reset();
+    quarantine_every_context();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Run: review cases
   // ------------------------------------------------------------------------
 
@@ -2213,12 +2804,12 @@ module olt_tb;
 
   task automatic finish_run();
     print_figure("cycles", cycle);
-    olt_tb_report::summary();
-    if (olt_tb_report::failures == 0)
+    olt_tb_common::summary();
+    if (olt_tb_common::failures == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d failed checks", test_name, olt_tb_report::failures);
-    olt_tb_report::finished = 1'b1;
+      $display("BENCH FAIL %s: %0d failed checks", test_name, olt_tb_common::failures);
+    olt_tb_common::finished = 1'b1;
     $finish;
   endtask
 
@@ -2239,6 +2830,11 @@ module olt_tb;
     ring_command_limit = 40;
     check_latency      = 1'b0;
     watch_bank         = 1'b0;
+    watch_ctx          = 1'b0;
+    watched_ctx        = '0;
+    spacing_count      = 0;
+    spacing_min        = 0;
+    spacing_max        = 0;
     default_traffic();
     default_endpoints();
 
@@ -2253,6 +2849,7 @@ module olt_tb;
       "latency":         watchdog_us = 60.0;
       "cases":           watchdog_us = 250.0;
       "review":          watchdog_us = 100.0;
+      "protocol":        watchdog_us = 300.0;
       default:           watchdog_us = 10.0;
     endcase
 
@@ -2267,6 +2864,7 @@ module olt_tb;
       "latency":         test_latency();
       "cases":           test_cases();
       "review":          test_review();
+      "protocol":        test_protocol();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2281,7 +2879,7 @@ module olt_tb;
 
   // Stop a run that has failed badly
   always @(posedge clk) begin
-    if (olt_tb_report::failures > 500 && !olt_tb_report::finished)
+    if (olt_tb_common::failures > 500 && !olt_tb_common::finished)
       finish_run();
   end
 

@@ -23,16 +23,18 @@ module olt_tb_coprocessor #(
   // Behaviour
   input  int           buffer_entries,
   input  logic         accept_issues,
+  input  logic         return_credits,
   input  logic         send_results,
   input  logic [3:0]   hold_banks,
   input  logic         release_held,
   input  logic         release_late,
+  input  logic         discard_held,
   input  logic         early_credits,
 
   // Plans, one per accepted request
   input  logic         plan_valid,
   input  logic [159:0] plan_key,
-  input  logic [31:0]  plan_word,
+  input  logic [63:0]  plan_word,
 
   // Results sent since the last core reset
   output int           sent_total,
@@ -51,9 +53,16 @@ module olt_tb_coprocessor #(
   // ------------------------------------------------------------------------
   // Plan word
   // ------------------------------------------------------------------------
-  // [15:0] delay, [19:16] lost answers, [23:20] bad answers,
-  // [24] duplicate good answer, [25] keep lost answers for release_late,
-  // [31:26] extra delay of the duplicate in units of 4 cycles
+  // [15:0]  delay from an issue to its answer
+  // [19:16] answers lost, from the first issue on
+  // [23:20] answers with a bad CRC, after the lost ones
+  // [24]    good copy of one issue's answer
+  // [25]    lost answers kept for release_late
+  // [31:26] extra delay of the copy in units of 4 cycles
+  // [47:32] delay of the copy from its issue, 0 for one cycle after the answer
+  // [51:48] issue that is copied, 15 for the one answered good
+  // [52]    copy sent at once when its context is issued again under its
+  //         generation, which a correct tracker never allows within its age
 
   localparam int KIND_GOOD      = 0;
   localparam int KIND_DUPLICATE = 1;
@@ -65,9 +74,10 @@ module olt_tb_coprocessor #(
     logic [175:0] data;
     logic [1:0]   kind;
     logic [31:0]  epoch;
+    logic         early;
   } answer_t;
 
-  logic [31:0] plans       [logic [159:0]];
+  logic [63:0] plans       [logic [159:0]];
   int          plan_epochs [logic [159:0]];
   int          issue_counts[logic [159:0]];
 
@@ -85,34 +95,11 @@ module olt_tb_coprocessor #(
   int          granted_credits;
   int          taken_issues;
   int          result_credits;
+  int          withheld_credits;
   logic        credit_register;
 
-  // ------------------------------------------------------------------------
-  // Answer function and CRC
-  // ------------------------------------------------------------------------
-
-  function automatic logic [31:0] crc32(input logic [143:0] bits);
-    logic [31:0] crc;
-    logic        feedback;
-    crc = 32'hFFFFFFFF;
-    for (int i = 143; i >= 0; i--) begin
-      feedback = crc[31] ^ bits[i];
-      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0);
-    end
-    return crc;
-  endfunction
-
-  function automatic logic [175:0] result_word(input logic [159:0] key, input logic [3:0] local_table,
-                                               input logic [9:0] ctx, input logic [5:0] gen);
-    logic [127:0] result;
-    logic [143:0] body;
-    result = key[127:0] ^ {4{key[159:128]}} ^ {120'd0, 2'(INDEX), 2'b00, local_table};
-    body = {result, ctx, gen};
-    return {body, crc32(body)};
-  endfunction
-
   function automatic void fail(input string text);
-    olt_tb_report::fail($sformatf("coprocessor %0d", INDEX), text);
+    olt_tb_common::fail($sformatf("coprocessor %0d", INDEX), text);
   endfunction
 
   // ------------------------------------------------------------------------
@@ -134,13 +121,15 @@ module olt_tb_coprocessor #(
     logic [3:0]   local_table;
     logic [9:0]   ctx;
     logic [5:0]   gen;
-    logic [31:0]  plan;
+    logic [63:0]  plan;
     int           count;
+    int           copied;
     int           lose;
     int           bad;
     int           delay;
     int           position;
     answer_t      answer;
+    answer_t      copy;
 
     key         = issue[179:20];
     local_table = issue[19:16];
@@ -159,8 +148,10 @@ module olt_tb_coprocessor #(
     bad   = int'(plan[23:20]);
 
     answer.due   = tick + longint'(delay);
-    answer.data  = result_word(key, local_table, ctx, gen);
+    answer.data  = olt_tb_common::result_word(key, 2'(INDEX), local_table, ctx, gen);
     answer.epoch = epoch;
+    answer.early = 1'b0;
+    copy         = answer;
 
     if (count < lose) begin
       if (plan[25]) begin
@@ -177,10 +168,24 @@ module olt_tb_coprocessor #(
       // A reissue after the good answer, which was late, is answered again
       answer.kind = 2'(KIND_GOOD);
       schedule(answer);
-      if (plan[24] && count == lose + bad) begin
-        answer.kind = 2'(KIND_DUPLICATE);
-        answer.due  = answer.due + 1 + 4 * longint'(plan[31:26]);
-        schedule(answer);
+    end
+
+    copied = (plan[51:48] == 4'hF) ? lose + bad : int'(plan[51:48]);
+    if (plan[24] && count == copied) begin
+      copy.kind  = 2'(KIND_DUPLICATE);
+      copy.due   = (plan[47:32] == 16'd0) ? copy.due + 1 + 4 * longint'(plan[31:26]) : tick + longint'(plan[47:32]);
+      copy.early = plan[52];
+      schedule(copy);
+    end
+  endfunction
+
+  // Copies whose context is issued again under their generation leave now
+  function automatic void release_copies(input logic [179:0] issue);
+    for (int i = 0; i < scheduled.size(); i++) begin
+      if (scheduled[i].early && scheduled[i].data[47:32] == issue[15:0]) begin
+        ready.push_back(scheduled[i]);
+        scheduled.delete(i);
+        i--;
       end
     end
   endfunction
@@ -237,6 +242,7 @@ module olt_tb_coprocessor #(
       granted_credits = 0;
       taken_issues    = 0;
       result_credits  = 0;
+      withheld_credits = 0;
       credit_register = 1'b0;
       sent_total      = 0;
       sent_duplicate  = 0;
@@ -259,13 +265,19 @@ module olt_tb_coprocessor #(
           fail($sformatf("issue without a credit in cycle %0d", sampled_cycle));
         taken_issues++;
         buffer.push_back(iss_data);
+        release_copies(iss_data);
       end
       if (iss_credit && sampled_cycle >= 8)
         granted_credits++;
 
+      // Credits of taken issues wait while return_credits is low
       if (accept_issues && buffer.size() > 0) begin
         start_search(buffer.pop_front());
-        owed_credits++;
+        withheld_credits++;
+      end
+      if (return_credits) begin
+        owed_credits += withheld_credits;
+        withheld_credits = 0;
       end
 
       if (current_cycle == 8)
@@ -312,6 +324,8 @@ module olt_tb_coprocessor #(
           end
         end
       end
+      if (discard_held)
+        held.delete();
       if (release_late) begin
         while (late.size() > 0)
           ready.push_back(late.pop_front());

@@ -59,7 +59,7 @@ module olt_tb_ring #(
   int          limit;
 
   function automatic void fail(input string text);
-    olt_tb_report::fail("ring", text);
+    olt_tb_common::fail("ring", text);
   endfunction
 
   // Words after the node under test pass the other nodes, and node h takes

@@ -1,14 +1,14 @@
 // ==========================================================================
-// olt_tb_report.sv
-// Failure reporting shared by the testbench modules
+// olt_tb_common.sv
+// Failure reporting and answer functions of the testbench
 // ==========================================================================
 
 `timescale 1ns / 1ps
 
-package olt_tb_report;
+package olt_tb_common;
 
-  int failures;
-  bit finished;
+  int failures = 0;
+  bit finished = 1'b0;
   int counts[string];
 
   // Numbers and hex values are masked, so repeats of one check count together
@@ -51,6 +51,31 @@ package olt_tb_report;
     counts[kind]++;
     if (!finished && counts[kind] <= 3)
       $display("BENCH FAIL %0t ns %s: %s", $realtime, source, text);
+  endfunction
+
+  // CRC-32/MPEG-2 over result, context and generation, most significant bit first
+  function automatic logic [31:0] crc32(input logic [143:0] bits);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = 32'hFFFFFFFF;
+    for (int i = 143; i >= 0; i--) begin
+      feedback = crc[31] ^ bits[i];
+      crc = {crc[30:0], 1'b0} ^ (feedback ? 32'h04C11DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [127:0] answer_of(input logic [159:0] key, input logic [1:0] coprocessor,
+                                             input logic [3:0] local_table);
+    return key[127:0] ^ {4{key[159:128]}} ^ {120'd0, coprocessor, 2'b00, local_table};
+  endfunction
+
+  function automatic logic [175:0] result_word(input logic [159:0] key, input logic [1:0] coprocessor,
+                                               input logic [3:0] local_table, input logic [9:0] ctx,
+                                               input logic [5:0] gen);
+    logic [143:0] body;
+    body = {answer_of(key, coprocessor, local_table), ctx, gen};
+    return {body, crc32(body)};
   endfunction
 
   function automatic void summary();
