@@ -16,7 +16,7 @@ CELL_LIBS    := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nl
 MACRO_LIBS   := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 CELL_MODELS  := $(VERIFY)/cells.v tests/models/ICGx1_ASAP7_75t_R.v tests/models/TAPCELL_ASAP7_75t_R.v
 MACRO_MODELS := tests/models/fakeram_256x64.v tests/models/fakeram7_256x32.v
-TESTBENCH    := tb/olt_tb_report.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
+TESTBENCH    := tb/olt_tb_common.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
 GATE_SIM     := $(SIMULATOR) sim --timescale 1ns/1ps -nospecify
 
 comma := ,
