@@ -620,28 +620,63 @@ sustained allocation rate with results, reissues and the scanner active.
 12. Protocol Model Results
 ==========================
 
-The models and what they check are described in Section 11. They found four
-rules of the first protocol that fail, and the design takes the rules in the
-following table from them.
-
-=========================================  ====================================================
-Rule                                       Failure found without it
-=========================================  ====================================================
-Reuse age of a staged context (6)          a copy of an answer matches its context after 64
-                                           quick reuses, when the bank has one free context
-Entries cancelled at completion (8.2)      a reissue entry of a completed lookup acts on a
-                                           later lookup of the same context
-Timeout push dropped when no room (8.2)    CRC pushes fill the room kept for the scanner's
-                                           reads in flight, and the reissue FIFO overflows
-Scanner claims after 15 deferrals (5)      a bank that always holds a ready context defers
-                                           the scanner in every cycle
-=========================================  ====================================================
-
-The models also fixed three rules of the decisions. A context held in a
-staged slot is not ALLOCATED. The result, reissue and scanner decisions use
+Each model has a fault switch that takes one rule out of the protocol, and
+``make model-faults`` requires every fault to be found with an error trace.
+The models found four rules of the first protocol that fail, those of the
+reuse age, the cancelling of entries at completion, the dropped timeout push
+and the scanner's patience, and the design takes them from there. The other
+faults remove rules of the decisions that the models fixed. A context held in
+a staged slot is not ALLOCATED. The result, reissue and scanner decisions use
 the bitmaps and staged slots at the start of their decision cycle, so that a
 completion in the cycle of their read is seen. A result checked between the
 reissue unit's read and its write, both included, is stale (Section 7.2).
+
+Each counterexample is repeated at the ports by a directed sequence of the
+testbench's ``protocol`` run, which prints the sequence's name when it
+starts. A sequence builds the situation of its trace with 1,024 contexts and
+64 generations, for example by holding every context but one with lookups
+whose answers are lost, and checks that every lookup gets exactly one response
+with its own result and that the copies and late answers count as stale. The
+faults and their sequences are listed in the following table.
+
+============  ==============================  ============================================  =================================
+Fault         Rule (section)                  Failure found without it                      Sequence
+============  ==============================  ============================================  =================================
+messages 1    generation check (7.2)          a copy of an answer completes a later lookup  ``messages_generation_check``
+messages 2    stale while under reissue       an answer completes a lookup whose reissue    ``messages_reissue_in_work``
+              (7.2)                           is under way
+messages 3    drain of 4,096 cycles (10.4)    an answer from before a core reset matches    ``messages_drain_length``
+                                              the first lookup after it
+messages 4    result age below                the same, with an answer older than the       ``messages_result_age``
+              MAX_RESULT_AGE (7.4)            age limit
+messages 5    reuse age of a staged           a copy of an answer matches its context       ``messages_reuse_age``
+              context (6)                     after 64 quick reuses, when the bank has one
+                                              free context
+messages 6    entries cancelled at            a reissue entry of a completed lookup acts    ``messages_cancel_at_completion``
+              completion (8.2)                on a later lookup of the same context
+messages 7    quarantine (7.3)                a late answer of a reissued lookup matches    ``messages_quarantine_wait``
+                                              a later lookup of its context
+bank cycle 1  staged context not              a copy of an answer completes a lookup        ``bank_cycle_staged_slot``
+              ALLOCATED (7.1)                 whose context is staged again
+bank cycle 2  stale while under reissue       the reissue unit writes a context that a      ``bank_cycle_under_reissue``
+              (7.2)                           result completed between its read and write
+bank cycle 3  timeout push dropped when no    CRC pushes fill the room kept for the         ``bank_cycle_scanner_room``
+              room (8.2)                      scanner's reads in flight, and the reissue
+                                              FIFO overflows
+bank cycle 4  scanner claims after 15         a bank that always holds a ready context      ``bank_cycle_scanner_patience``
+              deferrals (5)                   defers the scanner in every cycle
+bank cycle 5  decision on the state at the    a second copy read in the cycle of the        ``bank_cycle_decision_state``
+              start of its cycle (8.1)        first one's decision completes the lookup
+                                              again
+============  ==============================  ============================================  =================================
+
+A sequence cannot place an event inside the block in a chosen cycle, such as
+a scanner read, so the timing at the ports stands in for it. In
+``bank_cycle_under_reissue`` the reissue follows a CRC failure, and a good
+copy of the failed answer arrives 1 to 12 cycles after it, which covers both
+sides of the reissue unit's read. In ``messages_reissue_in_work`` and
+``messages_cancel_at_completion`` the reissue unit is held by a reissue that
+waits for room in a coprocessor's full issue queue.
 
 13. Scan
 ========
