@@ -338,6 +338,11 @@ module olt_tb;
   longint       ctx_issue_cycle[CONTEXTS];
   bit           ctx_quarantined[CONTEXTS];
 
+  // First allocations of each bank since the last core reset, and the
+  // index of the last one on each link
+  int           bank_allocations[4];
+  int           link_index[4][4];
+
   // Outcome of finished lookups, by tag, for the directed sequences
   logic [7:0]   outcome_status[int];
   int           outcome_issues[int];
@@ -479,6 +484,11 @@ module olt_tb;
       ctx_generation[i]  = 6'd0;
       ctx_issue_cycle[i] = -1;
       ctx_quarantined[i] = 1'b0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_allocations[b] = 0;
+      for (int k = 0; k < 4; k++)
+        link_index[b][k] = -1;
     end
   endfunction
 
@@ -669,6 +679,19 @@ module olt_tb;
                        REQUEST_LATENCY_LIMIT));
       if (watch_ctx && ctx == watched_ctx && ctx_issue_cycle[ctx] >= 0)
         check_spacing(ctx, cycle - ctx_issue_cycle[ctx]);
+
+      // Out of reset every context is free, the find-first stages each bank
+      // upwards from index 0 and the older ready slot goes first, so the
+      // bank's first pass allocates in rising index order. Issues on one
+      // link keep that order; the pass wraps only after 254 allocations and
+      // at most about 20 wait in the queues.
+      if (bank_allocations[ctx[9:8]] < 200) begin
+        if (int'(ctx[7:0]) <= link_index[ctx[9:8]][link])
+          fail($sformatf("bank %0d allocated index %h after %h on link %0d in its first pass", ctx[9:8], ctx[7:0],
+                         link_index[ctx[9:8]][link], link));
+        link_index[ctx[9:8]][link] = int'(ctx[7:0]);
+        bank_allocations[ctx[9:8]]++;
+      end
     end else begin
       if (!lookup.loose && !lookup.from_case && int'(lookup.issues) > int'(lookup.plan[19:16]) + int'(lookup.plan[23:20]))
         fail($sformatf("tag %h reissued after its good answer was sent within the timeout", tag));
