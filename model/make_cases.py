@@ -29,6 +29,10 @@ def table_map(table):
     return model.TABLE_MAP + table
 
 
+def replica_map(table):
+    return model.REPLICA_MAP + table
+
+
 def settle():
     return Wait(model.RING_SETTLE)
 
@@ -213,6 +217,87 @@ def mixed_traffic():
     return "Mixed lost, bad and duplicate answers over remapped tables", operations
 
 
+# --------------------------------------------------------------------------
+# Final revision cases
+# --------------------------------------------------------------------------
+
+# A timeout reissue may come anywhere in a window of SCAN_SWEEP cycles, so
+# lookups whose reissues choose by counts are spaced wider than that.
+REISSUE_SPACING = 3000
+
+# Long enough to rewrite the map between two reissues of one lookup
+LONG_TIMEOUT = 0xC00
+
+
+def replica_steering():
+    generator = random.Random(0x11)
+    tags = iter(range(0x7000, 0x7100))
+
+    def lookup(table, lose=0, bad=0, delay=20):
+        return Request(table=table, tag=next(tags), key=generator.getrandbits(model.KEY_BITS),
+                       delay=delay, lose=lose, bad=bad)
+
+    # Table 05 is home 1 with replica 0, table 06 home 2 with replicas 0, 1
+    # and 3, table 07 home 3 with replica 0, table 08 home 0 with none
+    operations = [
+        RingWrite(model.TIMEOUT, SHORT_TIMEOUT),
+        RingWrite(replica_map(0x05), 0x00000001),
+        RingWrite(replica_map(0x06), 0xFFFFFFFB),
+        RingWrite(replica_map(0x07), 0x00000001),
+        settle(),
+    ]
+
+    # The lookup counts on its own target, so a timeout moves it to an idle replica
+    operations += [lookup(0x05, lose=1), Wait(REISSUE_SPACING)]
+
+    # Three idle replicas tie, and the lowest index wins
+    operations += [lookup(0x06, lose=1), Wait(REISSUE_SPACING)]
+
+    # A CRC failure moves too
+    operations += [lookup(0x05, bad=1), Wait(REISSUE_SPACING)]
+
+    # A tie between the home and the replica stays home, while another lookup
+    # waits on coprocessor 0 for its second timeout
+    operations += [lookup(0x04, lose=2), Wait(8), lookup(0x07, lose=1), Wait(2 * REISSUE_SPACING)]
+
+    # No replica, so the reissues stay home
+    operations += [lookup(0x08, lose=2), Wait(2 * REISSUE_SPACING)]
+
+    # Every reissue leaves the target it counts on, and the abandon names the last one
+    operations += [lookup(0x06, lose=4), Wait(4 * REISSUE_SPACING)]
+    operations += [lookup(0x05, bad=4), Wait(REISSUE_SPACING)]
+    return "Reissues steered to replicas by the outstanding counts", operations
+
+
+def replica_withdrawn():
+    generator = random.Random(0x12)
+    tags = iter(range(0x7100, 0x7200))
+
+    def lookup(table, lose=0, delay=20):
+        return Request(table=table, tag=next(tags), key=generator.getrandbits(model.KEY_BITS),
+                       delay=delay, lose=lose)
+
+    operations = [
+        RingWrite(model.TIMEOUT, LONG_TIMEOUT),
+        RingWrite(replica_map(0x05), 0x00000001),
+        settle(),
+    ]
+
+    # The first timeout moves the lookup to replica 0, where it waits while
+    # the replica is withdrawn, and the second timeout brings it home
+    operations += [
+        lookup(0x05, lose=2),
+        Wait(5300),
+        RingWrite(replica_map(0x05), 0x00000000),
+        settle(),
+        Wait(8000),
+    ]
+
+    # An all-zero map sends every reissue home
+    operations += [lookup(table, lose=1) for table in (0x05, 0x06, 0x07)]
+    return "A replica withdrawn while a lookup waits on it, then an all-zero map", operations
+
+
 CASES = {
     "plain_lookups":     plain_lookups,
     "table_map_rewrite": table_map_rewrite,
@@ -220,6 +305,14 @@ CASES = {
     "timeout_retry":     timeout_retry,
     "duplicate_answers": duplicate_answers,
     "mixed_traffic":     mixed_traffic,
+}
+
+# Cases of the final revision only, written with their own prefix
+FINAL_PREFIX = "final_"
+
+FINAL_CASES = {
+    "replica_steering":  replica_steering,
+    "replica_withdrawn": replica_withdrawn,
 }
 
 # --------------------------------------------------------------------------
@@ -243,17 +336,24 @@ CODE_NAMES = {
 }
 
 
-def register_name(address):
+def register_name(address, revision=model.BASE):
     if model.TABLE_MAP <= address < model.TABLE_MAP + 256:
         return f"TABLE_MAP[{address - model.TABLE_MAP:02x}]"
+    if revision == model.FINAL:
+        if model.REPLICA_MAP <= address < model.REPLICA_MAP + 256:
+            return f"REPLICA_MAP[{address - model.REPLICA_MAP:02x}]"
+        if model.OUTSTANDING_0 <= address < model.OUTSTANDING_0 + model.COPROCESSORS:
+            return f"OUTSTANDING_{address - model.OUTSTANDING_0}"
     return REGISTER_NAMES.get(address, f"unmapped {address:03x}")
 
 
-def render(title, operations):
-    outcome = model.predict(operations)
-    registers = model.RegisterFile()
+def render(title, operations, revision=model.BASE):
+    outcome = model.predict(operations, revision)
+    registers = model.RegisterFile(revision)
     requests = [operation for operation in operations if isinstance(operation, Request)]
     lines = list(HEADER)
+    if revision != model.BASE:
+        lines.append(f"// For the {revision} revision only.")
     lines += [
         f"// {title}.",
         f"// {len(requests)} requests. The model's estimate of the last response is cycle {outcome.end_cycle} after reset.",
@@ -269,7 +369,7 @@ def render(title, operations):
                          f"lose {operation.lose} bad {operation.bad} duplicate {int(operation.duplicate)}")
         elif isinstance(operation, RingWrite):
             registers.write(operation.address, operation.data)
-            lines.append(f"// ring write {register_name(operation.address)} = {operation.data:08x}")
+            lines.append(f"// ring write {register_name(operation.address, revision)} = {operation.data:08x}")
         else:
             lines.append(f"// wait {operation.cycles}")
         lines.append(model.format_word(operation))
@@ -299,7 +399,10 @@ def render(title, operations):
 
 
 def generate():
-    return {f"{name}.mem": render(*build()) for name, build in CASES.items()}
+    files = {f"{name}.mem": render(*build()) for name, build in CASES.items()}
+    for name, build in FINAL_CASES.items():
+        files[f"{FINAL_PREFIX}{name}.mem"] = render(*build(), revision=model.FINAL)
+    return files
 
 
 def check(directory):
@@ -334,7 +437,7 @@ def main():
         if problems:
             print("case files are out of date: run model/make_cases.py")
             return 1
-        print(f"{len(CASES)} case files are up to date")
+        print(f"{len(CASES) + len(FINAL_CASES)} case files are up to date")
         return 0
 
     arguments.directory.mkdir(parents=True, exist_ok=True)

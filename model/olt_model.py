@@ -55,9 +55,15 @@ CRC_ERROR_COUNT  = 0x014
 STALE_COUNT      = 0x015
 CRC_DROP_COUNT   = 0x016
 OUTSTANDING      = 0x017
+OUTSTANDING_0    = 0x018
 TABLE_MAP        = 0x100
+REPLICA_MAP      = 0x200
 
-ID_VALUE         = 0x4F4C5401
+BASE             = "base"
+FINAL            = "final"
+REVISIONS        = (BASE, FINAL)
+
+ID_VALUE         = {BASE: 0x4F4C5401, FINAL: 0x4F4C5402}
 
 COUNTERS = {
     REQUEST_COUNT:   "REQUEST_COUNT",
@@ -90,6 +96,7 @@ SCAN_SWEEP        = 2048
 RING_SETTLE       = 128
 QUIET_MARGIN      = 256
 REISSUE_FIFO_SAFE = 4
+CHOICE_MARGIN     = 64
 
 
 class CaseError(Exception):
@@ -195,14 +202,19 @@ def table_map_reset(table):
 
 class RegisterFile:
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
         self.timeout = 0x0400
         self.retry_limit = 3
         self.time_prescale = 0
         self.max_result_age = 0x100
         self.table_map = [table_map_reset(table) for table in range(256)]
+        self.replica_map = [0] * 256
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.outstanding = 0
+        self.outstanding_by_link = [0] * COPROCESSORS
 
     def write(self, address, data):
         _check_width("address", address, 10)
@@ -217,6 +229,8 @@ class RegisterFile:
             self.max_result_age = data & 0x1FF
         elif TABLE_MAP <= address < TABLE_MAP + 256:
             self.table_map[address - TABLE_MAP] = data & 0x3F
+        elif self.revision == FINAL and REPLICA_MAP <= address < REPLICA_MAP + 256:
+            self.replica_map[address - REPLICA_MAP] = data & 0xF
         else:
             return True
         return False
@@ -224,7 +238,7 @@ class RegisterFile:
     def read(self, address):
         _check_width("address", address, 10)
         if address == ID:
-            return ID_VALUE, False
+            return ID_VALUE[self.revision], False
         if address == TIMEOUT:
             return self.timeout, False
         if address == RETRY_LIMIT:
@@ -239,6 +253,11 @@ class RegisterFile:
             return self.outstanding, False
         if TABLE_MAP <= address < TABLE_MAP + 256:
             return self.table_map[address - TABLE_MAP], False
+        if self.revision == FINAL:
+            if OUTSTANDING_0 <= address < OUTSTANDING_0 + COPROCESSORS:
+                return self.outstanding_by_link[address - OUTSTANDING_0], False
+            if REPLICA_MAP <= address < REPLICA_MAP + 256:
+                return self.replica_map[address - REPLICA_MAP], False
         return 0, True
 
     def count(self, address):
@@ -247,6 +266,11 @@ class RegisterFile:
     def route(self, table):
         entry = self.table_map[table]
         return entry >> 4, entry & 0xF
+
+    def candidates(self, table, home):
+        if self.revision == BASE:
+            return 1 << home
+        return self.replica_map[table] | 1 << home
 
     def tick_cycles(self):
         return self.time_prescale + 1
@@ -444,19 +468,32 @@ class Context:
     retries: int = 0
     cause: int = CAUSE_TIMEOUT
     issue_cycle: int = 0
+    spread: int = 0
     key: int = 0
     table: int = 0
     tag: int = 0
     coprocessor: int = 0
+    home: int = 0
     local_table: int = 0
+
+
+def choose(candidates, home, counts):
+    _check_width("candidates", candidates, COPROCESSORS)
+    if not candidates >> home & 1:
+        raise ValueError("the home is always a candidate")
+    links = [link for link in range(COPROCESSORS) if candidates >> link & 1]
+
+    # Fewest outstanding, then the home, then the lowest index
+    return min(links, key=lambda link: (counts[link], link != home, link))
 
 
 class Tracker:
 
     LOOKUP_EVENTS = ("allocate", "arrive", "result", "reissue")
 
-    def __init__(self):
-        self.registers = RegisterFile()
+    def __init__(self, revision=BASE):
+        self.revision = revision
+        self.registers = RegisterFile(revision)
         self.contexts = [Context() for _ in range(CONTEXTS)]
         self.coprocessors = Coprocessors()
         self.next_bank = 0
@@ -471,6 +508,11 @@ class Tracker:
         self.last_activity = 0
         self.responses = []
         self.tags = set()
+
+        # Count changes and close choices, checked against each other at the end
+        self.counts = [0] * COPROCESSORS
+        self.count_changes = []
+        self.close_choices = []
 
     # ----------------------------------------------------------------------
     # Case replay
@@ -507,6 +549,8 @@ class Tracker:
 
     def _ring_write(self, operation):
         self._advance(self.cycle)
+        if self.revision == FINAL and REPLICA_MAP <= operation.address < REPLICA_MAP + 256:
+            self._check_map_write(operation.address - REPLICA_MAP)
         if operation.address in CONFIGURATION:
             busy = [index for index, context in enumerate(self.contexts) if context.state == ALLOCATED]
             pending = [event for event in self.events if event[2] in self.LOOKUP_EVENTS]
@@ -514,6 +558,21 @@ class Tracker:
                 raise CaseError(f"register 0x{operation.address:03x} is written while lookups may be "
                                 f"outstanding (model cycle {self.cycle}, last activity {self.last_activity})")
         self.registers.write(operation.address, operation.data)
+
+    # A reissue of the table near the write could see either entry.
+    def _check_map_write(self, table):
+        pending = {arguments[0] for _, _, kind, arguments in self.events if kind == "reissue"}
+        pending |= {parse_result(arguments[1]).ctx for _, _, kind, arguments in self.events
+                    if kind in ("arrive", "result") and not result_crc_ok(arguments[1])}
+        timeout_cycles = self.registers.timeout_cycles()
+        for index, context in enumerate(self.contexts):
+            if context.state != ALLOCATED or context.table != table:
+                continue
+            earliest = context.issue_cycle - context.spread + timeout_cycles - RING_SETTLE
+            latest = context.issue_cycle + timeout_cycles + SCAN_SWEEP + REISSUE_SERVICE + RING_SETTLE
+            if index in pending or earliest <= self.cycle <= latest:
+                raise CaseError(f"replica map entry {table:02x} is written near a reissue of tag "
+                                f"0x{context.tag:04x} (model cycle {self.cycle})")
 
     def _request(self, request):
         if request.tag in self.tags:
@@ -532,6 +591,18 @@ class Tracker:
         self.registers.outstanding = outstanding
         counters = {name: self.registers.counters[address] for address, name in COUNTERS.items()}
         counters["OUTSTANDING"] = outstanding
+        if self.revision == FINAL:
+            self.registers.outstanding_by_link = list(self.counts)
+            for link in range(COPROCESSORS):
+                counters[f"OUTSTANDING_{link}"] = self.counts[link]
+        if sum(self.counts) != outstanding:
+            raise ModelError(f"counts {self.counts} do not add up to {outstanding} outstanding")
+
+        for start, end, tag in self.close_choices:
+            near = [cycle for cycle, owner in self.count_changes if start <= cycle <= end and owner != tag]
+            if near:
+                raise CaseError(f"tag 0x{tag:04x}: the choice of its reissue rests on counts that change "
+                                f"at model cycle {near[0]}")
 
         by_tag = collections.defaultdict(list)
         for response in self.responses:
@@ -568,12 +639,21 @@ class Tracker:
         context.retries = 0
         context.cause = CAUSE_TIMEOUT
         context.issue_cycle = cycle
+        context.spread = 0
         context.key = request.key
         context.table = request.table
         context.tag = request.tag
         context.coprocessor = coprocessor
+        context.home = coprocessor
         context.local_table = local_table
+        self._count(cycle, context, coprocessor, +1)
         self._issue(cycle, index)
+
+    def _count(self, cycle, context, link, change):
+        self.counts[link] += change
+        if self.counts[link] < 0:
+            raise ModelError(f"count of link {link} below zero")
+        self.count_changes.append((cycle, context.tag))
 
     def _find_free(self):
         for step in range(BANKS):
@@ -633,6 +713,7 @@ class Tracker:
 
         self._respond(cycle, context, fields.result, DONE, link)
         self.registers.count(DONE_COUNT)
+        self._count(cycle, context, context.coprocessor, -1)
         self._retire(cycle, fields.ctx)
 
     # ----------------------------------------------------------------------
@@ -670,18 +751,43 @@ class Tracker:
             code = ABANDON_CRC if cause == CAUSE_CRC else ABANDON_TIMEOUT
             self._respond(cycle, context, 0, code, context.coprocessor)
             self.registers.count(ABANDON_COUNT)
+            self._count(cycle, context, context.coprocessor, -1)
             context.state = QUARANTINE
             self._schedule(cycle, "release", index)
             return
 
-        # Reissue under a new generation
+        # Reissue under a new generation, to the chosen candidate
+        self._steer(cycle, context, cause)
         context.generation = (context.generation + 1) % GENERATIONS
         context.retries = (context.retries + 1) % RETRY_COUNTS
         context.cause = cause
         context.issue_cycle = cycle
+
+        # The model's timeouts come late, so the real issue time may lie earlier
         if cause == CAUSE_TIMEOUT:
+            context.spread += SCAN_SWEEP + REISSUE_SERVICE
             self.registers.count(TIMEOUT_COUNT)
+        else:
+            context.spread += REISSUE_SERVICE + RESULT_LATENCY
         self._issue(cycle, index)
+
+    # The model's coprocessors never withhold credits, so every queue has room.
+    # A choice that a count change around it could turn is refused.
+    def _steer(self, cycle, context, cause):
+        candidates = self.registers.candidates(context.table, context.home)
+        target = choose(candidates, context.home, self.counts)
+        others = [self.counts[link] - self.counts[target] for link in range(COPROCESSORS)
+                  if candidates >> link & 1 and link != target]
+        if others and min(others) < 3:
+            if cause == CAUSE_TIMEOUT:
+                start = context.issue_cycle - context.spread + self.registers.timeout_cycles() - CHOICE_MARGIN
+            else:
+                start = context.issue_cycle - context.spread - CHOICE_MARGIN
+            self.close_choices.append((start, cycle + CHOICE_MARGIN, context.tag))
+        if target != context.coprocessor:
+            self._count(cycle, context, context.coprocessor, -1)
+            self._count(cycle, context, target, +1)
+            context.coprocessor = target
 
     # ----------------------------------------------------------------------
     # Completion and release
@@ -715,5 +821,5 @@ class Tracker:
             self._schedule(due + SCAN_SWEEP, "release", index)
 
 
-def predict(operations):
-    return Tracker().run(operations)
+def predict(operations, revision=BASE):
+    return Tracker(revision).run(operations)

@@ -137,6 +137,28 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.route(0x05), (2, 6))
         self.assertEqual(registers.read(0x205), (0, True))
 
+    def test_final_registers(self):
+        registers = model.RegisterFile(model.FINAL)
+        self.assertEqual(registers.read(0x000), (0x4F4C5402, False))
+        for address in (0x018, 0x019, 0x01A, 0x01B, 0x200, 0x2A5, 0x2FF):
+            self.assertEqual(registers.read(address), (0, False), hex(address))
+        for address in (0x005, 0x00F, 0x01C, 0x0FF, 0x300, 0x3FF):
+            self.assertEqual(registers.read(address), (0, True), hex(address))
+        self.assertFalse(registers.write(0x2A5, 0xFFFFFFF6))
+        self.assertEqual(registers.read(0x2A5), (6, False))
+        self.assertEqual(registers.candidates(0xA5, 0), 0x7)
+        self.assertEqual(registers.candidates(0xA6, 3), 0x8)
+        for address in (0x018, 0x01B, 0x01C, 0x300):
+            self.assertTrue(registers.write(address, 0x1), hex(address))
+        self.assertEqual(registers.read(0x018), (0, False))
+
+    def test_base_keeps_final_addresses_unmapped(self):
+        registers = model.RegisterFile()
+        for address in (0x018, 0x01B, 0x200, 0x2FF):
+            self.assertEqual(registers.read(address), (0, True), hex(address))
+            self.assertTrue(registers.write(address, 0x1), hex(address))
+        self.assertEqual(registers.candidates(0x05, 1), 0x2)
+
     def test_timeout_clamp(self):
         registers = model.RegisterFile()
         registers.write(0x001, 0x9000)
@@ -182,6 +204,83 @@ class TrackerTest(unittest.TestCase):
             "CRC_ERROR_COUNT": 5, "STALE_COUNT": 1, "CRC_DROP_COUNT": 0, "OUTSTANDING": 0,
         })
 
+    def test_choice(self):
+        # Fewest outstanding, then the home, then the lowest index
+        self.assertEqual(model.choose(0b1011, 1, [4, 3, 0, 5]), 1)
+        self.assertEqual(model.choose(0b1011, 1, [3, 3, 0, 3]), 1)
+        self.assertEqual(model.choose(0b1011, 1, [2, 3, 0, 2]), 0)
+        self.assertEqual(model.choose(0b1100, 2, [0, 0, 7, 6]), 3)
+        self.assertEqual(model.choose(0b0100, 2, [0, 0, 9, 0]), 2)
+        with self.assertRaises(ValueError):
+            model.choose(0b0011, 2, [0, 0, 0, 0])
+
+    def test_final_hand_worked_moves(self):
+        operations = [
+            RingWrite(0x001, 0x80),
+            RingWrite(0x205, 0x1),
+            RingWrite(0x206, 0xB),
+            Wait(128),
+            Request(table=0x05, tag=0x0050, key=5, lose=1),
+            Wait(3000),
+            Request(table=0x06, tag=0x0051, key=6, lose=4),
+        ]
+        outcome = model.predict(operations, model.FINAL)
+        responses = {response.tag: (response.result, response.status) for response in outcome.responses}
+
+        # Table 05 is home 1, local table 1; it counts on 1, so it moves to 0
+        self.assertEqual(responses[0x0050], (5 ^ 0x01, 0x10))
+
+        # Table 06 is home 2; it moves 2 to 0 to 2 to 0, then is abandoned on 0
+        self.assertEqual(responses[0x0051], (0, 0x31))
+        self.assertEqual(outcome.counters["OUTSTANDING_0"], 0)
+        self.assertEqual(outcome.counters["TIMEOUT_COUNT"], 4)
+
+        # The base sends both home
+        responses = {response.tag: response.status for response in model.predict(operations).responses}
+        self.assertEqual(responses, {0x0050: 0x14, 0x0051: 0x39})
+
+    def test_final_count_changes(self):
+        changes = []
+
+        class Recording(model.Tracker):
+            def _count(self, cycle, context, link, change):
+                changes.append((context.tag, link, change))
+                super()._count(cycle, context, link, change)
+
+        Recording(model.FINAL).run([RingWrite(0x001, 0x80), RingWrite(0x206, 0xB), Wait(128),
+                                    Request(table=0x06, tag=0x0061, key=1, lose=4)])
+        self.assertEqual(changes, [
+            (0x0061, 2, +1),
+            (0x0061, 2, -1), (0x0061, 0, +1),
+            (0x0061, 0, -1), (0x0061, 2, +1),
+            (0x0061, 2, -1), (0x0061, 0, +1),
+            (0x0061, 0, -1),
+        ])
+
+    def test_final_base_cases_unchanged(self):
+        for name, build in make_cases.CASES.items():
+            _, operations = build()
+            base = model.predict(operations)
+            final = model.predict(operations, model.FINAL)
+            self.assertEqual(base.responses, final.responses, name)
+
+    def test_guard_map_write_near_reissue(self):
+        with self.assertRaises(model.CaseError):
+            model.predict([RingWrite(0x001, 0x80), RingWrite(0x205, 0x1), Wait(128),
+                           Request(table=0x05, tag=1, key=1, lose=2), Wait(1000),
+                           RingWrite(0x205, 0x0)], model.FINAL)
+
+        # Another table's entry may be written
+        model.predict([RingWrite(0x001, 0x80), RingWrite(0x205, 0x1), Wait(128),
+                       Request(table=0x05, tag=1, key=1, lose=2), Wait(1000),
+                       RingWrite(0x206, 0x0)], model.FINAL)
+
+    def test_guard_close_choice(self):
+        with self.assertRaises(model.CaseError):
+            model.predict([RingWrite(0x001, 0x80), RingWrite(0x205, 0x1), Wait(128),
+                           Request(table=0x05, tag=1, key=1, lose=1), Wait(1000),
+                           Request(table=0x04, tag=2, key=2)], model.FINAL)
+
     def test_guard_delay_near_timeout(self):
         with self.assertRaises(model.CaseError):
             model.predict([Request(table=0, tag=1, key=1, delay=600)])
@@ -224,7 +323,8 @@ class CaseFileTest(unittest.TestCase):
         self.assertEqual(make_cases.check(make_cases.CASE_DIRECTORY), [])
 
     def test_cases_against_closed_form(self):
-        paths = sorted(make_cases.CASE_DIRECTORY.glob("*.mem"))
+        paths = sorted(path for path in make_cases.CASE_DIRECTORY.glob("*.mem")
+                       if not path.name.startswith(make_cases.FINAL_PREFIX))
         self.assertEqual(len(paths), len(make_cases.CASES))
         for path in paths:
             text = path.read_text()
@@ -259,6 +359,39 @@ class CaseFileTest(unittest.TestCase):
             self.assertEqual(outcome.counters["CRC_ERROR_COUNT"], totals[1], path.name)
             self.assertEqual(outcome.counters["STALE_COUNT"], totals[2], path.name)
             self.assertEqual(outcome.counters["OUTSTANDING"], 0, path.name)
+
+    # Worked by hand from the replica rule, with the lookup counting on its own target
+    FINAL_EXPECTED = {
+        "final_replica_steering.mem": {
+            0x7000: (0, 0, 1), 0x7001: (0, 0, 1), 0x7002: (0, 0, 1), 0x7003: (0, 0, 2),
+            0x7004: (0, 3, 1), 0x7005: (0, 0, 2), 0x7006: (1, 0, 3), 0x7007: (2, 0, 3),
+        },
+        "final_replica_withdrawn.mem": {
+            0x7100: (0, 1, 2), 0x7101: (0, 1, 1), 0x7102: (0, 2, 1), 0x7103: (0, 3, 1),
+        },
+    }
+
+    def test_final_cases_hand_worked(self):
+        paths = sorted(make_cases.CASE_DIRECTORY.glob(make_cases.FINAL_PREFIX + "*.mem"))
+        self.assertEqual([path.name for path in paths], sorted(self.FINAL_EXPECTED))
+        for path in paths:
+            operations, expects = model.read_case(path.read_text())
+            keys = {operation.tag: operation for operation in operations if isinstance(operation, Request)}
+            registers = model.RegisterFile(model.FINAL)
+            for operation in operations:
+                if isinstance(operation, RingWrite) and operation.address in model.CONFIGURATION:
+                    registers.write(operation.address, operation.data)
+            for expect in expects:
+                code, coprocessor, retries = self.FINAL_EXPECTED[path.name][expect.tag]
+                request = keys[expect.tag]
+                local_table = registers.route(request.table)[1]
+                result = 0 if code else model.answer(request.key, local_table, coprocessor)
+                self.assertEqual(expect.status, model.status(code, coprocessor, retries), f"{path.name} {expect.tag:04x}")
+                self.assertEqual(expect.result, result, f"{path.name} {expect.tag:04x}")
+            self.assertEqual(len(expects), len(self.FINAL_EXPECTED[path.name]), path.name)
+            outcome = model.predict(operations, model.FINAL)
+            for link in range(model.COPROCESSORS):
+                self.assertEqual(outcome.counters[f"OUTSTANDING_{link}"], 0, path.name)
 
 
 if __name__ == "__main__":
