@@ -328,6 +328,9 @@ in CRC_ERROR_COUNT, and its reissue counts nothing more.
 TIMEOUT reads back as written, and a value of 0x8000 or more acts as 0x7FFF.
 The use of each register is specified in the Specification, Sections 7 to 9.
 
+The final revision adds the registers of Section 10.1 and reads ID as
+0x4F4C5402.
+
 7. Table Map
 ============
 
@@ -453,3 +456,104 @@ given in the following table, or the order is stated to be free.
        its credits afresh.
    * - A full response FIFO with ``rsp_ready`` low
      - The time counter holds, so the stall causes no timeout or abandon.
+
+10. Final Revision
+==================
+
+This section holds for the final revision (``olt_final``) only. Its ports and
+payloads are those of the base, and Sections 1 to 9 hold for it except as
+given here. The replica reissue itself is specified in the Specification,
+Section 20.
+
+10.1 Added Registers
+--------------------
+
+The final revision maps the registers of the following table, besides those
+of Section 6.
+
+===============  =================  ======  =======  ===========  ========================================================
+Address          Name               Access  Bits     Reset        Meaning
+===============  =================  ======  =======  ===========  ========================================================
+0x000            ID                 RO      [31:0]   0x4F4C5402   block identifier and revision, final revision
+0x018            OUTSTANDING_0      RO      [10:0]   0            lookups ALLOCATED whose latest issue went to link 0
+0x019            OUTSTANDING_1      RO      [10:0]   0            the same for link 1
+0x01A            OUTSTANDING_2      RO      [10:0]   0            the same for link 2
+0x01B            OUTSTANDING_3      RO      [10:0]   0            the same for link 3
+0x200 to 0x2FF   REPLICA_MAP[i]     RW      [3:0]    0            bit k set: coprocessor k holds table ID i
+===============  =================  ======  =======  ===========  ========================================================
+
+The rules of Section 6 apply to them. Unused bits read 0 and ignore writes,
+and a write to OUTSTANDING_0 to OUTSTANDING_3 is answered with done = 1 and
+error = 1 and changes nothing. The unmapped addresses of the final revision
+are 0x005 to 0x00F, 0x01C to 0x0FF and 0x300 to 0x3FF. A core reset clears
+the replica map and the four counters, and a ring reset touches neither.
+
+The counters are not cleared on read. While no lookup is in flight,
+OUTSTANDING_0 to OUTSTANDING_3 add up to OUTSTANDING, and OUTSTANDING_k equals
+the number of lookups without a response whose latest issue was on
+``iss{k}``. The four counters and OUTSTANDING are read in separate ring
+accesses, so the sum holds between the reads only while traffic is stopped.
+
+10.2 Reissue Steering
+---------------------
+
+The first issue of a lookup goes to the coprocessor of its table map entry,
+its home, as in Section 7. A reissue goes to one of the candidates, the
+coprocessors whose bit is set in the replica map entry of the lookup's table
+ID, and the home. It carries the same key and local table number as the first
+issue, a new generation and the same context ID. Among the candidates whose
+issue queue has room, the one with the smallest OUTSTANDING_k is chosen, a
+tie going to the home and then to the lowest k. A reissue is never sent on a
+link that is not a candidate when it is pushed.
+
+The following rules hold at the ports and can be checked from them.
+
+* With every replica map entry zero, every reissue goes to the home, and the
+  final revision's ports behave as the base's.
+* A lookup moved to a replica whose bit is later cleared goes back to a
+  candidate, the home if no other bit is set, at its next reissue.
+* A coprocessor that withholds issue credits until its issue queue is full
+  receives no reissue while the queue stays full, whatever its count, and a
+  reissue waits only while every candidate's queue is full.
+* A result from a coprocessor to which the lookup was issued before a move
+  carries an older generation. It is dropped as stale, counted in
+  STALE_COUNT, and returns its result credit.
+* A done response reports in ``rsp_status[3:2]`` the link of the good result.
+  An abandon reports the link of the lookup's latest issue, not the home.
+  The retry count counts every reissue, moves included.
+
+The counts used for a choice may be a cycle old, and a map write takes
+effect in the core at a time set by the ring handshake. A check of the choice
+therefore holds for reissues made while no other lookup is allocated,
+completed or reissued, or where the winning count is smaller than every
+other candidate's by at least 3. A reissue issued after the answer to a map
+write has left the ring node uses the new entry, and one issued before the
+write's word reached the node uses the old entry.
+
+10.3 Collisions of the Final Revision
+-------------------------------------
+
+The following table adds the collisions of the final revision to those of
+Section 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A ring write to a replica map entry while a reissue of that table
+       waits for queue room
+     - The push uses the entry as it stands in the cycle of the push, so a
+       cleared bit is never used after the cycle of the write.
+   * - A ring write to a table map entry with lookups of that table
+       outstanding
+     - Their home stays the coprocessor given at their allocation.
+   * - An allocation into a queue that a reissue has claimed
+     - The allocation waits one cycle. The reissue claims the queues of all
+       its candidates, so with a replica map entry set more than one queue
+       can be held for that cycle.
+   * - A ring read of OUTSTANDING_k in a cycle in which it changes
+     - The value before or after the change is returned.
+   * - A core reset with counts not zero
+     - Every count reads 0 after the reset, as OUTSTANDING does.
