@@ -173,3 +173,95 @@ following table.
        that the maximum-result-age register and the prescale can express
        (511 x 8 = 4,088 cycles).
      - ``review``, ``resets``
+
+2. Final Revision
+=================
+
+The plan of the final revision, replica reissue, was reviewed against the
+requirements and the base as built, by working concrete cases through it.
+Findings F1 to F3 come from that review, and the plan was fixed as listed.
+The counter accounting, the results that change no counter, the sum of the
+counters against OUTSTANDING, the counter width and the size estimate were
+worked through in the same review and held. Findings N1 to N3 came up while
+the Specification, Section 20, and the replica message model were written.
+
+The base runs on the final RTL are the runs of the base testbench, unchanged
+except for the register-map checks, and ``replica`` is the final revision's
+own run. The replica message model and its fault runs are described in the
+Specification, Section 20.8. Every finding is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The base testbench accepts only the base's address ranges and expects
+       an error on a write to any other address, the replica map's and the
+       new counters' included. On the final RTL such a write succeeds, so the
+       base runs fail at their first register check, and the claim that they
+       pass unchanged has nothing behind it.
+     - High
+     - The final revision's testbench updates the mapped and writable
+       ranges, the reset values and the probe addresses. Every other base run
+       is unchanged.
+     - the base runs on the final RTL, all passing
+   * - F2
+     - The candidates were the map's bits and the current target. Table 5 has
+       home 1 and replica 0. A lookup times out and moves to 0, and the map
+       entry is then cleared. Its later timeouts still go to 0, which no
+       longer holds the table, until it is abandoned, and it never returns
+       home.
+     - High
+     - The allocation stores the home in C's spare bits [1:0], the reissue
+       keeps it, and the candidates are the map's bits ORed with the home.
+     - ``replica`` (withdrawn replica, all-zero map), case
+       ``final_replica_withdrawn``, replica model fault 2
+   * - F3
+     - A full queue could win the choice. A slowed coprocessor's queue holds
+       four issues whose lookups timed out and moved away, so its count is 0
+       while its queue is full. A CRC-failed lookup on its replica chooses
+       it, and the reissue unit waits thousands of cycles behind the stale
+       issues. The reissue FIFO fills, CRC failures are dropped, the scanner
+       stops claiming, and nothing is freed.
+     - High
+     - The choice is made in the cycle of the reissue write among the
+       candidates whose queue has room, and again in every cycle while none
+       has. The claim covers the queue of every candidate.
+     - ``replica`` (slowed coprocessor with a full queue), replica model
+       fault 3 and its liveness check
+   * - N1
+     - Issues left in a slowed coprocessor's queue after their lookups moved
+       away are still sent. If it answers them later than the maximum result
+       age, a context issued 64 times since can match the answer, as the
+       replica model shows with a search held in a stalled queue.
+     - Medium
+     - None in the design. The limit of the Specification, Section 7.4,
+       binds every coprocessor, slowed ones included, and Section 20.8 states
+       it for replica use. The ``replica`` run keeps its slowed
+       coprocessor's answers within the maximum result age.
+     - replica model, ``replica`` (slowed coprocessor)
+   * - N2
+     - Besides the ranges of F1, the base testbench copies a write to any
+       address from 0x100 up as six bits and restores registers to base reset
+       values, and the base case ``table_map_rewrite`` writes 0x205, which is
+       the replica map entry of table 5 on the final RTL.
+     - Medium
+     - The final revision's testbench masks the replica map to four bits and
+       restores it to 0. The case has no reissue, so its expected responses
+       hold on the final RTL.
+     - ``cases`` on the final RTL
+   * - N3
+     - The message model of Section 11 of the Specification may reset the
+       core at any step, and a reset frees every context. Its liveness check
+       that every context can be freed again is therefore met by a reset
+       alone, and shows nothing about the protocol.
+     - Low
+     - Open for the base's model, which is left as it is. The replica
+       model's liveness run has no core reset, and its liveness checks
+       failed on fault 3 as they should.
+     - replica model ``olt_replica_live``

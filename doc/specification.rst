@@ -818,4 +818,268 @@ goes to the replica with the fewest lookups outstanding, counted by four
 per-coprocessor counters. The change touches issue steering beside the
 allocator. The final revision reuses the base's outline, pins, macro places
 and power grid at about 53% utilization, and every target of this
-specification is unchanged.
+specification is unchanged. Section 20 specifies the replica reissue.
+
+20. Replica Reissue
+===================
+
+In the final revision a reissue need not go back to the coprocessor that
+timed out or failed. A replica map in the register file names, for each table
+ID, the coprocessors that hold the table under the same local table number.
+The reissue unit sends each reissue to the candidate with the fewest lookups
+outstanding, from four counters kept beside the allocator. The allocation,
+the request path and the result path are as in the base, and the first issue
+of every lookup still goes to the coprocessor of the table map. The registers
+are listed in the Interface Specification, Section 10.
+
+20.1 Replica Map and Home
+-------------------------
+
+The replica map holds 256 entries of 4 bits, one for each table ID, reset to
+0. Bit k of entry i set means that coprocessor k holds table i. It is
+written over the ring and read only by the reissue unit.
+
+The home of a lookup is the coprocessor that the table map gave it at
+allocation, and its target is the coprocessor of its latest issue. Both are
+held in macro C, whose word of Section 4 changes as the following table
+gives. The other fields are unchanged.
+
+=======  ==========  ===============================================================
+Macro    Bits        Contents
+=======  ==========  ===============================================================
+C        [7:6]       target, the coprocessor of the latest issue
+C        [1:0]       home, the table map's coprocessor at allocation
+=======  ==========  ===============================================================
+
+The allocation writes the table map's coprocessor into both fields. A
+reissue to another coprocessor rewrites C in the bank slot of its S write,
+with the new target and every other field as its own read of C returned it,
+so the home, the table ID and the local table number never change. A rewrite
+of C with an unchanged target has no effect and is allowed. A later write of
+the table map does not change the home of a lookup already allocated.
+
+20.2 Outstanding Counters
+-------------------------
+
+Four 11-bit counters, ``count[0]`` to ``count[3]``, hold at the start of
+every cycle the number of ALLOCATED contexts whose target is k. They change
+in the cycles in which OUTSTANDING changes, and in the cycle of a reissue
+that moves a lookup, as the following table gives.
+
+==============================================  ============  ============================================
+Event                                           Cycle         Change
+==============================================  ============  ============================================
+allocation                                      request       ``count[home]`` + 1
+                                                cycle 2
+reissue from target o to target n, n not o      reissue       ``count[o]`` - 1, ``count[n]`` + 1
+                                                write
+reissue with an unchanged target                reissue       none
+                                                write
+completion in the result pipeline               decision      ``count[target]`` - 1, the target from
+                                                              the result's own read of C
+abandon                                         reissue       ``count[target]`` - 1, the target from
+                                                check         the reissue unit's read of C
+core reset                                                    every counter cleared
+==============================================  ============  ============================================
+
+Stale, duplicate and CRC-failed results, CRC drops, timeout pushes, reissue
+entries that are dropped or cancelled, quarantine and its expiry change no
+counter. The counter decremented at a completion is the target in C, not the
+link on which the result arrived.
+
+In one cycle a counter can take an allocation, a completion, and either a
+reissue move in or out or an abandon, and all of them are applied, so it
+changes by -2 to +2. A reissue write and an abandon never fall in one cycle,
+because the reissue unit makes them in different states. Because the counters
+change in the same cycles as OUTSTANDING, their sum equals OUTSTANDING at the
+start of every cycle.
+
+No counter underflows. A completion and a reissue move of the same context
+never fall in one cycle, and a completion always reads C after the latest
+rewrite. A result checked between the reissue unit's read and its write,
+both included, is stale (Section 7.2), and the C read of a result and the C
+write of a reissue need the same bank slot. Every decrement therefore falls
+on the counter that holds the context.
+
+20.3 Candidates and Choice
+--------------------------
+
+The candidates of a reissue are the bits of the replica map entry of its
+table ID, ORed with its home. The current target is not a candidate of its
+own, so a lookup returns home once its replica is withdrawn, and an all-zero
+map sends every reissue home, exactly as the base does.
+
+The reissue unit reads the map entry with the table ID from its read of C,
+in a stage added after its check. The choice is then made in the cycle of
+the reissue write and queue push, among the candidates whose issue queue has
+room in that cycle, as follows:
+
+* the candidate with the smallest count wins,
+* a tie goes to the home if it is among the tied candidates,
+* otherwise to the tied candidate of lowest index.
+
+The counts may be those of the start of the push cycle or of the cycle
+before it, which allows a registered copy. The lookup being reissued counts
+on its current target, so with otherwise idle candidates it leaves that
+target at every reissue, and its home wins a tie only against a replica that
+carries another lookup.
+
+As in the base, the reissue unit claims its queue write slot one cycle ahead,
+in a register, so that nothing of the choice enters the allocation loop. The
+claim covers the queue of every candidate, and it is made only in a cycle in
+which at least one candidate's queue has room and the result pipeline does
+not claim the context's bank for the next cycle. An allocation into any
+claimed queue waits that one cycle. With an all-zero map only the home is
+claimed, as in the base.
+
+A queue can fill in the claim cycle through an allocation. When no candidate
+has room in the push cycle, the unit writes neither the bank nor a queue,
+returns to waiting, and claims and chooses again in a later cycle. A full
+queue is never chosen, even while its count is the smallest because the
+issues that fill it belong to lookups that have moved away.
+
+20.4 Map Writes in Flight
+-------------------------
+
+A push in cycle t uses the map entry as it stands at the start of cycle t. A
+ring write in cycle w therefore acts on every push from cycle w + 1 on,
+including the push of a reissue that read the map before the write and has
+been waiting since. A registered copy of the entry must take a write to that
+entry in the cycle of the write, and the queue claim must use the same value
+as the choice. Lookups outstanding on a coprocessor whose bit is cleared stay
+there until their next reissue, which goes elsewhere.
+
+20.5 Responses After Moves
+--------------------------
+
+A response reports the coprocessor as the following table gives. The codes
+and the retry count are as in the base.
+
+======================  ==============================================================
+Response                ``rsp_status[3:2]``
+======================  ==============================================================
+done                    the link on which the good result arrived, which with
+                        endpoints that answer on their own link is the target
+abandon                 the target in C, the coprocessor of the latest issue, not the
+                        home
+======================  ==============================================================
+
+The retry count counts every reissue, moves included. An answer to an issue
+made before a move carries an older generation and is dropped as stale.
+
+20.6 Unchanged
+--------------
+
+The final revision adds no port and no payload field. The request latency of
+4 cycles and the result latency of 6 cycles, the allocation loop, the
+bank-slot schedule, the reissue FIFO and its cancelling, the scanner and the
+start-up sequence are as in the base. The changes are the home in the
+allocation's C word, the counters, the map read and choice in the reissue
+unit with its C write, and the registers. A reissue with replicas holds the
+queues of all its candidates for one cycle, where the base holds one, so it
+can delay an allocation for a coprocessor that it does not use.
+
+20.7 Size
+---------
+
+The additions are estimated in the following table. No synthesis of the
+final revision was run for these figures. The replica map is scaled from the
+table map of the first synthesis (the run record r01). Its 1,536 flops are
+1,536 of the register file's 1,859, and in that share they take about 3,600
+of its 4,397 cells, 2.4 cells a bit with write decode, leaf gates and read.
+
+==========================================  ===========================  ==================
+Addition                                    Derivation                   Cells, estimated
+==========================================  ===========================  ==================
+Replica map                                 1,024 bits x 2.4             2,450
+Four 11-bit counters, -2 to +2 a cycle      4 x 11 flops and adders      300
+Choice, claim and held fields of C          30 flops, compare of four    550
+                                            counts
+C write data from the reissue unit          64-bit select into 4 banks   400
+Register decode and read of the counters                                 300
+Total                                                                    4,000 (8%)
+==========================================  ===========================  ==================
+
+With the standard-cell area of Section 15.1 grown by 8%, that is 9,479 x
+1.08 = 10,240 um2 over the 19,309 um2 left to standard cells, the final
+revision fills the base's outline at about 53% utilization.
+
+20.8 Protocol Model of the Final Revision
+-----------------------------------------
+
+The replica message model extends the message model of Section 11 with a
+second coprocessor, each with an issue queue of one entry that it empties
+into a shared result channel. Each context holds its home and target as in
+macro C, a counter is kept for each coprocessor, and the replica map may be
+written at any step. A reissue is pushed to any candidate whose queue has
+room at the push. Because the choice is free among them, the model covers
+counts sampled at any earlier time, and the order of the choice (fewest
+outstanding, home, lowest index) is left to the reference model and the
+testbench.
+
+Besides the properties of Section 11, the model checks that no counter
+underflows or overflows, that each counter equals the number of ALLOCATED
+contexts whose target is its coprocessor, that the counters add up to the
+ALLOCATED contexts, that a reissue goes only to the home or to a coprocessor
+whose map bit is set at the push, and that the current search of an
+ALLOCATED context sits in its target's queue. Its liveness checks are that
+every context can be freed again and that the reissue unit can always go
+idle, which with a stalled home may take a map write. The liveness run has no core
+reset, which would otherwise reach both goals at once.
+
+To stay within five minutes on two threads, each of the three runs of the
+following table leaves something out. Every run leaves out the core reset and
+the drain, issue credits and the coprocessor buffer, which the message model
+of Section 11 covers, and every home but coprocessor 0, so coprocessor 1
+serves only as a replica. The maximum result age is 2 ticks. The figures
+come from ``make model`` on two threads.
+
+==========================  =====================================================  ==========  ========
+Run                         Configuration                                          States      Time
+==========================  =====================================================  ==========  ========
+``olt_replica``             retry limit 2, one channel slot                        2,224,074   63 s
+``olt_replica_duplicates``  retry limit 1, two channel slots with duplicates and   2,483,810   112 s
+                            reordering
+``olt_replica_live``        retry limit 1, one channel slot, a coprocessor that    3,542,918   197 s
+                            may stop taking issues for good, liveness
+==========================  =====================================================  ==========  ========
+
+No run found an error. Each fault of the following table was put into the
+model and found, with the counterexample given as a sequence at the ports
+for table T, with home 0. The fault of F3 is found by the liveness run, in
+314 s, and the others within a second.
+
+=========================================  ===============================  ==========================================================
+Fault                                      Check that fails                 Sequence at the ports
+=========================================  ===============================  ==========================================================
+Candidates are the map and the current     reissue to neither the home      REPLICA_MAP[T] = 0x2. A request on T is issued on
+target (F2)                                nor a replica                    ``iss0`` and not answered, and its timeout reissues it on
+                                                                            ``iss1``. REPLICA_MAP[T] = 0. ``res1`` answers with a CRC
+                                                                            failure, and the reissue goes to ``iss1``, not ``iss0``.
+Choice fixed at the reissue read, the      the reissue unit can go idle     Coprocessor 0 stops taking issues with an issue in its
+unit then waiting for that queue (F3)                                       queue. A request on T fails its CRC, and the reissue
+                                                                            unit reads it and chooses ``iss0``. After
+                                                                            REPLICA_MAP[T] = 0x2 the reissue still waits on the
+                                                                            full queue of ``iss0``, although ``iss1`` has room.
+C not rewritten at a move                  counter equals the contexts on   A request on T fails its CRC on ``res0`` and is reissued
+                                           its coprocessor                  on ``iss0``. REPLICA_MAP[T] = 0x2, the lookup times out
+                                                                            and moves to ``iss1``. Its completion then takes one
+                                                                            from OUTSTANDING_0, which reads 0x7FF, and OUTSTANDING_1
+                                                                            stays at 1.
+Map read once at the reissue read          reissue to neither the home      REPLICA_MAP[T] = 0x2. A request on T times out, the
+                                           nor a replica                    reissue unit reads the lookup, and REPLICA_MAP[T] = 0
+                                                                            is written before the push, which still goes to
+                                                                            ``iss1``.
+No generation check                        response carries the result of   A copy of an answer completes a later lookup of the same
+                                           another lookup                   context, as in the message model of Section 11.
+=========================================  ===============================  ==========================================================
+
+The model also found a limit of use. A coprocessor that stops taking issues
+keeps the issues of lookups that have since moved away. If such an issue is
+later sent and answered after the maximum result age, its context may have
+been issued 64 times since and the answer can match a later lookup. In the
+model, whose generation has 4 values, a search held in a stalled queue
+matches its context's generation after three reallocations. The limit of Section 7.4 therefore binds every
+coprocessor, and a slowed coprocessor must answer within the maximum result
+age like the others. The model keeps the searches of a stalled coprocessor
+from being sent.
