@@ -68,7 +68,7 @@ early: $(BUILD)/placed.def
 # The flow stops after placement here; make signoff goes on to the GDS.
 ci-flow: place flow-gate
 
-test: cases-check signoff-function ci-flow equivalence early check_floorplan
+test: cases-check signoff-function ci-flow equivalence early check_floorplan final-test
 
 # --------------------------------------------------------------------------
 # Own checks
