@@ -122,7 +122,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
      tag     = int'(rsp_tag);
      code    = rsp_status[1:0];
      link    = rsp_status[3:2];
-@@ -688,6 +736,292 @@
+@@ -688,6 +736,295 @@
    endfunction
  
    // ------------------------------------------------------------------------
@@ -377,6 +377,9 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    if (!good)
 +      fail($sformatf("tag %h: result %h status %h, expected the last target %0d and %0d retries", rsp_tag,
 +                     rsp_result, rsp_status, target, retries_seen));
++    if (lookup.from_case && {rsp_result, rsp_status} != {lookup.result, lookup.status})
++      fail($sformatf("tag %h: result %h status %h, the case expects %h status %h", rsp_tag, rsp_result, rsp_status,
++                     lookup.result, lookup.status));
 +    if (expected_status.exists(tag)) begin
 +      if (rsp_status != expected_status[tag])
 +        fail($sformatf("tag %h: status %h, expected %h", rsp_tag, rsp_status, expected_status[tag]));
@@ -415,7 +418,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
    // Cycle monitor, source and sink
    // ------------------------------------------------------------------------
    // Everything at the pins is sampled here, at the rising edge that ends the
-@@ -926,13 +1260,13 @@
+@@ -926,13 +1263,13 @@
    // ------------------------------------------------------------------------
  
    function automatic bit mapped(input logic [9:0] address);
@@ -432,7 +435,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
    endfunction
  
    function automatic logic [31:0] write_mask(input logic [9:0] address);
-@@ -941,7 +1275,11 @@
+@@ -941,7 +1278,11 @@
        ADDRESS_RETRY_LIMIT:    return 32'h0000000F;
        ADDRESS_TIME_PRESCALE:  return 32'h00000007;
        ADDRESS_MAX_RESULT_AGE: return 32'h000001FF;
@@ -445,7 +448,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
      endcase
    endfunction
  
-@@ -952,7 +1290,9 @@
+@@ -952,7 +1293,9 @@
        ADDRESS_TIME_PRESCALE:  cfg_time_prescale  = data[2:0];
        ADDRESS_MAX_RESULT_AGE: cfg_max_result_age = data[8:0];
        default:
@@ -456,7 +459,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
            table_map[address[7:0]] = data[5:0];
      endcase
    endfunction
-@@ -964,7 +1304,9 @@
+@@ -964,7 +1307,9 @@
        ADDRESS_RETRY_LIMIT:    return 32'(RETRY_LIMIT_RESET);
        ADDRESS_MAX_RESULT_AGE: return 32'(MAX_RESULT_AGE_RESET);
        default:
@@ -467,7 +470,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
            return {26'd0, 2'(address[7:0] % 4), 4'((address[7:0] / 4) % 16)};
          else
            return 32'd0;
-@@ -1115,6 +1457,7 @@
+@@ -1115,6 +1460,7 @@
      loose_coprocessors  = 4'b0000;
      ready_mode          = READY_ALWAYS;
      ready_permille      = 1000;
@@ -475,7 +478,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
    endtask
  
    task automatic default_endpoints();
-@@ -1880,12 +2223,16 @@
+@@ -1880,12 +2226,16 @@
      int          latency;
      logic [9:0]  address;
  
@@ -493,7 +496,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
  
      // Writable bits only
      for (int i = 1; i <= 4; i++) begin
-@@ -1919,22 +2266,44 @@
+@@ -1919,22 +2269,44 @@
      reg_expect(ADDRESS_TABLE_MAP + 10'h25, 32'h07, "table map entry");
      reg_write(ADDRESS_TABLE_MAP + 10'h25, 32'h19);
  
@@ -541,17 +544,31 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
  
      // Words for the other nodes pass through with their hop decremented
      other_nodes = 7;
-@@ -2206,6 +2575,637 @@
+@@ -2056,7 +2428,10 @@
+           while (offers.size() > 0 || offering || gap_cycles > 0)
+             wait_cycles(1);
+           wait_cycles(4);
+-          reg_write(word[41:32], word[31:0]);
++          if (replica_run && word[41:32] >= ADDRESS_REPLICA_MAP && word[41:32] <= 10'h2FF)
++            map_write(word[39:32], word[3:0]);
++          else
++            reg_write(word[41:32], word[31:0]);
+           if (writable(word[41:32]))
+             written.push_back(word[41:32]);
+         end
+@@ -2206,6 +2581,671 @@
    endtask
  
    // ------------------------------------------------------------------------
 +  // Run: replica
 +  // ------------------------------------------------------------------------
 +  // Tables 0 to 31 only, table 4n + h having home h and local table n. Time
-+  // advances every second cycle, so a lookup times out 192 cycles after its
-+  // issue and is found within one scanner pass after that.
++  // advances every 8 cycles, so a lookup times out 192 cycles after its
++  // issue and is found within one scanner pass after that. Answers are held
++  // for less than MAX_RESULT_AGE (4,088 cycles), because the generation check
++  // is exact only below it.
 +
-+  localparam logic [31:0] REPLICA_TIMEOUT = 32'h60;
++  localparam logic [31:0] REPLICA_TIMEOUT = 32'h18;
 +  localparam logic [31:0] FROZEN_TIMEOUT  = 32'h7FFF;
 +
 +  function automatic logic [7:0] table_of(input int home, input int number);
@@ -567,7 +584,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +  endfunction
 +
 +  task automatic replica_settings();
-+    reg_write(ADDRESS_TIME_PRESCALE, 32'h1);
++    reg_write(ADDRESS_TIME_PRESCALE, 32'h7);
 +    reg_write(ADDRESS_MAX_RESULT_AGE, 32'h1FF);
 +    reg_write(ADDRESS_TIMEOUT, REPLICA_TIMEOUT);
 +  endtask
@@ -784,6 +801,8 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +      expected_status[tag] = status_word(1, (i % 2 == 0) ? 0 : 3, 0);
 +      wait_issues(tag, 2, "slowed coprocessor");
 +      wait_finished(2000, "slowed coprocessor");
++      release_all();
++      hold_banks[1] = 4'b1111;
 +    end
 +
 +    // Six at once with every answer held: the counts decide each move
@@ -840,18 +859,16 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    map_write(table_of(1, 2), 4'b0001);
 +    send(table_of(1, 2), make_plan_word(20, 0, 1, 1'b0, 1'b0), tag);
 +    expected_link[tag]   = 0;
-+    expected_status[tag] = status_word(2, 1, 0);
-+    wait_issues(tag, 2, "CRC failure to a replica");
-+    expected_link[tag] = 1;
++    expected_status[tag] = status_word(1, 0, 0);
 +    wait_finished(3000, "CRC failure to a replica");
 +
 +    map_write(table_of(1, 3), 4'b0101);
-+    send(table_of(1, 3), make_plan_word(20, 0, 1, 1'b0, 1'b0), tag);
++    send(table_of(1, 3), make_plan_word(20, 0, 2, 1'b0, 1'b0), tag);
 +    expected_link[tag]   = 0;
 +    expected_status[tag] = status_word(2, 1, 0);
-+    wait_issues(tag, 2, "CRC failure to a replica, then home on a tie");
++    wait_issues(tag, 2, "CRC failures on a replica, then home on a tie");
 +    expected_link[tag] = 1;
-+    wait_finished(3000, "CRC failure to a replica, then home on a tie");
++    wait_finished(3000, "CRC failures on a replica, then home on a tie");
 +    map_clear();
 +    end_phase("CRC failures to replicas");
 +  endtask
@@ -862,7 +879,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    // CRC failure on the replica at the retry limit
 +    reg_write(ADDRESS_RETRY_LIMIT, 32'h1);
 +    map_write(table_of(1, 3), 4'b0100);
-+    send(table_of(1, 3), make_plan_word(20, 0, 1, 1'b0, 1'b0), tag);
++    send(table_of(1, 3), make_plan_word(20, 0, 2, 1'b0, 1'b0), tag);
 +    expected_link[tag]   = 2;
 +    expected_status[tag] = status_word(1, 2, 2);
 +    wait_finished(3000, "CRC abandon on a replica");
@@ -874,8 +891,10 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    expected_link[tag]   = 0;
 +    expected_status[tag] = status_word(1, 0, 1);
 +    wait_finished(6000, "timeout abandon on a replica");
++    release_all();
 +
 +    // Back home, then abandoned there
++    set_hold(4'b1111);
 +    reg_write(ADDRESS_RETRY_LIMIT, 32'h2);
 +    map_write(table_of(1, 1), 4'b1000);
 +    send(table_of(1, 1), quick_plan(), tag);
@@ -965,15 +984,17 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +      reg_expect(ADDRESS_REPLICA_MAP + 10'(i), 32'd0, "zero map");
 +
 +    // A slowed home keeps every reissue until the abandon
++    reg_write(ADDRESS_RETRY_LIMIT, 32'h2);
 +    hold_banks[1] = 4'b1111;
 +    send(table_of(1, 0), quick_plan(), tag);
-+    expected_status[tag] = status_word(3, 1, 1);
-+    for (int n = 2; n <= 4; n++) begin
++    expected_status[tag] = status_word(2, 1, 1);
++    for (int n = 2; n <= 3; n++) begin
 +      expected_link[tag] = 1;
 +      wait_issues(tag, n, "zero map");
 +    end
 +    wait_finished(6000, "zero map");
 +    release_all();
++    reg_write(ADDRESS_RETRY_LIMIT, 32'(RETRY_LIMIT_RESET));
 +
 +    moves_before   = moves_seen;
 +    lose_permille  = 200;
@@ -1053,8 +1074,11 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    release_all();
 +    wait_finished(2000, "timeout after the CRC failures");
 +
++    // The issues left in queue 0 are answered too late for the generation
++    // check, so their answers are held until the next core reset
 +    stale_before     = stale_issues;
 +    queue_full[0]    = 1'b0;
++    hold_banks[0]    = 4'b1111;
 +    accept_issues[0] = 1'b1;
 +    wait_quiet(4000);
 +    if (stale_issues - stale_before != ISSUE_QUEUE_DEPTH)
@@ -1062,6 +1086,30 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +                     ISSUE_QUEUE_DEPTH));
 +    map_clear();
 +    end_phase("full queue with the smallest count");
++  endtask
++
++  // Cases of the reference model, from the settings they were made for
++  task automatic phase_model_cases();
++    string list;
++    string name;
++    int    start;
++
++    if (!$value$plusargs("replica_cases=%s", list))
++      list = "tests/cases/final_replica_steering.mem,tests/cases/final_replica_withdrawn.mem";
++    reg_write(ADDRESS_TIME_PRESCALE, 32'h0);
++    reg_write(ADDRESS_MAX_RESULT_AGE, 32'(MAX_RESULT_AGE_RESET));
++    reg_write(ADDRESS_TIMEOUT, 32'(TIMEOUT_RESET));
++    start = 0;
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        name  = list.substr(start, i - 1);
++        start = i + 1;
++        if (name.len() > 0)
++          replay_case(name);
++      end
++    end
++    replica_settings();
++    end_phase("reference model cases");
 +  endtask
 +
 +  task automatic phase_sustained();
@@ -1170,8 +1218,9 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    phase_withdrawn();
 +    phase_rewrites();
 +    phase_zero_map();
-+    phase_full_queue();
++    phase_model_cases();
 +    phase_sustained();
++    phase_full_queue();
 +    phase_core_reset();
 +  endtask
 +
@@ -1179,7 +1228,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
    // Watchdog and verdict
    // ------------------------------------------------------------------------
  
-@@ -2253,6 +3253,7 @@
+@@ -2253,6 +3293,7 @@
        "latency":         watchdog_us = 60.0;
        "cases":           watchdog_us = 250.0;
        "review":          watchdog_us = 100.0;
@@ -1187,7 +1236,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
        default:           watchdog_us = 10.0;
      endcase
  
-@@ -2267,6 +3268,7 @@
+@@ -2267,6 +3308,7 @@
        "latency":         test_latency();
        "cases":           test_cases();
        "review":          test_review();
@@ -1195,3 +1244,48 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
        default:           fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+diff -ruN a/tb/olt_tb_coprocessor.sv b/tb/olt_tb_coprocessor.sv
+--- a/tb/olt_tb_coprocessor.sv
++++ b/tb/olt_tb_coprocessor.sv
+@@ -69,7 +69,6 @@
+ 
+   logic [31:0] plans       [logic [159:0]];
+   int          plan_epochs [logic [159:0]];
+-  int          issue_counts[logic [159:0]];
+ 
+   answer_t     scheduled[$];
+   answer_t     ready[$];
+@@ -152,8 +151,8 @@
+       return;
+ 
+     plan  = plans[key];
+-    count = issue_counts[key];
+-    issue_counts[key] = count + 1;
++    count = olt_tb_report::key_issues[key];
++    olt_tb_report::key_issues[key] = count + 1;
+     delay = (plan[15:0] == 16'd0) ? 1 : int'(plan[15:0]);
+     lose  = int'(plan[19:16]);
+     bad   = int'(plan[23:20]);
+@@ -210,7 +209,7 @@
+     if (plan_valid) begin
+       plans[plan_key]        = plan_word;
+       plan_epochs[plan_key]  = epoch;
+-      issue_counts[plan_key] = 0;
++      olt_tb_report::key_issues[plan_key] = 0;
+     end
+ 
+     if (!rst_n) begin
+diff -ruN a/tb/olt_tb_report.sv b/tb/olt_tb_report.sv
+--- a/tb/olt_tb_report.sv
++++ b/tb/olt_tb_report.sv
+@@ -11,6 +11,10 @@
+   bit finished;
+   int counts[string];
+ 
++  // Issues of each key over all four endpoints, so that a lookup moved to a
++  // replica keeps its place in its plan
++  int key_issues[logic [159:0]];
++
+   // Numbers and hex values are masked, so repeats of one check count together
+   function automatic string kind_of(input string text);
+     string result;
