@@ -853,7 +853,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    end_phase("ties");
 +  endtask
 +
-+  // The first answer on each coprocessor fails its CRC
++  // The first one or two answers of a lookup fail their CRC
 +  task automatic phase_crc();
 +    int tag;
 +    map_write(table_of(1, 2), 4'b0001);
@@ -910,7 +910,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    end_phase("abandons after moves");
 +  endtask
 +
-+  // Lookups sit on replicas 0 and 2 when the map entry is cleared
++  // Lookups sit on replicas when their map entry is cleared
 +  task automatic phase_withdrawn();
 +    int tags[2];
 +
@@ -1146,7 +1146,7 @@ diff -ruN a/tb/olt_tb.sv b/tb/olt_tb.sv
 +    wait_finished(12000, "sustained traffic with replica maps");
 +    end_phase("sustained traffic with replica maps");
 +
-+    // Latencies, one lookup at a time, every third lost once on each link
++    // Latencies, one lookup at a time, every third one lost once
 +    max_request_latency = 0;
 +    max_result_latency  = 0;
 +    check_latency       = 1'b1;
