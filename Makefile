@@ -10,14 +10,16 @@ include tools/flow.mk
 include tools/verify.mk
 include tools/ci.mk
 -include model/murphi/model.mk
+include eco/final.mk
 
 # --------------------------------------------------------------------------
 # Sources
 # --------------------------------------------------------------------------
 
-BENCH_SOURCES := tb/olt_tb_report.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
+BENCH_SOURCES := tb/olt_tb_common.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
 SIM_MODELS    := $(sort $(wildcard tb/models/*.sv))
 BENCH_BUILD   := build/bench
+BENCH_DESIGN  := design.json
 
 # --------------------------------------------------------------------------
 # Testbench
@@ -39,7 +41,7 @@ $(BENCH_BUILD)/olt_tb: $(RTL) $(BENCH_SOURCES) $(SIM_MODELS)
 
 # Every run of design.json, one log each; a run passes on BENCH PASS
 bench: $(BENCH_BUILD)/olt_tb
-	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD)
+	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD) $(BENCH_DESIGN)
 
 # --------------------------------------------------------------------------
 # Reference model and cases
@@ -66,19 +68,27 @@ early: $(BUILD)/placed.def
 # The flow stops after placement here; make signoff goes on to the GDS.
 ci-flow: place flow-gate
 
-test: cases-check signoff-function ci-flow equivalence early check_floorplan
+test: cases-check signoff-function ci-flow equivalence early check_floorplan final-test
 
 # --------------------------------------------------------------------------
 # Own checks
 # --------------------------------------------------------------------------
 
 START_CELLS ?= $(BUILD)/scan.def
-IDLE_POWER  ?= $(VERIFY)/power/idle.json
-FULL_POWER  ?= $(VERIFY)/power/workload.json
 LATENCY_LOG ?= $(VERIFY)/latency.log
 OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power latency
 
-.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power latency latency-run
+# Sign-off power runs over the bench's idle and workload windows, each with
+# its power/instances.tsv beside its report.json
+IDLE_POWER      ?= $(SIGNOFF_OUT)/idle/report.json
+FULL_POWER      ?= $(SIGNOFF_OUT)/olt/report.json
+POWER_REPORT    ?= $(FULL_POWER)
+POWER_INSTANCES ?= $(dir $(POWER_REPORT))power/instances.tsv
+POWER_NETLIST   ?= $(BUILD)/final.def
+LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS     := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
+
+.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(NETLIST)
@@ -86,12 +96,18 @@ vt-share:
 clock-gating:
 	$(PYTHON) scripts/clock_gating.py $(NETLIST)
 
-start-utilization:
-	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS)
+START_TARGET ?= 49
 
-# Either report may also be a sign-off report.json.
-idle-power: $(filter $(VERIFY)/power/%,$(IDLE_POWER) $(FULL_POWER))
-	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER)
+start-utilization:
+	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS) --target $(START_TARGET)
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS)
+
+# Standard-cell power by class, the clock network traced in the layout
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_REPORT) --instances $(POWER_INSTANCES) \
+	  --netlist $(POWER_NETLIST) $(LAYOUT_LEFS)
 
 latency: $(if $(filter $(VERIFY)/latency.log,$(LATENCY_LOG)),latency-run)
 	$(PYTHON) scripts/latency.py $(LATENCY_LOG)
@@ -137,7 +153,10 @@ bad-inputs:
 	$(call expect_failure,clock-gating NETLIST=$(BAD)/clock_gating.v)
 	$(call expect_failure,vt-share NETLIST=$(BAD)/vt_share.v)
 	$(call expect_failure,start-utilization START_CELLS=$(BAD)/scan.def)
-	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated.json FULL_POWER=$(FULL_POWER))
+	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated/idle/report.json \
+	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json)
+	$(call expect_failure,power-breakdown POWER_REPORT=tests/cases/idle_power_ungated/full/report.json \
+	  POWER_INSTANCES=tests/cases/power_breakdown_short_line.tsv)
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
 
@@ -145,11 +164,132 @@ bad-inputs:
 # Sign-off
 # --------------------------------------------------------------------------
 
-# The whole layout, the sign-off command on it, then the own checks on the
-# final netlist; both run before the verdict.
-.PHONY: signoff
+# Each level: its layout, the whole sign-off, the power of the bench's idle
+# window by the same analysis, then the own checks on the final netlist.
+# All run before the verdict. SIGNOFF_FLAGS may add --record or --release.
+SIGNOFF_FLAGS ?=
+IDLE_WINDOW   := -D power_run=test=idle,seed=1 -D power_from=idle_start_ns -D power_to=idle_end_ns
 
-signoff: $(BUILD)/final.gds $(BUILD)/final.def
-	signoff run signoff/olt.toml -j $(THREADS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
+.PHONY: signoff signoff-olt signoff-olt-final
+
+signoff: signoff-olt signoff-olt-final
+
+signoff-olt: $(BUILD)/final.gds $(BUILD)/final.def
+	signoff run signoff/olt.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olt; status=$$?; \
+	signoff run signoff/olt.toml --only power -j $(THREADS) $(IDLE_WINDOW) --out $(SIGNOFF_OUT)/idle; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(BUILD)/final.v; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
+
+signoff-olt-final: final-gds final-bench
+	signoff run signoff/olt_final.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/olt_final; status=$$?; \
+	signoff run signoff/olt_final.toml --only power -j $(THREADS) $(IDLE_WINDOW) --out $(SIGNOFF_OUT)/final_idle; \
+	$(MAKE) --no-print-directory own-checks BUILD=$(FINAL) NETLIST=$(FINAL)/final.v VERIFY=$(FINAL)/verify \
+	  RTL='$(FINAL_RTL_FILES)' XPROP_RTL='$(FINAL_RTL_FILES)' BENCH_BUILD=$(FINAL)/bench START_TARGET=53 \
+	  IDLE_POWER=$(SIGNOFF_OUT)/final_idle/report.json FULL_POWER=$(SIGNOFF_OUT)/olt_final/report.json; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0
+
+# --------------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------------
+
+# Views of one revision's finished layout: make handoff LEVEL=olt BUILD=build/olt.
+# The power figures are copied from sign-off report.json files when given.
+LEVEL              ?= olt
+HANDOFF            ?= build/handoff/$(LEVEL)
+HANDOFF_IDLE_POWER ?=
+HANDOFF_FULL_POWER ?=
+MODEL_TOLERANCE_PS ?= 8
+CORNERS            := SS TT FF
+MODES              := func shift
+HANDOFF_ENV         = HANDOFF=$(HANDOFF) LEVEL=$(LEVEL)
+HANDOFF_LOGS       ?= $(HANDOFF)/logs
+STA_RUN            := sta -no_init -threads $(THREADS) -exit
+
+HANDOFF_VIEWS := $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(HANDOFF)/$(LEVEL)_$(corner).lib) \
+                 $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
+
+.PHONY: handoff handoff-views handoff-power handoff-checks handoff-bad-inputs
+
+handoff: handoff-views handoff-power handoff-checks
+
+handoff-views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(LEVEL).gds: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF_LOGS)
+	cp $< $@
+
+$(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef) &: \
+    flow/handoff_layout.tcl flow/settings.tcl $(BUILD)/final.def
+	mkdir -p $(HANDOFF_LOGS)
+	$(HANDOFF_ENV) $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/layout.log flow/handoff_layout.tcl > /dev/null
+
+$(HANDOFF)/$(LEVEL)_%.sdc: flow/handoff_sdc.tcl constraints/olt_%.sdc constraints/olt_common.sdc $(HANDOFF)/$(LEVEL)_SS.spef
+	$(HANDOFF_ENV) MODE=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null
+
+# One session a corner
+$(HANDOFF)/$(LEVEL)_%.lib: flow/handoff_model.tcl $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_%.spef
+	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/model_$*.log flow/handoff_model.tcl > /dev/null
+
+handoff-power:
+	mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_power.py $(LEVEL) $(HANDOFF)/$(LEVEL)_power.txt \
+	  --idle "$(HANDOFF_IDLE_POWER)" --full "$(HANDOFF_FULL_POWER)"
+
+# Each view is read back by the tool that uses it, and the models' port arcs
+# are compared with the block's own timing at the same corner. A read-back
+# passes only on its PASS line, since sta ends a failed script with exit 0.
+define read_back
+set -o pipefail; $(1) 2>&1 | tee $(HANDOFF_LOGS)/$(2).log | grep -E "^(PASS|FAIL|      )"; \
+  grep -q "^PASS" $(HANDOFF_LOGS)/$(2).log
+endef
+
+HANDOFF_CHECKS := gds lef liberty $(MODES:%=sdc-%) $(CORNERS:%=model-%)
+
+# No file carries these names, so every check runs each time.
+handoff-checks: $(HANDOFF_CHECKS:%=handoff-check-%)
+
+handoff-check-gds: $(HANDOFF_VIEWS)
+	$(call read_back,$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).lef,check_gds)
+
+handoff-check-lef: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) $(VIEWER_RUN) scripts/handoff_lef.tcl,check_lef)
+
+handoff-check-liberty: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) $(STA_RUN) scripts/handoff_liberty.tcl,check_liberty)
+
+handoff-check-sdc-%: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) MODE=$* $(STA_RUN) scripts/handoff_sdc.tcl,check_sdc_$*)
+
+# The block's own port timing, with its SPEF read back, then the comparison
+handoff-check-model-%: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) CORNER=$* $(STA_RUN) scripts/handoff_block.tcl,block_$*)
+	set -o pipefail; $(PYTHON) scripts/compare_model.py $(HANDOFF)/$(LEVEL)_$*.lib $(HANDOFF)/work/block_$*.tsv \
+	  $(HANDOFF)/work/$(LEVEL)_func_model.sdc --tolerance-ps $(MODEL_TOLERANCE_PS) --tolerance-pct 0 \
+	  --label $* --summary $(HANDOFF)/work/comparison_$*.tsv | tee $(HANDOFF_LOGS)/compare_$*.log
+
+# Each read-back and the comparison on a bad copy of one view, where it must
+# fail. The copy stands in a folder of links to the good views, which are
+# never remade there (-o), so that no write reaches the good ones.
+HANDOFF_BAD := $(HANDOFF)/bad
+
+define expect_handoff_failure
+@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
+  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_BAD)/; done && \
+  mkdir $(HANDOFF_BAD)/work && ln -s $(abspath $(HANDOFF)/work/$(LEVEL)_func_model.sdc) $(HANDOFF_BAD)/work/ && \
+  rm $(HANDOFF_BAD)/$(2) && sed -f tests/cases/$(1).sed $(HANDOFF)/$(2) > $(HANDOFF_BAD)/$(2)
+@if $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_BAD) HANDOFF_LOGS=$(HANDOFF_BAD) \
+    $(HANDOFF_VIEWS:$(HANDOFF)/%=-o $(HANDOFF_BAD)/%) $(3) > $(HANDOFF_BAD).$(1).log 2>&1; then \
+  echo "MISS  $(3) passed on $(1)"; exit 1; \
+else \
+  echo "ok    $(3) on $(1): $$(grep -m1 -E '^(FAIL|ERROR)' $(HANDOFF_BAD).$(1).log)"; \
+fi
+endef
+
+handoff-bad-inputs: $(HANDOFF_VIEWS)
+	$(call expect_handoff_failure,lef_pin_renamed,$(LEVEL).lef,handoff-check-gds)
+	$(call expect_handoff_failure,lef_ground_removed,$(LEVEL).lef,handoff-check-lef)
+	$(call expect_handoff_failure,model_arc_reclocked,$(LEVEL)_TT.lib,handoff-check-liberty)
+	$(call expect_handoff_failure,sdc_reference_pin_missing,$(LEVEL)_func.sdc,handoff-check-sdc-func)
+	$(call expect_handoff_failure,spef_net_dropped,$(LEVEL)_SS.spef,handoff-check-model-SS)
+	$(call expect_handoff_failure,model_setup_shifted,$(LEVEL)_SS.lib,handoff-check-model-SS)

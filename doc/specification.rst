@@ -184,7 +184,7 @@ C        [1:0]       zero
 S        [31:16]     issue time
 S        [15:10]     generation
 S        [9:6]       retry count
-S        [5]         last cause (0 timeout, 1 CRC failure)
+S        [5]         reserved, written 0
 S        [4:0]       zero
 =======  ==========  ==================================================================
 
@@ -306,8 +306,8 @@ only by the init pass, an allocation and a reissue.
 From          To            Event
 ============  ============  ==================================================================
 FREE          STAGED        find-first stages it
-STAGED        ALLOCATED     allocation writes S = {now, generation + 1, retry 0, cause 0}
-ALLOCATED     ALLOCATED     reissue writes S = {now, generation + 1, retry + 1, cause}
+STAGED        ALLOCATED     allocation writes S = {now, generation + 1, retry 0}
+ALLOCATED     ALLOCATED     reissue writes S = {now, generation + 1, retry + 1}
 ALLOCATED     FREE          good result with retry count 0
 ALLOCATED     QUARANTINE    good result with retry count above 0, or abandon
 QUARANTINE    FREE          scanner finds (now - issue time) mod 2^16 >= MAX_RESULT_AGE
@@ -324,10 +324,12 @@ The generation (6 bits) increments at every issue, whether an allocation or a
 reissue. An issue carries the context ID and its generation, and a result is
 accepted only if it carries the current generation of an ALLOCATED context.
 A reissue reads all four macros, then writes S with the generation plus one,
-the current time, the retry count plus one and the cause. Before that write
-the reissue unit checks again that the context is still ALLOCATED under the
-generation that it saw. Between its read and its write the context is under
-reissue, and a result for it is dropped as stale. The unit flags the context
+the current time and the retry count plus one. The cause of a reissue is not
+stored in S, whose bit 5 is reserved. It stays in the reissue FIFO entry, which
+gives the abandon code (Section 8.2). Before that write the reissue unit checks
+again that the context is still ALLOCATED under the generation that it saw.
+Between its read and its write the context is under reissue, and a result for
+it is dropped as stale. The unit flags the context
 from the cycle after its check through the cycle of its write. A result
 checked in the cycle of the unit's read completes the lookup, and the unit's
 check, which sees that completion, drops the entry. No result for the context
@@ -620,28 +622,63 @@ sustained allocation rate with results, reissues and the scanner active.
 12. Protocol Model Results
 ==========================
 
-The models and what they check are described in Section 11. They found four
-rules of the first protocol that fail, and the design takes the rules in the
-following table from them.
-
-=========================================  ====================================================
-Rule                                       Failure found without it
-=========================================  ====================================================
-Reuse age of a staged context (6)          a copy of an answer matches its context after 64
-                                           quick reuses, when the bank has one free context
-Entries cancelled at completion (8.2)      a reissue entry of a completed lookup acts on a
-                                           later lookup of the same context
-Timeout push dropped when no room (8.2)    CRC pushes fill the room kept for the scanner's
-                                           reads in flight, and the reissue FIFO overflows
-Scanner claims after 15 deferrals (5)      a bank that always holds a ready context defers
-                                           the scanner in every cycle
-=========================================  ====================================================
-
-The models also fixed three rules of the decisions. A context held in a
-staged slot is not ALLOCATED. The result, reissue and scanner decisions use
+Each model has a fault switch that takes one rule out of the protocol, and
+``make model-faults`` requires every fault to be found with an error trace.
+The models found four rules of the first protocol that fail, those of the
+reuse age, the cancelling of entries at completion, the dropped timeout push
+and the scanner's patience, and the design takes them from there. The other
+faults remove rules of the decisions that the models fixed. A context held in
+a staged slot is not ALLOCATED. The result, reissue and scanner decisions use
 the bitmaps and staged slots at the start of their decision cycle, so that a
 completion in the cycle of their read is seen. A result checked between the
 reissue unit's read and its write, both included, is stale (Section 7.2).
+
+Each counterexample is repeated at the ports by a directed sequence of the
+testbench's ``protocol`` run, which prints the sequence's name when it
+starts. A sequence builds the situation of its trace with 1,024 contexts and
+64 generations, for example by holding every context but one with lookups
+whose answers are lost, and checks that every lookup gets exactly one response
+with its own result and that the copies and late answers count as stale. The
+faults and their sequences are listed in the following table.
+
+============  ==============================  ============================================  =================================
+Fault         Rule (section)                  Failure found without it                      Sequence
+============  ==============================  ============================================  =================================
+messages 1    generation check (7.2)          a copy of an answer completes a later lookup  ``messages_generation_check``
+messages 2    stale while under reissue       an answer completes a lookup whose reissue    ``messages_reissue_in_work``
+              (7.2)                           is under way
+messages 3    drain of 4,096 cycles (10.4)    an answer from before a core reset matches    ``messages_drain_length``
+                                              the first lookup after it
+messages 4    result age below                the same, with an answer older than the       ``messages_result_age``
+              MAX_RESULT_AGE (7.4)            age limit
+messages 5    reuse age of a staged           a copy of an answer matches its context       ``messages_reuse_age``
+              context (6)                     after 64 quick reuses, when the bank has one
+                                              free context
+messages 6    entries cancelled at            a reissue entry of a completed lookup acts    ``messages_cancel_at_completion``
+              completion (8.2)                on a later lookup of the same context
+messages 7    quarantine (7.3)                a late answer of a reissued lookup matches    ``messages_quarantine_wait``
+                                              a later lookup of its context
+bank cycle 1  staged context not              a copy of an answer completes a lookup        ``bank_cycle_staged_slot``
+              ALLOCATED (7.1)                 whose context is staged again
+bank cycle 2  stale while under reissue       the reissue unit writes a context that a      ``bank_cycle_under_reissue``
+              (7.2)                           result completed between its read and write
+bank cycle 3  timeout push dropped when no    CRC pushes fill the room kept for the         ``bank_cycle_scanner_room``
+              room (8.2)                      scanner's reads in flight, and the reissue
+                                              FIFO overflows
+bank cycle 4  scanner claims after 15         a bank that always holds a ready context      ``bank_cycle_scanner_patience``
+              deferrals (5)                   defers the scanner in every cycle
+bank cycle 5  decision on the state at the    a second copy read in the cycle of the        ``bank_cycle_decision_state``
+              start of its cycle (8.1)        first one's decision completes the lookup
+                                              again
+============  ==============================  ============================================  =================================
+
+A sequence cannot place an event inside the block in a chosen cycle, such as
+a scanner read, so the timing at the ports stands in for it. In
+``bank_cycle_under_reissue`` the reissue follows a CRC failure, and a good
+copy of the failed answer arrives 1 to 12 cycles after it, which covers both
+sides of the reissue unit's read. In ``messages_reissue_in_work`` and
+``messages_cancel_at_completion`` the reissue unit is held by a reissue that
+waits for room in a coprocessor's full issue queue.
 
 13. Scan
 ========
@@ -659,22 +696,144 @@ are the only flops off the chains. Every clock gate's test enable is driven by
 ================
 
 At least 90% of flops sit behind clock gates (ICG cells behind
-``olt_clock_gate``). The first synthesis has 2,337 clock gates, and 97% of its
-flops sit behind one. Almost all of them are leaf gates, which cover register
-groups, such as each queue and buffer entry, each table-map entry, each staged
-slot and each 16-bit group of the free and quarantine bitmaps. A leaf gate is
-inferred from a register's enable, and the synchronized reset is part of
-every enable.
+``olt_clock_gate``, test enable on ``scan_en``). Gating has two levels. A unit
+gate near the clock root stops a whole unit while it has no work, and leaf
+gates inside the unit cover its register groups. In idle, with both clocks
+running and no lookup outstanding, every unit gate is closed. The clock then
+switches only on the trunk to the unit gates and at the registers that must
+run, which Section 14.4 lists.
 
-The timeout scanner is idle whenever no context is ALLOCATED or QUARANTINED,
-so its walk, claim and check registers also sit behind a unit gate. The gate's
-enable is registered a cycle early, so that the gate has a full cycle, and it
-stays high while the scanner's reads are in flight.
+14.1 Leaf Gates
+---------------
 
-Arrivals at the ports cannot be predicted, so the port input registers of the
-request, the result links and the ring sit on leaf gates enabled straight from
-their own valid pin, which the port budgets allow. The valid and credit flops
-behind the pins are not gated.
+Leaf gates are inferred by synthesis from register enables. They cover
+register groups such as each queue and buffer entry, each table-map entry,
+each staged slot and each 16-bit group of the free and quarantine bitmaps.
+A leaf gate takes its clock from its unit's gate, or from the root clock for
+the registers of Section 14.3.
+
+14.2 Unit Gates
+---------------
+
+Each unit gate is an ``olt_clock_gate`` inside its unit, fed by an enable
+register on the root clock. The following table lists the gates by instance
+under ``olt``, with the flops behind each, counted from the RTL.
+
+==============================================  ===========================================  ======  ================================================
+Instance                                        Flops behind the gate                        Flops   Enable terms
+==============================================  ===========================================  ======  ================================================
+``u_request_in.u_clock_gate``                   skid buffer, stage register, ready           574     input register valid, stage valid, skid buffer
+                                                register                                             not empty, ready low, transfer at the pins
+``u_allocator.g_bank[b].u_clock_gate`` x4       bank b's free and quarantine bitmaps,        570     a staged slot not ready, allocator wake
+                                                staged slots, find-first pointer, and the
+                                                read-owner flags of ``g_bank[b].u_bank``
+``u_allocator.u_clock_gate``                    round-robin pointer, outstanding count,      18      any bank gate's terms, any bank gate open
+                                                quarantine flag, state query answers
+``g_issue[k].u_issue_queue.u_clock_gate`` x4    queue entries, pointers, fill level,         914     queue not empty, link register valid, credit
+                                                credit counter, issue link register                  at the pin, issue wake k
+``g_receive[k].u_receive.u_clock_gate`` x4      result buffer, head register, credit         738     link register, buffer or head valid, credits
+                                                return                                               not started or owed, credit register set,
+                                                                                                     ``res{k}_valid`` at the pin
+``u_result.u_clock_gate``                       arbitration, read and check stages           300     a bank claim, result wake
+``u_response_out.u_clock_gate``                 response FIFO, reservations, response        776     FIFO not empty, reservations, link register
+                                                link register                                        valid, response wake
+``u_reissue.u_clock_gate``                      reissue FIFO, control, reissue registers,    358     FIFO not empty, state not IDLE, reissue wake
+                                                claims
+``u_registers.u_clock_gate``                    table map, configuration, counters, read     1,825   access start, register wake
+                                                data
+``u_timeout_scanner.u_clock_gate``              walk, bank claim, age check                  79      scanner active, claim or read in flight, check
+                                                                                                     valid, scanner wake
+==============================================  ===========================================  ======  ================================================
+
+A unit's enable register is loaded in cycle t with the OR of the unit's own
+terms and its wake, and its gate then passes the clock edge that ends cycle
+t + 1. The own terms are the unit's state that still has work, such as a
+non-empty FIFO. Where the unit sits behind a port register, they also include
+the transfer at the pins that loads that register. The wake terms announce
+work that other units hand over in cycle t + 1. The following table gives
+them. Each is decoded from registers of the unit that causes the work, so the
+enable paths stay off the allocation loop.
+
+=============  ===========================================================  ===================================================
+Wake           Terms in cycle t                                             Work announced for cycle t + 1
+=============  ===========================================================  ===================================================
+allocator      request busy, receive busy, result claim, reissue busy,      allocation, result claim, read and release,
+               scanner busy                                                 reissue read and abandon, scanner read and expiry
+issue k        request busy, reissue unit in WAIT or WRITE for k            allocation write, reissue write
+result         receive busy                                                 a valid head register, arbitration
+response       receive busy, result claim, result check, reissue busy,      reservation, response push, release
+               scanner busy
+reissue        result claim, result check, scanner busy                     CRC and timeout pushes, completions
+registers      transfer at the request pins, result claim, reissue busy     counter pulses
+scanner        request busy, quarantine bitmaps not empty                   first ALLOCATED or QUARANTINED context
+=============  ===========================================================  ===================================================
+
+The terms are defined as follows. Request busy is a valid input register,
+stage register or skid buffer entry. Receive busy is a valid link register,
+buffer entry or head register in any receive unit. Result claim is the result
+pipeline's registered bank claim, and result check its read data arriving
+from a bank. Reissue busy is a non-empty reissue FIFO or a state other than
+IDLE. Scanner busy is an active scanner, a claim or read in flight, or a valid
+age check.
+
+Each term follows from the pipelines of Sections 3, 5 and 8. An allocation in
+t + 1 needs a request in the stage register, which is loaded only from the
+input register or the skid buffer. A head register valid in t + 1 comes from
+the link register, the buffer or the head register itself. A result is
+checked in the cycle after its bank claim, so the claim announces the
+release, the response push and the counters. A reissue write follows WAIT or
+WRITE for the same target. A push into the reissue FIFO in cycle t shows as
+a non-empty FIFO in t + 1, so the result check and the scanner's check also
+announce the reissue unit's read and its reservation of a response entry.
+Work in cycle t itself keeps a gate open for one more cycle, which covers the
+state that this work leaves behind. A unit gate therefore closes one cycle
+after its unit's last work.
+
+The scanner's wake also keeps its gate open at every allocation. The walk
+samples the free bits of its group at every edge of its gated clock, so the
+sample that a skip uses never predates an allocation.
+
+14.3 Port Registers
+-------------------
+
+Arrivals at the ports cannot be predicted a cycle ahead, so the port input
+registers of the request, the result links and the issue credits are not
+behind unit gates, and neither is the ring node's input register. They sit on
+the root clock (ring_clk for the ring node). The data registers have leaf gates
+enabled straight from their own valid pin, and the valid and credit flops are
+not gated. The unit behind a port register takes the same pin into its own
+enable terms, so its gate is open in the cycle after the port register loads.
+
+The core side of the ring handshake also stays on the root clock, that is the
+request synchronizer, the handshake flops and the access sample. A ring
+request crosses asynchronously and cannot be announced a cycle ahead. The
+access start loads the access sample, and it also opens the register file's
+gate for the next cycle, in which the register is written or read.
+
+14.4 Reset and Idle
+-------------------
+
+The synchronized core reset is ORed into every unit gate's enable after the
+enable register, and into every leaf gate's enable through the flops' reset.
+Every flop therefore takes its reset at the same edge, whether its gate was
+open or not, and the minimum reset length of Section 10.3 holds unchanged.
+The enable registers reset to open, except the scanner's, whose unit has no
+work during the start-up sequence. A unit gate is therefore open in the first
+cycle after the reset, and the start-up sequence and drain run with the
+gates open as their work requires.
+
+In idle every unit gate is closed. The root clock then reaches only the 19
+enable registers, the port input registers (13 valid and credit flops, and
+the leaf gates of their data registers), the time base (``now`` and its
+prescaler, which must advance in idle), the leaf gates of the start-up
+sequence, and the register file's request synchronizer, handshake flops and
+access sample. The ring node keeps ring_clk. Idle standard-cell power must
+stay at or under 15% of full load (Section 18).
+
+Each unit gate has two assertions beside it, which the testbench runs. The
+gated clock must pass every edge while ``scan_en`` is high. It must not pass
+the edge that ends cycle t + 1 when its unit was idle in cycle t (no own terms
+and no wake, reset low) and ``scan_en`` stays low.
 
 15. Floorplan and Clocking
 ==========================
@@ -818,4 +977,268 @@ goes to the replica with the fewest lookups outstanding, counted by four
 per-coprocessor counters. The change touches issue steering beside the
 allocator. The final revision reuses the base's outline, pins, macro places
 and power grid at about 53% utilization, and every target of this
-specification is unchanged.
+specification is unchanged. Section 20 specifies the replica reissue.
+
+20. Replica Reissue
+===================
+
+In the final revision a reissue need not go back to the coprocessor that
+timed out or failed. A replica map in the register file names, for each table
+ID, the coprocessors that hold the table under the same local table number.
+The reissue unit sends each reissue to the candidate with the fewest lookups
+outstanding, from four counters kept beside the allocator. The allocation,
+the request path and the result path are as in the base, and the first issue
+of every lookup still goes to the coprocessor of the table map. The registers
+are listed in the Interface Specification, Section 10.
+
+20.1 Replica Map and Home
+-------------------------
+
+The replica map holds 256 entries of 4 bits, one for each table ID, reset to
+0. Bit k of entry i set means that coprocessor k holds table i. It is
+written over the ring and read only by the reissue unit.
+
+The home of a lookup is the coprocessor that the table map gave it at
+allocation, and its target is the coprocessor of its latest issue. Both are
+held in macro C, whose word of Section 4 changes as the following table
+gives. The other fields are unchanged.
+
+=======  ==========  ===============================================================
+Macro    Bits        Contents
+=======  ==========  ===============================================================
+C        [7:6]       target, the coprocessor of the latest issue
+C        [1:0]       home, the table map's coprocessor at allocation
+=======  ==========  ===============================================================
+
+The allocation writes the table map's coprocessor into both fields. A
+reissue to another coprocessor rewrites C in the bank slot of its S write,
+with the new target and every other field as its own read of C returned it,
+so the home, the table ID and the local table number never change. A rewrite
+of C with an unchanged target has no effect and is allowed. A later write of
+the table map does not change the home of a lookup already allocated.
+
+20.2 Outstanding Counters
+-------------------------
+
+Four 11-bit counters, ``count[0]`` to ``count[3]``, hold at the start of
+every cycle the number of ALLOCATED contexts whose target is k. They change
+in the cycles in which OUTSTANDING changes, and in the cycle of a reissue
+that moves a lookup, as the following table gives.
+
+==============================================  ============  ============================================
+Event                                           Cycle         Change
+==============================================  ============  ============================================
+allocation                                      request       ``count[home]`` + 1
+                                                cycle 2
+reissue from target o to target n, n not o      reissue       ``count[o]`` - 1, ``count[n]`` + 1
+                                                write
+reissue with an unchanged target                reissue       none
+                                                write
+completion in the result pipeline               decision      ``count[target]`` - 1, the target from
+                                                              the result's own read of C
+abandon                                         reissue       ``count[target]`` - 1, the target from
+                                                check         the reissue unit's read of C
+core reset                                                    every counter cleared
+==============================================  ============  ============================================
+
+Stale, duplicate and CRC-failed results, CRC drops, timeout pushes, reissue
+entries that are dropped or cancelled, quarantine and its expiry change no
+counter. The counter decremented at a completion is the target in C, not the
+link on which the result arrived.
+
+In one cycle a counter can take an allocation, a completion, and either a
+reissue move in or out or an abandon, and all of them are applied, so it
+changes by -2 to +2. A reissue write and an abandon never fall in one cycle,
+because the reissue unit makes them in different states. Because the counters
+change in the same cycles as OUTSTANDING, their sum equals OUTSTANDING at the
+start of every cycle.
+
+No counter underflows. A completion and a reissue move of the same context
+never fall in one cycle, and a completion always reads C after the latest
+rewrite. A result checked between the reissue unit's read and its write,
+both included, is stale (Section 7.2), and the C read of a result and the C
+write of a reissue need the same bank slot. Every decrement therefore falls
+on the counter that holds the context.
+
+20.3 Candidates and Choice
+--------------------------
+
+The candidates of a reissue are the bits of the replica map entry of its
+table ID, ORed with its home. The current target is not a candidate of its
+own, so a lookup returns home once its replica is withdrawn, and an all-zero
+map sends every reissue home, exactly as the base does.
+
+The reissue unit reads the map entry with the table ID from its read of C,
+in a stage added after its check. The choice is then made in the cycle of
+the reissue write and queue push, among the candidates whose issue queue has
+room in that cycle, as follows:
+
+* the candidate with the smallest count wins,
+* a tie goes to the home if it is among the tied candidates,
+* otherwise to the tied candidate of lowest index.
+
+The counts may be those of the start of the push cycle or of the cycle
+before it, which allows a registered copy. The lookup being reissued counts
+on its current target, so with otherwise idle candidates it leaves that
+target at every reissue, and its home wins a tie only against a replica that
+carries another lookup.
+
+As in the base, the reissue unit claims its queue write slot one cycle ahead,
+in a register, so that nothing of the choice enters the allocation loop. The
+claim covers the queue of every candidate, and it is made only in a cycle in
+which at least one candidate's queue has room and the result pipeline does
+not claim the context's bank for the next cycle. An allocation into any
+claimed queue waits that one cycle. With an all-zero map only the home is
+claimed, as in the base.
+
+A queue can fill in the claim cycle through an allocation. When no candidate
+has room in the push cycle, the unit writes neither the bank nor a queue,
+returns to waiting, and claims and chooses again in a later cycle. A full
+queue is never chosen, even while its count is the smallest because the
+issues that fill it belong to lookups that have moved away.
+
+20.4 Map Writes in Flight
+-------------------------
+
+A push in cycle t uses the map entry as it stands at the start of cycle t. A
+ring write in cycle w therefore acts on every push from cycle w + 1 on,
+including the push of a reissue that read the map before the write and has
+been waiting since. A registered copy of the entry must take a write to that
+entry in the cycle of the write, and the queue claim must use the same value
+as the choice. Lookups outstanding on a coprocessor whose bit is cleared stay
+there until their next reissue, which goes elsewhere.
+
+20.5 Responses After Moves
+--------------------------
+
+A response reports the coprocessor as the following table gives. The codes
+and the retry count are as in the base.
+
+======================  ==============================================================
+Response                ``rsp_status[3:2]``
+======================  ==============================================================
+done                    the link on which the good result arrived, which with
+                        endpoints that answer on their own link is the target
+abandon                 the target in C, the coprocessor of the latest issue, not the
+                        home
+======================  ==============================================================
+
+The retry count counts every reissue, moves included. An answer to an issue
+made before a move carries an older generation and is dropped as stale.
+
+20.6 Unchanged
+--------------
+
+The final revision adds no port and no payload field. The request latency of
+4 cycles and the result latency of 6 cycles, the allocation loop, the
+bank-slot schedule, the reissue FIFO and its cancelling, the scanner and the
+start-up sequence are as in the base. The changes are the home in the
+allocation's C word, the counters, the map read and choice in the reissue
+unit with its C write, and the registers. A reissue with replicas holds the
+queues of all its candidates for one cycle, where the base holds one, so it
+can delay an allocation for a coprocessor that it does not use.
+
+20.7 Size
+---------
+
+The additions are estimated in the following table. No synthesis of the
+final revision was run for these figures. The replica map is scaled from the
+table map of the first synthesis (the run record r01). Its 1,536 flops are
+1,536 of the register file's 1,859, and in that share they take about 3,600
+of its 4,397 cells, 2.4 cells a bit with write decode, leaf gates and read.
+
+==========================================  ===========================  ==================
+Addition                                    Derivation                   Cells, estimated
+==========================================  ===========================  ==================
+Replica map                                 1,024 bits x 2.4             2,450
+Four 11-bit counters, -2 to +2 a cycle      4 x 11 flops and adders      300
+Choice, claim and held fields of C          30 flops, compare of four    550
+                                            counts
+C write data from the reissue unit          64-bit select into 4 banks   400
+Register decode and read of the counters                                 300
+Total                                                                    4,000 (8%)
+==========================================  ===========================  ==================
+
+With the standard-cell area of Section 15.1 grown by 8%, that is 9,479 x
+1.08 = 10,240 um2 over the 19,309 um2 left to standard cells, the final
+revision fills the base's outline at about 53% utilization.
+
+20.8 Protocol Model of the Final Revision
+-----------------------------------------
+
+The replica message model extends the message model of Section 11 with a
+second coprocessor, each with an issue queue of one entry that it empties
+into a shared result channel. Each context holds its home and target as in
+macro C, a counter is kept for each coprocessor, and the replica map may be
+written at any step. A reissue is pushed to any candidate whose queue has
+room at the push. Because the choice is free among them, the model covers
+counts sampled at any earlier time, and the order of the choice (fewest
+outstanding, home, lowest index) is left to the reference model and the
+testbench.
+
+Besides the properties of Section 11, the model checks that no counter
+underflows or overflows, that each counter equals the number of ALLOCATED
+contexts whose target is its coprocessor, that the counters add up to the
+ALLOCATED contexts, that a reissue goes only to the home or to a coprocessor
+whose map bit is set at the push, and that the current search of an
+ALLOCATED context sits in its target's queue. Its liveness checks are that
+every context can be freed again and that the reissue unit can always go
+idle, which with a stalled home may take a map write. The liveness run has no core
+reset, which would otherwise reach both goals at once.
+
+To stay within five minutes on two threads, each of the three runs of the
+following table leaves something out. Every run leaves out the core reset and
+the drain, issue credits and the coprocessor buffer, which the message model
+of Section 11 covers, and every home but coprocessor 0, so coprocessor 1
+serves only as a replica. The maximum result age is 2 ticks. The figures
+come from ``make model`` on two threads.
+
+==========================  =====================================================  ==========  ========
+Run                         Configuration                                          States      Time
+==========================  =====================================================  ==========  ========
+``olt_replica``             retry limit 2, one channel slot                        2,224,074   63 s
+``olt_replica_duplicates``  retry limit 1, two channel slots with duplicates and   2,483,810   112 s
+                            reordering
+``olt_replica_live``        retry limit 1, one channel slot, a coprocessor that    3,542,918   197 s
+                            may stop taking issues for good, liveness
+==========================  =====================================================  ==========  ========
+
+No run found an error. Each fault of the following table was put into the
+model and found, with the counterexample given as a sequence at the ports
+for table T, with home 0. The fault of F3 is found by the liveness run, in
+314 s, and the others within a second.
+
+=========================================  ===============================  ==========================================================
+Fault                                      Check that fails                 Sequence at the ports
+=========================================  ===============================  ==========================================================
+Candidates are the map and the current     reissue to neither the home      REPLICA_MAP[T] = 0x2. A request on T is issued on
+target (F2)                                nor a replica                    ``iss0`` and not answered, and its timeout reissues it on
+                                                                            ``iss1``. REPLICA_MAP[T] = 0. ``res1`` answers with a CRC
+                                                                            failure, and the reissue goes to ``iss1``, not ``iss0``.
+Choice fixed at the reissue read, the      the reissue unit can go idle     Coprocessor 0 stops taking issues with an issue in its
+unit then waiting for that queue (F3)                                       queue. A request on T fails its CRC, and the reissue
+                                                                            unit reads it and chooses ``iss0``. After
+                                                                            REPLICA_MAP[T] = 0x2 the reissue still waits on the
+                                                                            full queue of ``iss0``, although ``iss1`` has room.
+C not rewritten at a move                  counter equals the contexts on   A request on T fails its CRC on ``res0`` and is reissued
+                                           its coprocessor                  on ``iss0``. REPLICA_MAP[T] = 0x2, the lookup times out
+                                                                            and moves to ``iss1``. Its completion then takes one
+                                                                            from OUTSTANDING_0, which reads 0x7FF, and OUTSTANDING_1
+                                                                            stays at 1.
+Map read once at the reissue read          reissue to neither the home      REPLICA_MAP[T] = 0x2. A request on T times out, the
+                                           nor a replica                    reissue unit reads the lookup, and REPLICA_MAP[T] = 0
+                                                                            is written before the push, which still goes to
+                                                                            ``iss1``.
+No generation check                        response carries the result of   A copy of an answer completes a later lookup of the same
+                                           another lookup                   context, as in the message model of Section 11.
+=========================================  ===============================  ==========================================================
+
+The model also found a limit of use. A coprocessor that stops taking issues
+keeps the issues of lookups that have since moved away. If such an issue is
+later sent and answered after the maximum result age, its context may have
+been issued 64 times since and the answer can match a later lookup. In the
+model, whose generation has 4 values, a search held in a stalled queue
+matches its context's generation after three reallocations. The limit of Section 7.4 therefore binds every
+coprocessor, and a slowed coprocessor must answer within the maximum result
+age like the others. The model keeps the searches of a stalled coprocessor
+from being sent.

@@ -8,10 +8,14 @@ include tools/tools.mk
 LOGS       := $(BUILD)/logs
 PYTHON_EXE ?= python3
 RTL        := $(sort $(wildcard rtl/*.sv))
+SYNTH_RTL  ?= rtl/*.sv
 SDC        := $(wildcard constraints/*.sdc)
 SETTINGS   := flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture
+FLOORPLAN_DEF ?=
+export FLOORPLAN_DEF
+
+.PHONY: synth floorplan pdn scan place picture check_floorplan layout cts route eco finish gds report final_picture cell_classes
 .DELETE_ON_ERROR:
 
 synth:         $(BUILD)/synth.v
@@ -33,9 +37,10 @@ final_picture: $(BUILD)/final.png
 # Synthesis
 # --------------------------------------------------------------------------
 
-$(BUILD)/synth.v: tools/synth.tcl $(RTL) $(SDC)
+# SYNTH_RTL and BUILD name another revision's sources and folder.
+$(BUILD)/synth.v: tools/synth.tcl $(wildcard $(SYNTH_RTL)) $(SDC)
 	mkdir -p $(LOGS)
-	$(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1
+	SYNTH_RTL='$(SYNTH_RTL)' $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1
 
 # --------------------------------------------------------------------------
 # Layout
@@ -43,7 +48,8 @@ $(BUILD)/synth.v: tools/synth.tcl $(RTL) $(SDC)
 
 # Each stage starts from the database of the one before, so make restarts
 # from the stage whose script or input changed.
-$(BUILD)/floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(BUILD)/synth.v
+# FLOORPLAN_DEF names a base floorplan for a later revision to start from.
+$(BUILD)/floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(BUILD)/synth.v $(FLOORPLAN_DEF)
 	mkdir -p $(LOGS)
 	$(LAYOUT_RUN) -log $(LOGS)/floorplan.log flow/floorplan.tcl > /dev/null
 
@@ -56,6 +62,8 @@ $(BUILD)/scan.odb: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/pdn.odb
 $(BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/scan.odb
 	$(LAYOUT_RUN) -log $(LOGS)/place.log flow/place.tcl > /dev/null
 	$(LAYOUT_RUN) -log $(LOGS)/place_review.log tools/place_review.tcl > /dev/null
+
+$(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 
@@ -87,5 +95,19 @@ $(BUILD)/final.png: flow/draw.tcl $(BUILD)/final.def
 	STAGE=final $(VIEWER_RUN) flow/draw.tcl > $(LOGS)/draw_final.log 2>&1
 	convert $@ -resize 600x -colors 32 PNG8:$(BUILD)/final_small.png
 
+# The planned starting utilization: 0.49 for the base, 0.53 for the final revision
+START_UTILIZATION ?= 0.49
+
 check_floorplan: $(BUILD)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --start $(BUILD)/scan.def $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --utilization $(START_UTILIZATION) --start $(BUILD)/scan.def $(BUILD)/placed.def
+
+# Cells of each stage database by the step that added them
+CLASS_STAGES := scan placed cts global_route final
+
+cell_classes: $(foreach stage,$(CLASS_STAGES),$(BUILD)/$(stage).odb) scripts/cell_classes.tcl
+	rm -f $(BUILD)/reports/cell_classes.txt
+	for stage in $(CLASS_STAGES); do \
+	  CELL_DB=$(BUILD)/$$stage.odb CELL_NETLIST=$(BUILD)/synth.v CELL_REPORT=$(BUILD)/reports/cell_classes.txt \
+	    $(LAYOUT_RUN) -log $(LOGS)/cell_classes_$$stage.log scripts/cell_classes.tcl > /dev/null || exit 1; \
+	done
+	cat $(BUILD)/reports/cell_classes.txt
