@@ -41,6 +41,7 @@ def main():
     parser.add_argument("design", help="the base revision's design.json")
     parser.add_argument("source", help="folder that holds the patched rtl/ and tb/")
     parser.add_argument("output", help="design.json to write")
+    parser.add_argument("runs", nargs="*", help="bench runs that the final revision adds, as plusargs")
     args = parser.parse_args()
 
     root = pathlib.Path.cwd()
@@ -52,6 +53,12 @@ def main():
         design = json.loads(pathlib.Path(args.design).read_text())
         design["files"] = patched(design["files"], source, root)
         design["bench"]["files"] = patched(design["bench"]["files"], source, root)
+        for run in args.runs:
+            if run in design["bench"]["plusargs"]:
+                raise ValueError(f"run {run} is already listed")
+            design["bench"]["plusargs"].append(run)
+        if len(design["bench"]["plusargs"]) > 12:
+            raise ValueError("more than 12 bench runs")
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL  final_design: {error}", file=sys.stderr)
         return 1
