@@ -188,7 +188,7 @@ the Specification, Section 20, and the replica message model were written.
 The base runs on the final RTL are the runs of the base testbench, unchanged
 except for the register-map checks, and ``replica`` is the final revision's
 own run. The replica message model and its fault runs are described in the
-Specification, Section 20.8. Every finding is listed in the following table.
+Specification, Section 20.9. Every finding is listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ Specification, Section 20.8. Every finding is listed in the following table.
        replica model shows with a search held in a stalled queue.
      - Medium
      - None in the design. The limit of the Specification, Section 7.4,
-       binds every coprocessor, slowed ones included, and Section 20.8 states
+       binds every coprocessor, slowed ones included, and Section 20.9 states
        it for replica use. The ``replica`` run keeps its slowed
        coprocessor's answers within the maximum result age.
      - replica model, ``replica`` (slowed coprocessor)

@@ -1141,11 +1141,10 @@ can delay an allocation for a coprocessor that it does not use.
 20.7 Size
 ---------
 
-The additions are estimated in the following table. No synthesis of the
-final revision was run for these figures. The replica map is scaled from the
-table map of the first synthesis (the run record r01). Its 1,536 flops are
-1,536 of the register file's 1,859, and in that share they take about 3,600
-of its 4,397 cells, 2.4 cells a bit with write decode, leaf gates and read.
+The additions were first estimated in the following table, before the final
+revision was synthesized. The replica map is scaled from the table map of
+the first synthesis (the run record r01), at 2.4 cells a bit with write
+decode, leaf gates and read.
 
 ==========================================  ===========================  ==================
 Addition                                    Derivation                   Cells, estimated
@@ -1159,11 +1158,30 @@ Register decode and read of the counters                                 300
 Total                                                                    4,000 (8%)
 ==========================================  ===========================  ==================
 
-With the standard-cell area of Section 15.1 grown by 8%, that is 9,479 x
-1.08 = 10,240 um2 over the 19,309 um2 left to standard cells, the final
-revision fills the base's outline at about 53% utilization.
+Synthesis of the final revision gives 55,633 cells against the base's
+50,819 (9.5% more), with 15,074 flops and 2,630 clock gates. About 1,850 of
+the added cells are the replica map and its decode, 300 the counters and 400
+the reissue unit and the banks' C write path. The rest is a different
+optimization of unchanged logic, mostly in the allocator and the top level.
+The scan-inserted netlist fills the base's outline at 53.9% starting
+utilization (the run record r09).
 
-20.8 Protocol Model of the Final Revision
+20.8 Clock Gating of the Additions
+----------------------------------
+
+The additions follow Section 14. The 1,024 replica-map flops sit behind the
+register file's unit gate, each 4-bit entry on a leaf gate enabled by its
+own ring write. The reissue unit's lookup stage, its copy of the map entry
+and its registered count comparisons sit behind the reissue unit's gate,
+which stays open in every state but IDLE, so a wait for queue room keeps it
+open. The four counters run on the allocator's common gated clock, which is
+open in every cycle that changes OUTSTANDING (allocation, completion,
+abandon and reissue push). The issue-queue wake of Section 14.2 names every
+candidate of the reissue in the next cycle, including one that a map write
+of the current cycle adds, so that the winning queue's gate is open at the
+push. Of the final revision's flops, 99.4% sit behind clock gates.
+
+20.9 Protocol Model of the Final Revision
 -----------------------------------------
 
 The replica message model extends the message model of Section 11 with a
