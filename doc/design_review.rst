@@ -13,7 +13,9 @@ Khouribga-OLT Outstanding-Lookup Tracker: Design Review
 The plan of the tracker was reviewed before design work by working concrete
 cases through it, and each finding was shown with a failing case. Findings R1
 to R13 come from that review. Cases S1 to S3 come from a second review, made
-after the context protocol and the start-up sequence were detailed. The plan
+after the context protocol and the start-up sequence were detailed. Cases D1
+to D5 come from a review of the first signed-off layout and of its measured
+figures. The plan
 was fixed as listed, and the Specification states the result.
 
 Tests are named by the testbench's ``+test`` argument. The cycle model and
@@ -173,6 +175,49 @@ following table.
        that the maximum-result-age register and the prescale can express
        (511 x 8 = 4,088 cycles).
      - ``review``, ``resets``
+   * - D1
+     - The idle power share (9.3%) was read on the placed database, which has
+       no clock tree, although in idle the tree is most of what switches.
+     - High
+     - Idle and full-load power are measured by the sign-off power analysis
+       on the routed database, with its clock tree and extracted parasitics,
+       in the idle and workload windows. On the layout of r04 idle was 30.4%
+       of full load, 82% of it in the root side of the tree.
+     - r05, ``idle-power`` check in ``make signoff``
+   * - D2
+     - With one unit gate only, the root side of the tree drives about 2,350
+       leaf gates and keeps switching in idle, so idle power is twice the
+       specification's 15% of full load.
+     - High
+     - Every unit has a gate near the root, with an enable registered a cycle
+       early, and the port input registers stay on leaf gates of the root
+       clock (Specification, Section 14).
+     - ``idle``, gate assertions in every run, r08
+   * - D3
+     - The state word's last-cause bit was written at every reissue and never
+       read, so it served no function and no test could see it.
+     - Medium
+     - The bit is reserved and written 0. The abandon code keeps taking its
+       cause from the reissue FIFO entry.
+     - ``errors``, ``review``
+   * - D4
+     - Cell area grew by 20% through the layout (50,227 cells synthesized,
+       68,535 routed), which leaves little room for the final revision in
+       the same outline.
+     - Medium
+     - The breakdown by class (r06) showed four flow faults: the placer's own
+       repair buffers kept from an unspread placement, two leaf buffers
+       behind nearly every leaf gate because the gates could not be sized,
+       scan chains that crossed clock branches and so needed shift hold
+       buffers, and delay cells barred from hold repair. Each was fixed in
+       the flow, which took the routed cells from 68,535 to 58,201.
+     - r06
+   * - D5
+     - Some figures of the README's table named no run or commit, the mutant
+       score among them.
+     - Low
+     - Every figure of the table names its run and commit.
+     - README
 
 2. Final Revision
 =================
