@@ -68,7 +68,13 @@ early: $(BUILD)/placed.def
 # The flow stops after placement here; make signoff goes on to the GDS.
 ci-flow: place flow-gate
 
-test: cases-check signoff-function ci-flow equivalence early check_floorplan final-test
+# The two levels run side by side, which keeps CI near 20 minutes.
+.PHONY: test-base
+
+test:
+	$(MAKE) --no-print-directory -j2 test-base final-test
+
+test-base: cases-check signoff-function ci-flow equivalence early check_floorplan
 
 # --------------------------------------------------------------------------
 # Own checks
