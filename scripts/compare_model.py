@@ -23,7 +23,7 @@ class LibertyError(Exception):
 
 
 def parse_liberty(path):
-    """Templates and, per pin, its timing groups with their tables."""
+    """Templates and, per pin, its capacitance and its timing groups with their tables."""
     with open(path) as handle:
         text = handle.read()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S).replace("\\\n", " ")
@@ -37,6 +37,12 @@ def parse_liberty(path):
     pins = {}
     for match in re.finditer(r'\n\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text):
         body = block_at(text, match.end() - 1)
+        head = body.split("timing", 1)[0]
+        capacitance = {}
+        for transition in ("rise", "fall"):
+            found = (re.search(rf"\n\s*{transition}_capacitance\s*:\s*([-0-9.eE]+)", head)
+                     or re.search(r"\n\s*capacitance\s*:\s*([-0-9.eE]+)", head))
+            capacitance[transition] = float(found.group(1)) if found else 0.0
         arcs = []
         for timing in re.finditer(r"timing\s*\(\s*\)\s*\{", body):
             group = block_at(body, timing.end() - 1)
@@ -51,7 +57,7 @@ def parse_liberty(path):
                 else:
                     tables[kind] = (templates[template], rows)
             arcs.append((attributes, tables))
-        pins[match.group(1)] = arcs
+        pins[match.group(1)] = (capacitance, arcs)
     if not pins:
         raise LibertyError(f"{path}: no pin groups")
     return pins
@@ -104,7 +110,8 @@ def read_sdc(path):
     return loads, derates
 
 
-def model_figure(arcs, row, load):
+def model_figure(pin, row, load):
+    capacitance, arcs = pin
     group, early, kind = GROUPS[(row["direction"], row["side"])]
     for attributes, tables in arcs:
         if attributes.get("related_pin") != row["clock"] or attributes.get("timing_type") != group:
@@ -115,7 +122,11 @@ def model_figure(arcs, row, load):
         if name not in tables:
             return None
         # Zero slew at the clock and data ports, as the SDC without drivers gives.
-        return lookup(tables[name], [0.0, load if kind == "cell" else 0.0])
+        # An output pin's capacitance is the block's own load on the port net,
+        # and the delay tables count it in, as the timer reading the model does.
+        if kind == "cell":
+            return lookup(tables[name], [0.0, load + capacitance[row["transition"]]])
+        return lookup(tables[name], [0.0, 0.0])
     return None
 
 
