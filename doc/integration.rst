@@ -201,11 +201,22 @@ early, to match the block's own timing. The following notes apply as well.
   itself bounds them by a 1 ns maximum delay alone.
 * ``scan_en`` and ``scan_in`` have no arcs, because ``func`` holds them low.
 
+Each output pin of a model carries a capacitance, which is the block's own
+wire and pin load on the port's net, and its delay tables are indexed by
+the whole load on that net, this capacitance included. OpenSTA adds the
+pin's capacitance to the top's net load before the table look-up, and then
+gives the block's own clock-to-output. A timer that leaves a driver pin's
+capacitance out of the load must add it to each output's net (for example
+by ``set_load``), or it reads the outputs too early. On the layouts with
+unit clock gates the largest such capacitance is 3.8 fF in the base
+revision (``iss0_data[35]``) and 16.8 fF in the final revision
+(``rsp_result[49]``), where leaving it out makes that output 70 ps early at
+SS (run record r07, Section 4).
+
 At each corner the models' port arcs were compared with the block's own
-timing on its netlist, SPEF and SDC, and agree within 8 ps (run record r07).
-The largest differences, all at SS, are 4.9 ps on setup, 3.9 ps on hold
-and 7.3 ps on clock to output. The last is on the issue link outputs, whose
-10 fF load falls between the model's table points of 5.8 and 46 fF.
+timing on its netlist, SPEF and SDC, with each output read at the top's load
+plus the pin's capacitance. They agree within 8 ps on both revisions with
+unit clock gates (run record r07, Section 4).
 
 6. Links
 ========

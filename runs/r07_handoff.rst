@@ -113,8 +113,7 @@ copy of one view, and each failed, as the following lines show.
   the functional inputs and the outputs they launch untimed. The read-back
   judges only names and the scan inputs whose launch and capture are both
   clocked. No shift model is written.
-* The idle power and both power figures of ``olt_final`` are missing. The
-  views of ``olt_final`` wait for its layout.
+* The idle power and both power figures of ``olt_final`` are missing.
 * The three SPEF files are one extraction, because the kit's rules hold a
   single process corner.
 * The models were compared at zero input slew and the SDC's loads only, not
@@ -125,3 +124,73 @@ copy of one view, and each failed, as the following lines show.
 * The layout tool's own worst setup slack at TT and FF was 27 and 21 ps
   below OpenSTA's on the same views. The block's figures above are
   OpenSTA's.
+
+4. Layouts with Unit Clock Gates
+================================
+
+The views were built again on the layouts with unit clock gates, by ``make
+handoff-views handoff-checks LEVEL=LEVEL BUILD=...`` on copies of the base
+(``olt``) and final (``olt_final``) layouts, with one thread each. The
+views came out byte for byte equal to those of the first build on the same
+layouts. That first build failed the model comparison at SS on both levels,
+on clock to output only, as the following lines show.
+
+.. code-block:: text
+
+   olt        clock to output, late   1894 arcs, worst -11.66 ps (iss0_data[32] rise), 11 beyond tolerance
+   olt_final  clock to output, late   1894 arcs, worst -69.62 ps (rsp_result[49] rise), 299 beyond tolerance
+   olt_final  iss2_valid fall max to clk: model 566.77 ps, block 577.08 ps, off by -10.31
+
+The path to ``rsp_result[49]`` runs from the clock port through the unit
+gate of the response unit and a leaf gate to the output register, whose
+clock pin it reaches at 311.0 ps both in the block's own timing and in the
+session that writes the model. The two give 567.6 and 567.7 ps at the port,
+so the clock gates, the SPEF and the derates are timed alike in both.
+The loss lies in the load. The output buffer drives 16.8 fF of its own wire
+and pin before the SDC's 4 fF (20.8 fF in ``report_checks``), and the
+model's delay tables start at exactly 16.8 fF, the capacitance that the
+model gives the pin. The tables are therefore indexed by the whole net load,
+and the block's own share is held in the pin's capacitance. The comparison
+looked the tables up at the SDC's load alone, below their first point. The
+block timed with 0, 4 and 16.8 fF at the port, without derates, gave
+524.7, 540.6 and 589.1 ps (rise), and the model gives 524.8, 540.5 and
+588.9 ps at those loads plus 16.8 fF. OpenSTA, timing the SS model under a
+top with 4 fF on the port, loads the pin with 20.8 fF and gives 540.5 ps.
+So the model is right for a top that adds the pin's capacitance to the net,
+as OpenSTA does, and the comparison's alignment was at fault.
+
+The comparison now reads each output at the SDC's load plus the pin's rise
+or fall capacitance. The port nets of the new layouts carry up to 3.8 fF
+of their own in the base and 16.8 fF in the final revision, which is why
+the error grew beyond the tolerance now. The clock-to-output differences
+of Section 2 include the same error. Setup and hold are read as before, and
+the tolerance is unchanged. The integration notes state the convention for
+timers that leave the pin's capacitance out. The results are given in the following table, worst of
+the late and early clock-to-output arcs. The columns before the change come
+from the earlier comparison script run on this build's figures, since the
+first build stopped after SS.
+
+===========  =======  ====================  ===========  ====================  ===========
+Level        Corner   Before (ps)           Beyond 8 ps  After (ps)            Beyond 8 ps
+===========  =======  ====================  ===========  ====================  ===========
+olt          SS       -11.66                18           +0.64, -0.65          0
+olt          TT       -7.35                 0            +0.86, -0.49          0
+olt          FF       -5.02                 0            +0.49, -0.32          0
+olt_final    SS       -69.62                580          +0.87, -0.54          0
+olt_final    TT       -48.26                316          +0.78, -0.37          0
+olt_final    FF       -39.03                159          +0.55, -0.28          0
+===========  =======  ====================  ===========  ====================  ===========
+
+Setup and hold stayed within 6.3 and 1.3 ps at every corner, and every
+other read-back passed on both levels. A new bad input, the SS model with
+its output pins' capacitance taken out, is added to ``make
+handoff-bad-inputs``. That target was run on ``olt_final`` only, where every
+bad input failed as before and the new one failed as the following line
+shows.
+
+.. code-block:: text
+
+   ok    handoff-check-model-SS on model_output_load_dropped: FAIL  model comparison SS: 580 of 7576 port figures off by more than 8 ps
+
+The power figures were not made, and no timer other than OpenSTA was tried
+on the models.
