@@ -1164,7 +1164,7 @@ the added cells are the replica map and its decode, 300 the counters and 400
 the reissue unit and the banks' C write path. The rest is a different
 optimization of unchanged logic, mostly in the allocator and the top level.
 The scan-inserted netlist fills the base's outline at 53.9% starting
-utilization (the run record r09).
+utilization (the run record r10).
 
 20.8 Clock Gating of the Additions
 ----------------------------------

@@ -106,7 +106,25 @@ module olt_tb;
   logic         ring_out_valid;
   logic [47:0]  ring_out_data;
 
-  olt dut (.*);
+  // In shift mode the outputs carry scan data, not transfers, so the bench
+  // sees its valid, ready and credit outputs masked from the rise of scan_en
+  // until the resets that follow it are released.
+  logic         shifting;
+  logic         ring_shifting;
+  logic         dut_req_ready;
+  logic         dut_rsp_valid;
+  logic         dut_ring_out_valid;
+
+  olt dut (
+    .*,
+    .req_ready      (dut_req_ready),
+    .rsp_valid      (dut_rsp_valid),
+    .ring_out_valid (dut_ring_out_valid)
+  );
+
+  assign req_ready      = dut_req_ready & ~shifting;
+  assign rsp_valid      = dut_rsp_valid & ~shifting;
+  assign ring_out_valid = dut_ring_out_valid & ~ring_shifting;
 
   // Link views by index
   logic         iss_valid  [4];
@@ -116,18 +134,18 @@ module olt_tb;
   logic [175:0] res_data   [4];
   logic         res_credit [4];
 
-  assign iss_valid[0]  = iss0_valid;
-  assign iss_valid[1]  = iss1_valid;
-  assign iss_valid[2]  = iss2_valid;
-  assign iss_valid[3]  = iss3_valid;
+  assign iss_valid[0]  = iss0_valid & ~shifting;
+  assign iss_valid[1]  = iss1_valid & ~shifting;
+  assign iss_valid[2]  = iss2_valid & ~shifting;
+  assign iss_valid[3]  = iss3_valid & ~shifting;
   assign iss_data[0]   = iss0_data;
   assign iss_data[1]   = iss1_data;
   assign iss_data[2]   = iss2_data;
   assign iss_data[3]   = iss3_data;
-  assign res_credit[0] = res0_credit;
-  assign res_credit[1] = res1_credit;
-  assign res_credit[2] = res2_credit;
-  assign res_credit[3] = res3_credit;
+  assign res_credit[0] = res0_credit & ~shifting;
+  assign res_credit[1] = res1_credit & ~shifting;
+  assign res_credit[2] = res2_credit & ~shifting;
+  assign res_credit[3] = res3_credit & ~shifting;
   assign iss0_credit   = iss_credit[0];
   assign iss1_credit   = iss_credit[1];
   assign iss2_credit   = iss_credit[2];
@@ -800,6 +818,8 @@ module olt_tb;
     plan_word          = '0;
     scan_en            = 1'b0;
     scan_in            = '0;
+    shifting           = 1'b0;
+    ring_shifting      = 1'b0;
     offering           = 1'b0;
     gap_cycles         = 0;
     cycle              = 0;
@@ -2661,23 +2681,43 @@ module olt_tb;
     check_counters("every context quarantined", 1'b1);
   endtask
 
-  // scan_en high for some cycles while idle and while busy, then a core reset
-  task automatic scan_enable_pulses();
-    offer_t offer;
+  // scan_en high for some cycles while idle and while busy. Shifting leaves
+  // every flop with scan data, so both domains are reset at once after it.
+  task automatic scan_shift();
     @(negedge clk);
-    scan_en = 1'b1;
+    shifting      = 1'b1;
+    ring_shifting = 1'b1;
+    scan_en       = 1'b1;
     wait_cycles(40);
     @(negedge clk);
-    scan_en = 1'b0;
+    scan_en    = 1'b0;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (5) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n    = 1'b1;
+        ring_shifting = 1'b0;
+      end
+      begin
+        repeat (8) @(posedge clk);
+        @(negedge clk);
+        rst_n    = 1'b1;
+        shifting = 1'b0;
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  task automatic scan_enable_pulses();
+    scan_shift();
+    default_traffic();
+    wait_ready();
     generate_limit = 200;
     generator_on   = 1'b1;
     wait_cycles(100);
-    @(negedge clk);
-    scan_en = 1'b1;
-    wait_cycles(40);
-    @(negedge clk);
-    scan_en = 1'b0;
-    core_reset(4);
+    scan_shift();
     generator_on = 1'b0;
     offers.delete();
     offering = 1'b0;
