@@ -68,13 +68,17 @@ early: $(BUILD)/placed.def
 # The flow stops after placement here; make signoff goes on to the GDS.
 ci-flow: place flow-gate
 
-# The two levels run side by side, which keeps CI near 20 minutes.
+# The base is placed first, since the final revision starts from its
+# floorplan; then the two levels' checks run side by side, which keeps CI
+# near 20 minutes.
 .PHONY: test-base
 
 test:
+	$(MAKE) --no-print-directory cases-check ci-flow
 	$(MAKE) --no-print-directory -j2 test-base final-test
 
-test-base: cases-check signoff-function ci-flow equivalence early check_floorplan
+test-base:
+	$(MAKE) --no-print-directory -j1 signoff-function equivalence early check_floorplan
 
 # --------------------------------------------------------------------------
 # Own checks
