@@ -293,8 +293,8 @@ def check_macros(report, design, cells, site_height):
 
     blockages = design["blockages"]
     top = core[1] + 2 * height + ROW_GAP
-    mouths = [box for box in blockages if abs(box[1] - top) <= HALO]
-    report.item("channel mouths", len(mouths) >= 4, f"{len(mouths)} soft blockages over the channels")
+    mouths = [box for box in blockages if box[1] <= top + HALO and box[3] >= top + HALO]
+    report.item("channel mouths", len(mouths) >= 4, f"{len(mouths)} soft blockages over the channels and their mouths")
 
 
 def check_halos(report, design, cells):
