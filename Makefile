@@ -112,7 +112,7 @@ start-utilization:
 	$(PYTHON) scripts/start_utilization.py $(BUILD)/placed.def --cells $(START_CELLS) --target $(START_TARGET)
 
 idle-power:
-	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS)
+	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS) --layout $(BUILD)/final.def
 
 # Standard-cell power by class, the clock network traced in the layout
 power-breakdown:

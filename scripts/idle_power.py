@@ -28,12 +28,14 @@ def run_power(report, instances, cells):
         raise BreakdownError(f"{instances} adds up to {table_mw:.3f} mW of standard cells, {report} gives {power_mw:.3f}")
 
     inputs = data.get("inputs")
-    layouts = [digest for path, digest in inputs.items() if path.endswith(".def")] if isinstance(inputs, dict) else []
-    if len(layouts) != 1:
-        raise BreakdownError(f"{report} names {len(layouts)} layouts, expected one")
+    # A revision with a frozen start names the base's layout too; the
+    # layouts that both reports name must have the same content.
+    layouts = sorted((path, digest) for path, digest in inputs.items() if path.endswith(".def")) if isinstance(inputs, dict) else []
+    if not layouts:
+        raise BreakdownError(f"{report} names no layout")
     if not isinstance(figures.get("workload_ns"), (int, float)):
         raise BreakdownError(f"{report} has no figure workload_ns")
-    return power_mw, figures["workload_ns"], layouts[0]
+    return power_mw, figures["workload_ns"], layouts
 
 
 def main():
@@ -43,6 +45,7 @@ def main():
     parser.add_argument("--idle-instances", help="its power/instances.tsv (default: beside the report)")
     parser.add_argument("--full-instances", help="its power/instances.tsv (default: beside the report)")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros, once a file")
+    parser.add_argument("--layout", help="the DEF that both reports must judge (needed where the full report names several)")
     args = parser.parse_args()
 
     def beside(report):
@@ -55,8 +58,10 @@ def main():
     except BreakdownError as error:
         print(f"FAIL  idle power: cannot run, {error}")
         return 1
-    if idle_layout != full_layout:
-        print("FAIL  idle power: cannot run, the two reports judge different layouts")
+    idle_files, full_files = dict(idle_layout), dict(full_layout)
+    layout = args.layout or (next(iter(full_files)) if len(full_files) == 1 else None)
+    if layout is None or layout not in idle_files or idle_files[layout] != full_files.get(layout):
+        print(f"FAIL  idle power: cannot run, the two reports do not judge one layout {layout or ''}")
         return 1
     if full <= 0.0:
         print(f"FAIL  idle power: cannot run, {full:.3f} mW at full load")

@@ -79,9 +79,12 @@ def read_instances(path):
                 values = [float(value) for value in values]
             except ValueError:
                 raise BreakdownError(f"{path} line {number}: a power that is no number")
-            if not instance or not cell or any(value != value or value < 0.0 for value in values):
-                raise BreakdownError(f"{path} line {number}: empty name or power that is negative or NaN")
             internal, switching, leakage, total = values
+            # Liberty's internal energy may be negative for a cell whose
+            # inputs barely toggle; its total may not.
+            if not instance or not cell or any(value != value for value in values) \
+                    or min(switching, leakage, total) < 0.0:
+                raise BreakdownError(f"{path} line {number}: empty name, or a power that is NaN or negative")
             if abs(internal + switching + leakage - total) > 1e-6 * max(total, 1e-9) + 1e-15:
                 raise BreakdownError(f"{path} line {number}: the total is not the sum of its parts")
             rows.append((plain(instance), cell, internal, switching, leakage, total))
