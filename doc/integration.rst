@@ -294,17 +294,18 @@ untimed in ``shift``. A tool that times them is needed there.
 ========
 
 The power figures of both revisions are measured by the sign-off command at
-TT, over the idle and the workload windows of the testbench. They are given
-in the following table once measured. Until then its entries are open.
+TT, over the idle and the workload windows of the testbench, on the layouts
+of the whole sign-off r10. They are given in the following table. The SRAM
+figures rest on the typical-only view and are estimates.
 
 ==========================  ==================  ==================
 Figure (TT)                 ``olt``             ``olt_final``
 ==========================  ==================  ==================
-Idle, whole block           to be measured      to be measured
-Idle, standard cells        to be measured      to be measured
-Full load, whole block      to be measured      to be measured
-Full load, SRAM macros      to be measured      to be measured
-Full load, standard cells   to be measured      to be measured
+Idle, whole block           63.48 mW            63.59 mW
+Idle, standard cells        1.07 mW             1.18 mW
+Full load, whole block      82.95 mW            85.26 mW
+Full load, SRAM macros      63.35 mW            63.42 mW
+Full load, standard cells   19.60 mW            21.84 mW
 ==========================  ==================  ==================
 
 10. Estimates

@@ -28,6 +28,12 @@ r05   idle power of r04        power           n/a        n/a        n/a        
 r06   gates sized, chains      sign-off        +50.5 (s)  0.0        +12.3 (s)  0          0 (router)   10,334
       by gate, fewer buffers
 r07   hand-off views of r04    views           +25.0      not read   +11.6      n/a        n/a          n/a
+r08a  unit clock gates         sign-off        +79.1 (s)  0.0        +10.8 (s)  0          0 (router)   not read
+r08b  with the r06 flow        detailed route  n/a        n/a        n/a        1,455      1,728        n/a
+r08c  whole channels blocked   sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0 (router)   10,424
+r09   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0            10,424
+r10   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0            10,424
+r10   whole sign-off, final    sign-off        +89.9 (s)  0.0        +13.9 (s)  0          0            11,391
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -36,7 +42,9 @@ every corner; the others are the flow's own estimates. Records: r01, r02
 r04 (whole sign-off of the ECO layout), r05 (idle power of the r04 layout
 with its clock tree), r06 (cell growth through the layout, with sign-off of
 slack, electrical and clocks) and r07 (hand-off views of the r04 layout,
-timed by OpenSTA on their own netlist, SPEF and SDC, hold at FF) in this
-folder. The main
-sign-off figures of the latest recorded run are in runs/signoff.csv,
-written by the sign-off command.
+timed by OpenSTA on their own netlist, SPEF and SDC, hold at FF), r08
+(unit clock gates, idle power and the channel blockages), r09 (whole
+sign-off of the gated base, failed in gate simulation) and r10 (whole
+sign-off of both revisions) in this folder. The main sign-off figures of the
+latest recorded runs are in runs/signoff.csv, written by the sign-off
+command.

@@ -36,16 +36,16 @@ The following table compares the standard-cell power of the three measured
 layouts. The classes of r08c come from ``make power-breakdown``, which traces
 the clock network in the layout.
 
-=============================  ============  ============  ============
-Figure                         r04 (r05)     r08a          r08c
-=============================  ============  ============  ============
-Unit gates                     1             19            19
-Idle, standard cells (mW)      6.578         1.175         1.075
-Full load, standard cells (mW) 21.665        24.246        19.597
-Idle share of full load        30.4%         4.8%          5.5%
-Clock tree in idle (mW)        5.385         0.938         0.811
-Clock gates in idle (mW)       0.708         0.057         0.071
-=============================  ============  ============  ============
+================================  ============  ============  ============
+Figure                            r04 (r05)     r08a          r08c
+================================  ============  ============  ============
+Unit gates                        1             19            19
+Idle, standard cells (mW)         6.578         1.175         1.075
+Full load, standard cells (mW)    21.665        24.246        19.597
+Idle share of full load           30.4%         4.8%          5.5%
+Clock tree in idle (mW)           5.385         0.938         0.811
+Clock gates in idle (mW)          0.708         0.057         0.071
+================================  ============  ============  ============
 
 In idle the root side of the tree now reaches only the 19 unit gates, about
 160 leaf gates of port registers, the enable registers, the time base and
