@@ -17,8 +17,17 @@ file mkdir $build_dir/reports
 # still far from legal, and the buffers that they keep (about 6,000) stay
 # to the end, so they are turned off and repair runs once the cells have
 # spread.
+source flow/port_cells.tcl
+set port_anchors [anchor_port_cells]
+
 global_placement -timing_driven -routability_driven -density 0.60 \
   -keep_resize_below_overflow 0
+
+# The port registers were held where the placer could not move them. They
+# are legalized among the other cells now and held again.
+foreach inst $port_anchors { $inst setPlacementStatus PLACED }
+detailed_placement
+foreach inst $port_anchors { $inst setPlacementStatus FIRM }
 
 # --------------------------------------------------------------------------
 # Scan chains
@@ -31,9 +40,12 @@ source flow/scan_stitch.tcl
 # --------------------------------------------------------------------------
 
 # Every port that switches meets a buffer next to its pin. scan_en is under
-# case analysis, which buffer_ports passes over, so repair_design builds its
-# tree.
+# case analysis, which buffer_ports passes over: it gets its buffer at the
+# pin here, and repair_design builds its tree behind that buffer.
 buffer_ports
+buffer_at_pins BUFx4_ASAP7_75t_R 3
+detailed_placement
+fix_port_nets
 estimate_parasitics -placement
 repair_design -case_ports
 report_worst_slack -max -digits 1
