@@ -10,7 +10,12 @@ PYTHON_EXE ?= python3
 RTL        := $(sort $(wildcard rtl/*.sv))
 SYNTH_RTL  ?= rtl/*.sv
 SDC        := $(wildcard constraints/*.sdc)
-SETTINGS   := flow/settings.tcl $(SDC)
+FUNC_SDC   := constraints/olt_func.sdc constraints/olt_common.sdc
+SETTINGS   := flow/settings.tcl $(FUNC_SDC)
+
+# Both modes are timed from the clock tree on, so a change to the shift
+# mode's constraints restarts the flow there.
+MODE_SETTINGS := flow/settings.tcl $(SDC)
 
 FLOORPLAN_DEF ?=
 export FLOORPLAN_DEF
@@ -38,7 +43,7 @@ final_picture: $(BUILD)/final.png
 # --------------------------------------------------------------------------
 
 # SYNTH_RTL and BUILD name another revision's sources and folder.
-$(BUILD)/synth.v: tools/synth.tcl $(wildcard $(SYNTH_RTL)) $(SDC)
+$(BUILD)/synth.v: tools/synth.tcl $(wildcard $(SYNTH_RTL)) $(FUNC_SDC)
 	mkdir -p $(LOGS)
 	SYNTH_RTL='$(SYNTH_RTL)' $(SYNTHESIS) tools/synth.tcl > $(LOGS)/synth.log 2>&1
 
@@ -59,7 +64,7 @@ $(BUILD)/pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD)/floorplan.odb
 $(BUILD)/scan.odb: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/pdn.odb
 	$(LAYOUT_RUN) -log $(LOGS)/scan.log flow/scan_swap.tcl > /dev/null
 
-$(BUILD)/placed.odb: flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/scan.odb
+$(BUILD)/placed.odb: flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/scan.odb
 	$(LAYOUT_RUN) -log $(LOGS)/place.log flow/place.tcl > /dev/null
 	$(LAYOUT_RUN) -log $(LOGS)/place_review.log tools/place_review.tcl > /dev/null
 
@@ -67,21 +72,21 @@ $(BUILD)/floorplan.def: $(BUILD)/floorplan.odb
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 
-$(BUILD)/cts.odb: flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/placed.odb
+$(BUILD)/cts.odb: flow/cts.tcl scripts/clock_report.tcl $(MODE_SETTINGS) $(BUILD)/placed.odb
 	$(LAYOUT_RUN) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null
 
-$(BUILD)/route.odb: flow/route.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/cts.odb
+$(BUILD)/route.odb: flow/route.tcl scripts/clock_report.tcl $(MODE_SETTINGS) $(BUILD)/cts.odb
 	$(LAYOUT_RUN) -log $(LOGS)/route.log flow/route.tcl > /dev/null
 
-$(BUILD)/eco.odb: flow/eco.tcl $(SETTINGS) $(BUILD)/route.odb
+$(BUILD)/eco.odb: flow/eco.tcl $(MODE_SETTINGS) $(BUILD)/route.odb
 	$(LAYOUT_RUN) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null
 
-$(BUILD)/final.odb: flow/finish.tcl $(SETTINGS) $(BUILD)/eco.odb
+$(BUILD)/final.odb: flow/finish.tcl $(MODE_SETTINGS) $(BUILD)/eco.odb
 	$(LAYOUT_RUN) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
-$(BUILD)/final.spef: flow/report.tcl scripts/clock_report.tcl $(SETTINGS) $(BUILD)/final.odb
+$(BUILD)/final.spef: flow/report.tcl scripts/clock_report.tcl $(MODE_SETTINGS) $(BUILD)/final.odb
 	$(LAYOUT_RUN) -log $(LOGS)/report.log flow/report.tcl > /dev/null
 
 $(BUILD)/final.gds: flow/gds.py $(BUILD)/final.odb
