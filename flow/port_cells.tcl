@@ -167,9 +167,9 @@ proc anchor_port_cells {} {
 # Cells on the pins' own nets
 # --------------------------------------------------------------------------
 
-# Every port's net has one cell, next to the pin. Where none stands there
-# (scan ports and scan enable, which port buffering passes over), a buffer
-# is put at the pin. The pins' nets are then left alone by repair, so that
+# Every port's net has one buffer, next to the pin. Where none stands there
+# (scan ports and scan enable, which port buffering passes over), one is
+# put at the pin. The pins' nets are then left alone by repair, so that
 # no hold or slew buffer lands between a pin and its cell.
 proc buffer_at_pins {buffer_cell reach} {
   set block [ord::get_db_block]
@@ -180,12 +180,12 @@ proc buffer_at_pins {buffer_cell reach} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far 0
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] ix iy
-      if {abs($ix - $x) + abs($iy - $y) > $reach * $dbu} { set far 1 }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      lassign [$inst getLocation] ix iy
+      if {[is_buffer $inst] && abs($ix - $x) + abs($iy - $y) <= $reach * $dbu} continue
     }
-    if {!$far && [llength [$net getITerms]] == 1} continue
     set name [string map {[ _ ] ""} [$bterm getName]]
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     if {[$bterm getIoType] eq "INPUT"} {
@@ -197,7 +197,7 @@ proc buffer_at_pins {buffer_cell reach} {
     }
     incr added
   }
-  puts "Port cells: $added buffers put at pins whose net reached further than $reach um"
+  puts "Port cells: $added buffers put at pins that had none within $reach um"
 }
 
 proc fix_port_nets {} {
