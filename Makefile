@@ -86,7 +86,7 @@ test-base:
 
 START_CELLS ?= $(BUILD)/scan.def
 LATENCY_LOG ?= $(VERIFY)/latency.log
-OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power latency
+OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power latency port-wires
 
 # Sign-off power runs over the bench's idle and workload windows, each with
 # its power/instances.tsv beside its report.json
@@ -97,8 +97,14 @@ POWER_INSTANCES ?= $(dir $(POWER_REPORT))power/instances.tsv
 POWER_NETLIST   ?= $(BUILD)/final.def
 LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_LEFS     := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a fakeram_256x64 fakeram7_256x32,--lef $(LEF_DIR)/$(lef).lef)
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 
-.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run
+# The routed layout and the sign-off parasitics of its level
+PORT_LAYOUT     ?= $(BUILD)/final.def
+PORT_SPEF       ?= $(SIGNOFF_OUT)/olt/parasitics/SS.spef
+
+.PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run \
+        port-wires
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(NETLIST)
@@ -125,6 +131,11 @@ latency: $(if $(filter $(VERIFY)/latency.log,$(LATENCY_LOG)),latency-run)
 latency-run: $(BENCH_BUILD)/olt_tb
 	mkdir -p $(VERIFY)
 	-timeout 120 $(BENCH_BUILD)/olt_tb +test=latency +seed=1 > $(VERIFY)/latency.log 2>&1
+
+port-wires:
+	mkdir -p $(VERIFY)
+	$(PYTHON) scripts/port_wires.py $(PORT_LAYOUT) --spef $(PORT_SPEF) --lef $(TECH_LEF) $(LAYOUT_LEFS) \
+	  --table $(VERIFY)/port_wires.tsv
 
 # Every check runs, and the count of misses comes last.
 own-checks:
@@ -156,6 +167,8 @@ bad-inputs:
 	sed -f tests/cases/vt_share_all_slvt.sed $(NETLIST) > $(BAD)/vt_share.v
 	sed -f tests/cases/equivalence_inverted_rsp_valid.sed $(NETLIST) > $(BAD)/equivalence.v
 	sed -f tests/cases/start_utilization_large_flops.sed $(START_CELLS) > $(BAD)/scan.def
+	test -f $(PORT_SPEF)
+	sed -f tests/cases/port_wires_pin_moved.sed $(PORT_LAYOUT) > $(BAD)/port_wires.def
 	cp $(RTL) $(BAD)/rtl/
 	sed -f tests/cases/xprop_unreset_fifo_count.sed rtl/olt_response_out.sv > $(BAD)/rtl/olt_response_out.sv
 	$(call expect_failure,scan-check NETLIST=$(BAD)/scan.v)
@@ -168,6 +181,7 @@ bad-inputs:
 	$(call expect_failure,power-breakdown POWER_REPORT=tests/cases/idle_power_ungated/full/report.json \
 	  POWER_INSTANCES=tests/cases/power_breakdown_short_line.tsv)
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
+	$(call expect_failure,port-wires PORT_LAYOUT=$(BAD)/port_wires.def)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
 
 # --------------------------------------------------------------------------
@@ -195,7 +209,8 @@ signoff-olt-final: final-gds final-bench
 	signoff run signoff/olt_final.toml --only power -j $(THREADS) $(IDLE_WINDOW) --out $(SIGNOFF_OUT)/final_idle; \
 	$(MAKE) --no-print-directory own-checks BUILD=$(FINAL) NETLIST=$(FINAL)/final.v VERIFY=$(FINAL)/verify \
 	  RTL='$(FINAL_RTL_FILES)' XPROP_RTL='$(FINAL_RTL_FILES)' BENCH_BUILD=$(FINAL)/bench START_TARGET=53 \
-	  IDLE_POWER=$(SIGNOFF_OUT)/final_idle/report.json FULL_POWER=$(SIGNOFF_OUT)/olt_final/report.json; checks=$$?; \
+	  IDLE_POWER=$(SIGNOFF_OUT)/final_idle/report.json FULL_POWER=$(SIGNOFF_OUT)/olt_final/report.json \
+	  PORT_SPEF=$(SIGNOFF_OUT)/olt_final/parasitics/SS.spef; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
 
 # --------------------------------------------------------------------------
