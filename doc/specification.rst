@@ -916,6 +916,62 @@ port registers must stay close to that mean, and the tree is balanced to hold
 them there. The ring clock enters on the west edge and serves the ring node
 alone.
 
+15.6 Port Wires
+---------------
+
+A neighbour that abuts the block times its side of each port against the
+budgets of Section 17 with a short wire at the boundary. The block's own wire
+on the port's net, from the pin to the first cells, adds to that side. On an
+input it loads the neighbour's driver, and on an output it loads the block's
+port buffer together with the top's wire. The wire on each port's net is
+therefore held to 5% of the 445 ps budget, the share that Section 17 gives to
+variation, as the following table derives. The neighbour's driver is taken to
+be as weak as the block's smallest port buffer.
+
+==========================================  ================================================
+Quantity                                    Value
+==========================================  ================================================
+Share of the 445 ps budget                  5%, 22 ps
+Smallest port buffer (BUFx2) at SS          3.2 ps/fF of its own delay, 4.2 ps/fF with the
+                                            slower edge (Integration Notes, Section 5.2)
+Capacitance of a port's net                 22 / 4.2 = 5.3 fF, taken as 5 fF
+Extracted wire capacitance                  about 0.2 fF/um
+Farthest cell on a port's net               10 um, or 2 fF routed straight, which leaves
+                                            room for a detour of 2.5 times
+Share of the 4 ns scan budget               5%, 200 ps, so 200 / 4.2 = 48 fF, taken as 45 fF
+==========================================  ================================================
+
+The bounds by port are given in the following table. Distance is the
+Manhattan distance from the centre of the pin to the centre of the farthest
+cell pin on the port's net. Capacitance is the net's total in the sign-off
+extraction, wire and coupling without pins.
+
+==================================================  =============  ===========
+Ports                                               Farthest cell  Capacitance
+==================================================  =============  ===========
+request, response, issue and result links           10 um          5 fF
+ring, ``rsp_ready``, ``rst_n``, ``ring_rst_n``      10 um          5 fF
+``clk``, ``ring_clk``                               not bounded    5 fF
+``scan_in``, ``scan_out``, ``scan_en``              not bounded    45 fF
+==================================================  =============  ===========
+
+A clock's root buffer adds only insertion delay, which cancels in the port
+delays (Section 15.5), so only the load on the top's clock driver is bounded.
+The hold and slew buffers of the scan ports may stand away from their pins,
+because their budget is 4 ns at 100 MHz.
+
+Every port must also reach its register. A data input reaches a flop's D pin,
+and a data output comes from a flop's Q or QN pin, through buffers, inverters
+and hold cells and at most one gate, which is the reset or enable gate of the
+valid, ready and credit flops. Each ``scan_in[i]`` reaches the SI pin of its
+chain's first flop, each ``scan_out[i]`` comes from its chain's last flop,
+and each reset reaches the set or reset pins of its synchronizer.
+``rsp_ready`` enters the response logic directly (Section 17), and
+``scan_en`` fans out to every scan flop and clock gate. The distance from the
+pin to the register and the wire on that path are reported but not bounded,
+because the block's own repeaters drive that wire and sign-off times it
+against the port budgets.
+
 16. Power Grid and Layers
 =========================
 

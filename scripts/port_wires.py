@@ -27,7 +27,8 @@ FANOUTS = {"scan_en"}
 LOGIC   = {"rsp_ready"}
 
 REPEATERS      = re.compile(r"(BUF|INV|HB)")
-REGISTER_IN    = {"D", "SI"}
+REGISTER_IN    = {"D"}
+SCAN_IN        = {"SI"}
 REGISTER_OUT   = {"Q", "QN"}
 SYNCHRONIZER   = {"SETN", "RESETN"}
 MAX_DEPTH      = 16
@@ -485,7 +486,7 @@ def measure(layout, port):
         return row
     if pin["direction"] not in ("INPUT", "OUTPUT"):
         raise ReadError(f"port {port} has direction {pin['direction']}")
-    targets = SYNCHRONIZER if row["rule"] == "synchronizer" else REGISTER_IN
+    targets = {"synchronizer": SYNCHRONIZER, "scan": SCAN_IN}.get(row["rule"], REGISTER_IN)
     for gates in range(GATES + 1):
         if pin["direction"] == "INPUT":
             reached, stops = layout.forward(name, targets, gates)
