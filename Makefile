@@ -304,3 +304,33 @@ handoff-bad-inputs: $(HANDOFF_VIEWS)
 	$(call expect_handoff_failure,spef_net_dropped,$(LEVEL)_SS.spef,handoff-check-model-SS)
 	$(call expect_handoff_failure,model_setup_shifted,$(LEVEL)_SS.lib,handoff-check-model-SS)
 	$(call expect_handoff_failure,model_output_load_dropped,$(LEVEL)_SS.lib,handoff-check-model-SS)
+
+# --------------------------------------------------------------------------
+# Integration notes
+# --------------------------------------------------------------------------
+
+# Figure tables of doc/integration.rst, from both revisions' hand-off views
+# and sign-off reports: make integration-tables RUN=r10 OLT_HANDOFF=... .
+# integration-tables-check compares the committed tables with the build.
+RUN                ?=
+TABLES             ?= doc/integration
+OLT_HANDOFF        ?= build/handoff/olt
+FINAL_HANDOFF      ?= build/handoff/olt_final
+OLT_REPORT         ?= $(SIGNOFF_OUT)/olt/report.json
+FINAL_REPORT       ?= $(SIGNOFF_OUT)/olt_final/report.json
+OLT_IDLE_REPORT    ?= $(SIGNOFF_OUT)/idle/report.json
+FINAL_IDLE_REPORT  ?= $(SIGNOFF_OUT)/final_idle/report.json
+TABLES_RUN          = $(PYTHON) scripts/integration_tables.py --run "$(RUN)" --out $(TABLES) \
+                      --olt-handoff $(OLT_HANDOFF) --olt-report $(OLT_REPORT) --olt-idle $(OLT_IDLE_REPORT) \
+                      --olt-final-handoff $(FINAL_HANDOFF) --olt-final-report $(FINAL_REPORT) \
+                      --olt-final-idle $(FINAL_IDLE_REPORT)
+
+.PHONY: integration-tables integration-tables-check
+
+integration-tables:
+	@test -n "$(RUN)" || { echo "FAIL  integration tables: no RUN label given"; exit 1; }
+	$(TABLES_RUN)
+
+integration-tables-check:
+	@test -n "$(RUN)" || { echo "FAIL  integration tables: no RUN label given"; exit 1; }
+	$(TABLES_RUN) --check
