@@ -35,8 +35,9 @@ GROUPS = (
     ("clocks and resets", r"(clk|rst_n|ring_clk|ring_rst_n)$"),
 )
 CLOCK_AND_RESET = ("clk", "rst_n", "ring_clk", "ring_rst_n", "scan_en")
-SRAM = re.compile(r"u_macro/")
+SRAM     = re.compile(r"u_macro/")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+FLOP     = re.compile(r"^(DFF|SDF)")
 
 
 class InputError(Exception):
@@ -406,18 +407,24 @@ class Tables:
         for net in ("VDD", "VSS"):
             def straps(revision):
                 need(net in revision.lef_pins, f"{revision.level}.lef: no {net} pin")
-                tops = sorted((left, right) for layer, left, bottom, right, top in revision.lef_pins[net][1]
+                shapes = revision.lef_pins[net][1]
+                tops = sorted((left, right) for layer, left, bottom, right, top in shapes
                               if layer == "M7" and top - bottom > 0.9 * revision.height)
                 need(len(tops) > 1, f"{revision.level}.lef: {net} has no full-height M7 straps")
                 pitches = {round(b[0] - a[0], 3) for a, b in zip(tops, tops[1:])}
                 widths = {round(right - left, 3) for left, right in tops}
                 need(len(pitches) == 1 and len(widths) == 1, f"{revision.level}.lef: {net} straps are not regular")
-                return (len(tops), widths.pop(), pitches.pop(), tops[0][0])
+                others = [layer for layer, *_ in shapes if layer != "M7"]
+                need(len(others) + len(tops) == len(shapes), f"{revision.level}.lef: {net} has short M7 shapes")
+                return (len(tops), widths.pop(), pitches.pop(), tops[0][0],
+                        ", ".join(sorted(set(others), key=lambda layer: int(layer[1:]))), len(others))
             found = self.each(straps)
-            need(found[0] == found[1], f"the revisions' {net} straps differ")
-            count, width, pitch, first = found[0]
-            rows.append([f"``{net}``", "M7", f"{count}", f"{width:.3f}", f"{pitch:.3f}", f"{first:.3f}"])
-        return rst_table(["Net", "Layer", f"Straps, {self.run}", "Width (um)", "Pitch (um)", "First strap at x (um)"], rows)
+            need(found[0] == found[1], f"the revisions' {net} pins differ")
+            count, width, pitch, first, layers, ends = found[0]
+            rows.append([f"``{net}``", "M7", f"{count} straps", f"{width:.3f}", f"{pitch:.3f}", f"{first:.3f}"])
+            if ends:
+                rows.append(["", layers, f"{ends:,} ends", "", "", ""])
+        return rst_table(["Net", "Layer", f"Shapes, {self.run}", "Width (um)", "Pitch (um)", "First at x (um)"], rows)
 
     def static_drop(self):
         rows = []
@@ -568,13 +575,18 @@ class Tables:
                 result.append((clocks.pop(), flops))
                 index += 1
             need(result, f"{revision.level}.v: no scan chains")
-            return result
+            flops = [pins for cell, name, pins in design.instances if FLOP.match(cell)]
+            off = sum(1 for pins in flops if "SI" not in pins)
+            need(off + sum(count for _, count in result) == len(flops),
+                 f"{revision.level}.v: {len(flops)} flops, but {off} off the chains and "
+                 f"{sum(count for _, count in result)} on them")
+            return result, off
 
-        found = self.each(chains)
-        need(len(found[0]) == len(found[1]), "the revisions have different numbers of chains")
+        (base_chains, base_off), (final_chains, final_off) = self.each(chains)
+        need(len(base_chains) == len(final_chains), "the revisions have different numbers of chains")
         rows = []
         groups = {}
-        for index, ((clock, base), (clock_final, final)) in enumerate(zip(*found)):
+        for index, ((clock, base), (clock_final, final)) in enumerate(zip(base_chains, final_chains)):
             need(clock == clock_final, f"chain {index} has a different clock in each revision")
             groups.setdefault(clock, []).append((index, base, final))
         describe = lambda counts: f"{min(counts):,}" if min(counts) == max(counts) else f"{min(counts):,} to {max(counts):,}"
@@ -584,6 +596,7 @@ class Tables:
             label = f"{first}" if first == last else f"{first} to {last}"
             rows.append([label, clock, describe([base for _, base, _ in members]),
                          describe([final for _, _, final in members])])
+        rows.append(["off the chains", "", f"{base_off}", f"{final_off}"])
         return by_revision(["Chain", "Clock"], rows, self.run, ", flops")
 
     def power(self):
