@@ -10,18 +10,15 @@ Khouribga-OLT Outstanding-Lookup Tracker: Integration Notes
 1. Design
 =========
 
-The tracker is one hardened block, cell ``olt``, of 250.56 x 125.28 um in
-ASAP7 with signals and supplies on M1 to M7. It is delivered in two
-revisions, the base (``olt``) and the final revision (``olt_final``), which
-share the outline, pins, macro places and power grid. The functions, ports
-and registers are specified in the Specification and the Interface
-Specification. These notes give what the top level needs to place, connect,
+The tracker is one hardened block, cell ``olt``, in ASAP7. It is delivered
+in two revisions, the base (``olt``) and the final revision
+(``olt_final``), which share the outline, pins, macro places and power
+grid. The functions, ports and registers are specified in the
+Specification and the Interface Specification. These notes give what the top level needs to place, connect,
 time and power the block.
 
 Every revision is delivered as the views in the following table, built by
-``make handoff`` from the revision's finished layout. The timing figures in
-these notes come from the views of the base revision on the layout that the
-whole sign-off r04 judged (run record r07).
+``make handoff`` from the revision's finished layout.
 
 ======================  ==========================================================
 View                    Contents
@@ -29,7 +26,7 @@ View                    Contents
 ``LEVEL.gds``           layout, top cell ``olt``
 ``LEVEL.v``             final netlist, without fill and tap cells
 ``LEVEL.lef``           abstract, class BLOCK, pins and obstructions
-``LEVEL_SS.lib``        timing model at SS (0.63 V, 100 C), mode ``func``
+``LEVEL_SS.lib``        timing model at SS, mode ``func``
 ``LEVEL_TT.lib``        timing model at TT, mode ``func``
 ``LEVEL_FF.lib``        timing model at FF, mode ``func``
 ``LEVEL_SS.spef``       extracted parasitics at SS, with ``_TT`` and ``_FF`` beside it
@@ -38,6 +35,12 @@ View                    Contents
 ``LEVEL_power.txt``     idle and full-load power from sign-off
 ======================  ==========================================================
 
+.. include:: integration/source.rst
+
+The timing models are written at the conditions in the following table.
+
+.. include:: integration/corners.rst
+
 The parasitics are extracted with the kit's extraction rules and the via
 resistances of its RC settings. The rules hold one process corner, so the
 three SPEF files carry the same resistance and capacitance.
@@ -45,60 +48,47 @@ three SPEF files carry the same resistance and capacitance.
 2. Outline and Pins
 ===================
 
-The die equals the core. Its 1,915 signal pins sit on three edges, as the following table gives. The
-east edge has no pins.
+The die equals the core. Its outline, pins and routing layers are given in
+the following table.
 
-=======  ======  ======  ===================================================
-Edge     Layer   Pins    Ports
-=======  ======  ======  ===================================================
-North    M5      834     issue and result links, coprocessor 0 westmost
-North    M7      606
-South    M5      203     request and response links, ``clk`` and ``rst_n``
-South    M7      139
-West     M4      79      register ring, scan, ``ring_clk`` and ``ring_rst_n``
-West     M6      54
-=======  ======  ======  ===================================================
+.. include:: integration/outline.rst
 
-The clock and reset pins are placed as the following table gives.
+The signal pins sit on three edges, as the following table gives.
 
-==============  ======  ======  ==========================
-Port            Edge    Layer   Centre (um)
-==============  ======  ======  ==========================
-``clk``         south   M5      x = 124.812
-``rst_n``       south   M5      x = 125.772
-``ring_clk``    west    M4      y = 95.724
-``ring_rst_n``  west    M6      y = 93.200
-``scan_en``     west    M4      y = 90.252
-==============  ======  ======  ==========================
+.. include:: integration/pin_edges.rst
 
-Nine in ten inputs load their pin with 0.5 to 1.1 fF at SS. The inputs in
-the following table load it with 4 fF or more, because of a long wire to
-their input buffer, and their drivers must allow for it.
+The clock, reset and scan enable pins are placed as the following table
+gives.
 
-==================  ==================
-Port                Capacitance (fF)
-==================  ==================
-``iss0_credit``     12.7
-``scan_in[4]``      10.7
-``scan_in[5]``      9.6
-``scan_in[1]``      5.2
-``scan_en``         4.0
-==================  ==================
+.. include:: integration/clock_pins.rst
+
+The capacitance with which the inputs load their pins is given per port
+group in the following table.
+
+.. include:: integration/input_capacitance.rst
+
+The inputs in the following table load their pin with 4 fF or more at some
+corner, because of the wire to their first cell, and their drivers must
+allow for it.
+
+.. include:: integration/high_capacitance.rst
 
 3. Supply Pins
 ==============
 
-The supply pins are the block's M7 straps, 23 for ``VDD`` and 23 for
-``VSS``, each 0.544 um wide and running the full height. The straps of each
-net repeat every 10.8 um, the first ``VSS`` strap at x = 1.728 um and the
-first ``VDD`` strap at x = 2.496 um. The top's grid joins them from above.
-The abstract also lists the ends of the M1 and M2 rails and of the M5 and M6
-straps where they meet the outline. These are not meant for connection.
+The supply pins are the block's full-height M7 straps, given in the
+following table. The top's grid joins them from above. The abstract also
+lists the ends of the lower rails and straps where they meet the outline.
+These are not meant for connection.
 
-The block's static drop at its M7 pins is 0.61% on each rail in the whole
-sign-off r04, against the specification's limit of 2.5%. The block therefore
-uses 24% of the chip's drop budget, and the chip's grid may drop 1.89% from
-its bumps to the block's M7 pins.
+.. include:: integration/supply_pins.rst
+
+The block's static drop at its M7 pins, from the sign-off command's static
+analysis at full load, is given in the following table against the
+specification's limit. The chip's grid may drop the remainder from its bumps
+to the block's M7 pins.
+
+.. include:: integration/static_drop.rst
 
 4. Clocks and Resets
 ====================
@@ -108,26 +98,18 @@ its bumps to the block's M7 pins.
 
 The block has two clocks, given in the following table. They are
 asynchronous to each other, and their crossings inside the block are
-handshakes (Specification, Section 2).
+handshakes (Specification, Section 2). ring_clk serves the ring node, and
+clk every other unit.
 
-============  ============  ===============  ===============  ==========================
-Clock         Port          Period (func)    Period (shift)   Serves
-============  ============  ===============  ===============  ==========================
-clk           ``clk``       1.111 ns         10 ns            every unit but the ring node
-ring_clk      ``ring_clk``  10 ns            10 ns            ring node
-============  ============  ===============  ===============  ==========================
+.. include:: integration/clock_periods.rst
 
-The following table gives the insertion delay from each clock port to the
-block's registers, as the timing models state it at zero slew at the port,
-and the shortest period that the models allow.
+The following table gives the insertion delay of a rising edge from each
+clock port to the block's registers, shortest to longest, as the timing
+models state it at zero slew at the port. Beside it stand the mean arrival
+at the registers from the sign-off command's clock check, from which the
+port budgets count, and the shortest clk period that the models allow.
 
-=======  ===========================  ===========================  ================
-Corner   clk, min to max (ps)         ring_clk, min to max (ps)    clk period (ps)
-=======  ===========================  ===========================  ================
-SS       201.5 to 289.1               176.5 to 195.9               1,086
-TT       151.2 to 214.9               133.2 to 149.0               828
-FF       123.0 to 174.9               108.7 to 124.5               701
-=======  ===========================  ===========================  ================
+.. include:: integration/insertion_delay.rst
 
 4.2 Reset Sequence
 ------------------
@@ -168,18 +150,11 @@ The port budgets of the SDC count from the mean clock arrival at the block's
 registers, so the block's insertion delay cancels when the neighbour's
 registers are clocked at the same mean arrival. The written SDC names one
 register's clock pin as the reference of every delay (``-reference_pin``),
-the register nearest the mean at SS. The budgets are given in the following
-table.
+the register nearest the mean at SS. The budgets, the delay that the
+neighbour takes on each input and output, are given in the following table
+as the hand-off SDC of each mode sets them.
 
-===========================================  =============  ==================
-Ports                                        Clock          Input and output
-===========================================  =============  ==================
-request and response links                   clk            445 ps
-issue and result links                       clk            610 ps
-register ring                                ring_clk       4 ns
-scan, and every other port in ``shift``      own clock      4 ns
-``rst_n``, ``ring_rst_n``                    none           1 ns at most
-===========================================  =============  ==================
+.. include:: integration/port_budgets.rst
 
 Every port except ``rsp_ready`` has a register next to its pin.
 ``rsp_ready`` drives the response link register's load and the FIFO pop
@@ -198,7 +173,7 @@ early, to match the block's own timing. The following notes apply as well.
 * The models keep the arcs to ``scan_out``, which the ``func`` SDC excludes
   with a false path. The top should exclude them too.
 * ``rst_n`` and ``ring_rst_n`` have setup arcs to both clocks. The block
-  itself bounds them by a 1 ns maximum delay alone.
+  itself bounds them by the maximum delay of Section 5.1 alone.
 * ``scan_en`` and ``scan_in`` have no arcs, because ``func`` holds them low.
 
 Each output pin of a model carries a capacitance, which is the block's own
@@ -207,16 +182,19 @@ the whole load on that net, this capacitance included. OpenSTA adds the
 pin's capacitance to the top's net load before the table look-up, and then
 gives the block's own clock-to-output. A timer that leaves a driver pin's
 capacitance out of the load must add it to each output's net (for example
-by ``set_load``), or it reads the outputs too early. On the layouts with
-unit clock gates the largest such capacitance is 3.8 fF in the base
-revision (``iss0_data[35]``) and 16.8 fF in the final revision
-(``rsp_result[49]``), where leaving it out makes that output 70 ps early at
-SS (run record r07, Section 4).
+by ``set_load``), or it reads the outputs too early. The largest such
+capacitance of each revision is given in the following table, with the SS
+model's rising clock to output at the SDC's load plus that capacitance,
+without derate, and how much earlier the model gives it at the SDC's load
+alone.
+
+.. include:: integration/output_capacitance.rst
 
 At each corner the models' port arcs were compared with the block's own
 timing on its netlist, SPEF and SDC, with each output read at the top's load
-plus the pin's capacitance. They agree within 8 ps on both revisions with
-unit clock gates (run record r07, Section 4).
+plus the pin's capacitance. They agree within the comparison's tolerance,
+the 8 ps hold uncertainty, on both revisions with unit clock gates (run
+record r07, Section 4).
 
 6. Links
 ========
@@ -270,59 +248,48 @@ is ignored.
 8. Scan
 =======
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, given
-in the following table. Each scan flop inverts the shifted data, so a chain
-inverts it once for each flop. The reset synchronizer flops are the only
-flops off the chains.
+The block has one scan chain from each ``scan_in[i]`` to its
+``scan_out[i]``, traced through the hand-off netlist and given in the
+following table. Each scan flop inverts the shifted data, so a chain inverts
+it once for each flop. The flops off the chains are those of the reset
+synchronizers.
 
-=======  ==========  ==============
-Chain    Clock       Flops
-=======  ==========  ==============
-0        ring_clk    151
-1 to 15  clk         920 or 921 each
-=======  ==========  ==============
+.. include:: integration/scan_chains.rst
 
-In mode ``shift`` ``scan_en`` is 1, both clocks run at 100 MHz from their own
-ports, and every scan port has a 4 ns budget against its chain's clock.
-Every clock gate's test enable is ``scan_en``, so gated flops shift. No
-timing model of ``shift`` is delivered, and the shift SDC serves the top's
-own timing of that mode. Note that OpenSTA passes no rising edge through a
-clock gate whose test enable is held at 1, so it leaves the gated flops
-untimed in ``shift``. A tool that times them is needed there.
+In mode ``shift`` ``scan_en`` is 1, both clocks run at the shift period of
+Section 4.1 from their own ports, and every scan port has the shift budget
+of Section 5.1 against its chain's clock. Every clock gate's test enable is
+``scan_en``, so gated flops shift. No timing model of ``shift`` is
+delivered, and the shift SDC serves the top's own timing of that mode. Note
+that OpenSTA passes no rising edge through a clock gate whose test enable is
+held at 1, so it leaves the gated flops untimed in ``shift``. A tool that
+times them is needed there.
 
 9. Power
 ========
 
 The power figures of both revisions are measured by the sign-off command at
 TT, over the idle and the workload windows of the testbench, on the layouts
-of the whole sign-off r10. They are given in the following table. The SRAM
-figures rest on the typical-only view and are estimates.
+that the whole sign-off judged. They are given in the following table. The
+SRAM figures rest on the typical-only view and are estimates.
 
-==========================  ==================  ==================
-Figure (TT)                 ``olt``             ``olt_final``
-==========================  ==================  ==================
-Idle, whole block           63.48 mW            63.59 mW
-Idle, standard cells        1.07 mW             1.18 mW
-Full load, whole block      82.95 mW            85.26 mW
-Full load, SRAM macros      63.35 mW            63.42 mW
-Full load, standard cells   19.60 mW            21.84 mW
-==========================  ==================  ==================
+.. include:: integration/power.rst
 
 10. Estimates
 =============
 
 The SRAM macros have a typical view only, which serves every corner with
-twice the variation derate of the cells. The figures in the following table
-rest on that view and are estimates.
+twice the variation derate of the cells. The worst slack of each mode and
+corner in the whole sign-off is given in the following table. A figure whose
+path starts or ends at an SRAM rests on that view and is marked as an
+estimate.
 
-==========================================  ==============================================
-Figure                                      Reason
-==========================================  ==============================================
-Setup slack at SS (+25.8 ps, r04)           the worst path starts at an SRAM's read data
-SRAM timing at SS and FF                    typical view with 10% derate
-SRAM power and full-load power              macro power from the typical view
-Static drop (0.61%, r04)                    macro power taken as 1.5 and 0.9 mW per macro
-==========================================  ==============================================
+.. include:: integration/slack.rst
+
+The figures that rest on the SRAM view are listed in the following table
+with what they take from it.
+
+.. include:: integration/estimates.rst
 
 The models' port arcs start and end at flops next to the pins, so they do
 not rest on the SRAM view.
