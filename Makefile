@@ -334,3 +334,26 @@ integration-tables:
 integration-tables-check:
 	@test -n "$(RUN)" || { echo "FAIL  integration tables: no RUN label given"; exit 1; }
 	$(TABLES_RUN) --check
+
+# The check on a bad copy of one report, where it must fail with the given
+# text. The copy sees the good report's power folder through a link.
+TABLES_BAD := build/integration/bad
+
+define expect_tables_failure
+@rm -rf $(TABLES_BAD) && mkdir -p $(TABLES_BAD) && ln -s $(abspath $(dir $($(2))))/power $(TABLES_BAD)/power && \
+  sed -f tests/cases/$(1).sed $($(2)) > $(TABLES_BAD)/report.json
+@if $(MAKE) --no-print-directory integration-tables-check $(2)=$(TABLES_BAD)/report.json > $(TABLES_BAD).$(1).log 2>&1; then \
+  echo "MISS  integration-tables-check passed on $(1)"; exit 1; \
+elif ! grep -q "^FAIL.*$(3)" $(TABLES_BAD).$(1).log; then \
+  echo "MISS  integration-tables-check failed on $(1) without '$(3)', see $(TABLES_BAD).$(1).log"; exit 1; \
+else \
+  echo "ok    integration-tables-check on $(1): $$(grep -m1 '^FAIL' $(TABLES_BAD).$(1).log)"; \
+fi
+endef
+
+.PHONY: integration-tables-bad-inputs
+
+integration-tables-bad-inputs: integration-tables-check
+	$(call expect_tables_failure,tables_drop_item_renamed,OLT_REPORT,no item ir drop/VDD)
+	$(call expect_tables_failure,tables_setup_slack_changed,FINAL_REPORT,fragments differ .*slack)
+	$(call expect_tables_failure,tables_idle_other_layout,OLT_IDLE_REPORT,of another olt layout)

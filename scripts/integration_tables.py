@@ -278,7 +278,7 @@ class Tables:
             need(values[0] == values[1], f"the {corner} models of the revisions differ in conditions")
             voltage, temperature = values[0]
             rows.append([corner, f"{voltage:.2f} V", f"{temperature:.0f} C"])
-        return rst_table(["Corner", "Supply", "Temperature"], rows)
+        return rst_table(["Corner", f"Supply, {self.run}", "Temperature"], rows)
 
     def outline(self):
         def layers(revision):
