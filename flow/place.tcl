@@ -17,6 +17,11 @@ file mkdir $build_dir/reports
 # still far from legal, and the buffers that they keep (about 6,000) stay
 # to the end, so they are turned off and repair runs once the cells have
 # spread.
+#
+# Every port that switches meets a buffer next to its pin. The buffers are
+# put in first, so that they take the rows at the pins and the port
+# registers stand behind them.
+buffer_ports
 source flow/port_cells.tcl
 set port_anchors [anchor_port_cells]
 
@@ -39,11 +44,10 @@ source flow/scan_stitch.tcl
 # Ports and repair
 # --------------------------------------------------------------------------
 
-# Every port that switches meets a buffer next to its pin. scan_en is under
-# case analysis, which buffer_ports passes over: it gets its buffer at the
-# pin here, and repair_design builds its tree behind that buffer.
-buffer_ports
-buffer_at_pins BUFx4_ASAP7_75t_R 3
+# The scan ports are joined to their chains only now, and scan_en is under
+# case analysis, which buffer_ports passes over. They get their buffers at
+# the pins here, and repair_design builds scan_en's tree behind its buffer.
+buffer_at_pins BUFx4_ASAP7_75t_R 8
 detailed_placement
 fix_port_nets
 estimate_parasitics -placement

@@ -41,36 +41,89 @@ proc signal_ports {} {
 # Cells that belong at a pin
 # --------------------------------------------------------------------------
 
-# An input's registers take the pin's net at D. An output's register drives
-# the pin through inverters or buffers, or through the one gate that joins
-# it with the reset state; that gate comes to the pin too.
+# An input's register takes the pin's net at D through buffers, or through
+# the one gate that applies its synchronous reset; a reset synchronizer
+# takes it at its set pin. An output's register drives the pin through
+# inverters and buffers, or through the one gate that joins it with the
+# reset state. Gates on the way come to the pin too, the reset state's own
+# register, which drives many such gates, does not. Each cell comes with
+# its layer: 0 on the pin's own net, 1 behind it.
+proc fanout {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+# A net whose every load is a register's data pin
+proc feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![is_flop [$iterm getInst]] || [[$iterm getMTerm] getName] ne "D"} { return 0 }
+  }
+  return 1
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
 proc port_cells {bterm} {
-  set net [$bterm getNet]
   set cells {}
+  set port_net [$bterm getNet]
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} { lappend cells $inst }
+    set front [list [list $port_net 0]]
+    for {set depth 0} {$depth < 4 && [llength $front]} {incr depth} {
+      set next {}
+      foreach entry $front {
+        lassign $entry net gates
+        set layer [expr {$net eq $port_net ? 0 : 1}]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {[is_flop $inst]} {
+            if {$pin in {D SETN RESETN}} { lappend cells [list $inst $layer] }
+            continue
+          }
+          if {[string match ICG* [[$inst getMaster] getName]]} continue
+          set out [output_net $inst]
+          if {$out eq "NULL"} continue
+          if {[is_buffer $inst]} {
+            lappend cells [list $inst $layer]
+            lappend next [list $out $gates]
+          } elseif {$gates == 0 && [fanout $out] <= 4 && [feeds_registers $out]} {
+            lappend cells [list $inst $layer]
+            lappend next [list $out 1]
+          }
+        }
+      }
+      set front $next
     }
     return $cells
   }
-  for {set depth 0} {$depth < 3} {incr depth} {
+
+  set net $port_net
+  for {set depth 0} {$depth < 4} {incr depth} {
     set driver [port_driver $net]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {[$inst getName] in $cells} break
-    if {[is_flop $inst]} {
-      lappend cells $inst
-      break
-    }
-    if {![is_buffer $inst] && $depth > 0} break
-    lappend cells $inst
-    if {![is_buffer $inst]} break
-    set net NULL
+    set layer [expr {$net eq $port_net ? 0 : 1}]
+    lappend cells [list $inst $layer]
+    if {[is_flop $inst]} break
+    set inputs {}
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
     }
-    if {$net eq "NULL"} break
+    if {[is_buffer $inst]} {
+      set net [lindex $inputs 0]
+      continue
+    }
+    foreach input $inputs {
+      set source [port_driver $input]
+      if {$source eq "NULL" || ![is_flop [$source getInst]] || [fanout $input] > 6} continue
+      lappend cells [list [$source getInst] 1]
+    }
+    break
   }
   return $cells
 }
@@ -98,24 +151,27 @@ proc pin_groups {entries along gap} {
 # Targets beside the pins
 # --------------------------------------------------------------------------
 
-# Each pin's cells go straight inward from it. Pins stand closer than the
-# registers are wide, so a group's cells are dealt out over as many rows as
-# their width needs at half the row length, and the legalizer takes them
-# from there.
+# Each pin's cells go straight inward from it, the buffers on the pins'
+# nets first and the registers behind them. Pins stand closer than the
+# cells are wide, so each layer of a pin group is dealt out over as many
+# rows as its width needs at half the row length, and the legalizer takes
+# them from there.
 proc anchor_port_cells {} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set core  [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set column     [expr {2 * $dbu}]
 
   set by_edge {}
   set seen {}
   foreach bterm [signal_ports] {
     set cells {}
-    foreach inst [port_cells $bterm] {
+    foreach entry [port_cells $bterm] {
+      lassign $entry inst layer
       if {[dict exists $seen $inst]} continue
       dict set seen $inst 1
-      lappend cells $inst
+      lappend cells $entry
     }
     if {![llength $cells]} continue
     set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -125,37 +181,42 @@ proc anchor_port_cells {} {
       south [expr {$y - [$core yMin]}] north [expr {[$core yMax] - $y}] \
       west  [expr {$x - [$core xMin]}] east  [expr {[$core xMax] - $x}]]
     set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    foreach inst $cells { dict lappend by_edge $edge [list $inst $x $y] }
+    foreach entry $cells { dict lappend by_edge $edge [list {*}$entry $x $y] }
   }
 
   set anchored {}
   dict for {edge entries} $by_edge {
-    set along [expr {$edge in {north south} ? 1 : 2}]
+    set along [expr {$edge in {north south} ? 2 : 3}]
     foreach group [pin_groups [lsort -integer -index $along $entries] $along [expr {5 * $dbu}]] {
-      set width 0
-      foreach entry $group { incr width [[[lindex $entry 0] getMaster] getWidth] }
       set span [expr {max(2 * $dbu, [lindex $group end $along] - [lindex $group 0 $along])}]
-      if {$edge in {north south}} {
-        set rows [expr {max(1, int(ceil(2.0 * $width / $span)))}]
-      } else {
-        set rows [expr {max(1, int(ceil(2.0 * [llength $group] * $row_height / $span)))}]
-      }
-      set column [expr {2 * $dbu}]
-      set index 0
-      foreach entry $group {
-        lassign $entry inst x y
-        set half [expr {[[$inst getMaster] getWidth] / 2}]
-        set depth [expr {$index % $rows}]
-        switch $edge {
-          north { set target [list [expr {$x - $half}] [expr {[$core yMax] - ($depth + 1) * $row_height}]] }
-          south { set target [list [expr {$x - $half}] [expr {[$core yMin] + $depth * $row_height}]] }
-          west  { set target [list [expr {[$core xMin] + $depth * $column}] [expr {$y - $row_height / 2}]] }
-          east  { set target [list [expr {[$core xMax] - ($depth + 1) * $column}] [expr {$y - $row_height / 2}]] }
+      set first_row 0
+      foreach layer {0 1} {
+        set members [lsearch -all -inline -index 1 $group $layer]
+        if {![llength $members]} continue
+        set width 0
+        foreach entry $members { incr width [[[lindex $entry 0] getMaster] getWidth] }
+        if {$edge in {north south}} {
+          set rows [expr {max(1, int(ceil(2.0 * $width / $span)))}]
+        } else {
+          set rows [expr {max(1, int(ceil(2.0 * [llength $members] * $row_height / $span)))}]
         }
-        $inst setLocation {*}$target
-        $inst setPlacementStatus FIRM
-        lappend anchored $inst
-        incr index
+        set index 0
+        foreach entry $members {
+          lassign $entry inst layer x y
+          set half [expr {[[$inst getMaster] getWidth] / 2}]
+          set depth [expr {$first_row + $index % $rows}]
+          switch $edge {
+            north { set target [list [expr {$x - $half}] [expr {[$core yMax] - ($depth + 1) * $row_height}]] }
+            south { set target [list [expr {$x - $half}] [expr {[$core yMin] + $depth * $row_height}]] }
+            west  { set target [list [expr {[$core xMin] + $depth * $column}] [expr {$y - $row_height / 2}]] }
+            east  { set target [list [expr {[$core xMax] - ($depth + 1) * $column}] [expr {$y - $row_height / 2}]] }
+          }
+          $inst setLocation {*}$target
+          $inst setPlacementStatus FIRM
+          lappend anchored $inst
+          incr index
+        }
+        incr first_row $rows
       }
     }
   }
@@ -192,8 +253,16 @@ proc buffer_at_pins {buffer_cell reach} {
       insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
         -location $location -buffer_name port_$name -net_name port_$name
     } else {
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
-        -location $location -buffer_name port_$name -net_name port_$name
+      # The register behind a scan output also drives logic, which must not
+      # be led round by the pin, so the buffer takes the port alone.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_$name]
+      set port_net [odb::dbNet_create $block port_$name]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
     incr added
   }
