@@ -76,6 +76,23 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
 set_dont_use $gate_sizes
 
 # --------------------------------------------------------------------------
+# Clock roots at the pins
+# --------------------------------------------------------------------------
+
+# The tree builder puts a clock's root buffer at the middle of its sinks,
+# which left ring_clk's pin with 44 um of wire. The root moves to its pin,
+# which delays every register of that clock alike.
+foreach clock_port {clk ring_clk} {
+  set bterm [$block findBTerm $clock_port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    $inst setLocation [$box xMin] [$box yMin]
+  }
+}
+
+# --------------------------------------------------------------------------
 # SRAMs onto the register tree
 # --------------------------------------------------------------------------
 

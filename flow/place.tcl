@@ -23,16 +23,11 @@ file mkdir $build_dir/reports
 # registers stand behind them.
 buffer_ports
 source flow/port_cells.tcl
-set port_anchors [anchor_port_cells]
+anchor_port_cells
 
 global_placement -timing_driven -routability_driven -density 0.60 \
   -keep_resize_below_overflow 0
 
-# The port registers were held where the placer could not move them. They
-# are legalized among the other cells now and held again.
-foreach inst $port_anchors { $inst setPlacementStatus PLACED }
-detailed_placement
-foreach inst $port_anchors { $inst setPlacementStatus FIRM }
 
 # --------------------------------------------------------------------------
 # Scan chains

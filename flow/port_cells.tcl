@@ -148,20 +148,88 @@ proc pin_groups {entries along gap} {
 }
 
 # --------------------------------------------------------------------------
+# Free sites
+# --------------------------------------------------------------------------
+
+# The cells at the pins are placed on legal sites and held there before the
+# placer starts, so that neither the placer nor the legalizer can push them
+# away. Each row keeps the spans that taps and held cells already take.
+proc site_rows {} {
+  global port_rows port_taken
+  set port_rows {}
+  set port_taken {}
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set xmax [expr {$x + [$row getSiteCount] * [$site getWidth]}]
+    dict lappend port_rows $y [list $x $xmax [$site getWidth] [$row getOrient]]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[dict exists $port_rows [$box yMin]] && [$box getDY] <= [[$inst getMaster] getHeight]
+        && ![[$inst getMaster] isBlock]} {
+      dict lappend port_taken [$box yMin] [list [$box xMin] [$box xMax]]
+      continue
+    }
+    dict for {y segments} $port_rows {
+      if {[$box yMin] <= $y && [$box yMax] > $y} { dict lappend port_taken $y [list [$box xMin] [$box xMax]] }
+    }
+  }
+}
+
+# The first free site at or right of x in the row at y, or an empty list
+proc free_site {y x width} {
+  global port_rows port_taken
+  if {![dict exists $port_rows $y]} { return {} }
+  set taken [expr {[dict exists $port_taken $y] ? [lsort -integer -index 0 [dict get $port_taken $y]] : {}}]
+  foreach segment [lsort -integer -index 0 [dict get $port_rows $y]] {
+    lassign $segment xmin xmax step orient
+    set left [expr {max($xmin, $xmin + int(ceil(double($x - $xmin) / $step)) * $step)}]
+    foreach span $taken {
+      lassign $span start stop
+      if {$stop <= $left} continue
+      if {$start >= $left + $width} break
+      set left [expr {$xmin + int(ceil(double($stop - $xmin) / $step)) * $step}]
+    }
+    if {$left + $width <= $xmax} { return [list $left $orient] }
+  }
+  return {}
+}
+
+proc hold_at {inst y x slide} {
+  global port_taken
+  set width [[$inst getMaster] getWidth]
+  set spot [free_site $y $x $width]
+  if {![llength $spot]} { return 0 }
+  lassign $spot left orient
+  if {$left - $x > $slide} { return 0 }
+  $inst setOrient $orient
+  $inst setLocation $left $y
+  $inst setPlacementStatus FIRM
+  dict lappend port_taken $y [list $left [expr {$left + $width}]]
+  return 1
+}
+
+# --------------------------------------------------------------------------
 # Targets beside the pins
 # --------------------------------------------------------------------------
 
 # Each pin's cells go straight inward from it, the buffers on the pins'
 # nets first and the registers behind them. Pins stand closer than the
 # cells are wide, so each layer of a pin group is dealt out over as many
-# rows as its width needs at half the row length, and the legalizer takes
-# them from there.
+# rows as its width needs, the buffers at 60% of the row length and the
+# registers at 35%. The rest is left for the hold cells of the inputs,
+# which must stand between the buffers and the registers. A cell whose site
+# is taken goes to the next free one along its row within 2 um, or else to
+# the next row inward.
 proc anchor_port_cells {} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set core  [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set column     [expr {2 * $dbu}]
+  set slide      [expr {2 * $dbu}]
+  site_rows
 
   set by_edge {}
   set seen {}
@@ -185,42 +253,50 @@ proc anchor_port_cells {} {
   }
 
   set anchored {}
+  set missed 0
   dict for {edge entries} $by_edge {
     set along [expr {$edge in {north south} ? 2 : 3}]
     foreach group [pin_groups [lsort -integer -index $along $entries] $along [expr {5 * $dbu}]] {
       set span [expr {max(2 * $dbu, [lindex $group end $along] - [lindex $group 0 $along])}]
       set first_row 0
-      foreach layer {0 1} {
+      foreach layer {0 1} fill {0.6 0.35} {
         set members [lsearch -all -inline -index 1 $group $layer]
         if {![llength $members]} continue
         set width 0
         foreach entry $members { incr width [[[lindex $entry 0] getMaster] getWidth] }
-        if {$edge in {north south}} {
-          set rows [expr {max(1, int(ceil(2.0 * $width / $span)))}]
-        } else {
-          set rows [expr {max(1, int(ceil(2.0 * [llength $members] * $row_height / $span)))}]
-        }
+        set rows [expr {max(1, int(ceil($width / $fill / $span)))}]
+        if {$edge in {west east}} { set rows 1 }
         set index 0
         foreach entry $members {
           lassign $entry inst layer x y
-          set half [expr {[[$inst getMaster] getWidth] / 2}]
+          set cell_width [[$inst getMaster] getWidth]
           set depth [expr {$first_row + $index % $rows}]
-          switch $edge {
-            north { set target [list [expr {$x - $half}] [expr {[$core yMax] - ($depth + 1) * $row_height}]] }
-            south { set target [list [expr {$x - $half}] [expr {[$core yMin] + $depth * $row_height}]] }
-            west  { set target [list [expr {[$core xMin] + $depth * $column}] [expr {$y - $row_height / 2}]] }
-            east  { set target [list [expr {[$core xMax] - ($depth + 1) * $column}] [expr {$y - $row_height / 2}]] }
+          set placed 0
+          for {set step 0} {$step < 80 && !$placed} {incr step} {
+            switch $edge {
+              north {
+                set row_y [expr {[$core yMax] - ($depth + $step + 1) * $row_height}]
+                set placed [hold_at $inst $row_y [expr {$x - $cell_width / 2}] $slide]
+              }
+              south {
+                set row_y [expr {[$core yMin] + ($depth + $step) * $row_height}]
+                set placed [hold_at $inst $row_y [expr {$x - $cell_width / 2}] $slide]
+              }
+              default {
+                set row_y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height + ($step % 2 ? ($step + 1) / 2 : -$step / 2)) * $row_height}]
+                set start [expr {$edge eq "west" ? [$core xMin] : [$core xMax] - 20 * $dbu}]
+                set placed [hold_at $inst $row_y $start $slide]
+              }
+            }
           }
-          $inst setLocation {*}$target
-          $inst setPlacementStatus FIRM
-          lappend anchored $inst
+          if {$placed} { lappend anchored $inst } else { incr missed }
           incr index
         }
         incr first_row $rows
       }
     }
   }
-  puts "Port cells: [llength $anchored] registers and gates placed at their pins"
+  puts "Port cells: [llength $anchored] registers, gates and buffers held at their pins, $missed left to the placer"
   return $anchored
 }
 
