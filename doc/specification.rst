@@ -687,7 +687,10 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 0
 holds the ring domain alone, so no chain crosses clocks. The core-domain flops
 are spread evenly over chains 1 to 15, about 915 flops each by the first
 synthesis. Flops are swapped for SDFH scan flops after the floorplan and
-stitched by location after global placement. Scan flops have only a QN
+stitched after global placement. Each chain takes a horizontal band of the
+die, runs east through its lower half and back west through its upper half,
+and takes the flops behind one clock gate one after another, so that only
+the steps from gate to gate need hold repair. Scan flops have only a QN
 output, so each flop inverts the shifted data. The reset synchronizer flops
 are the only flops off the chains. Every clock gate's test enable is driven by
 ``scan_en``, so gated flops shift.
@@ -921,7 +924,7 @@ alone.
 
 A neighbour that abuts the block times its side of each port against the
 budgets of Section 17 with a short wire at the boundary. The block's own wire
-on the port's net, from the pin to the first cells, adds to that side. On an
+on the port's net, from the pin to the first cell, adds to that side. On an
 input it loads the neighbour's driver, and on an output it loads the block's
 port buffer together with the top's wire. The wire on each port's net is
 therefore held to 5% of the 445 ps budget, the share that Section 17 gives to
@@ -938,39 +941,45 @@ Capacitance of a port's net                 22 / 4.2 = 5.3 fF, taken as 5 fF
 Extracted wire capacitance                  about 0.2 fF/um
 Farthest cell on a port's net               10 um, or 2 fF routed straight, which leaves
                                             room for a detour of 2.5 times
-Share of the 4 ns scan budget               5%, 200 ps, so 200 / 4.2 = 48 fF, taken as 45 fF
 ==========================================  ================================================
 
-The bounds by port are given in the following table. Distance is the
-Manhattan distance from the centre of the pin to the centre of the farthest
-cell pin on the port's net. Capacitance is the net's total in the sign-off
+Every port's net holds one cell, a buffer beside the pin. Each data port's
+register stands behind that buffer, with only the input's hold cells
+between them, so that the part of the port path inside the block is short
+and the same for every bit. The bounds are given in the following table.
+Distance is the Manhattan distance from the centre of the pin to the
+centre of the cell pin. Capacitance is the net's total in the sign-off
 extraction, wire and coupling without pins.
 
-==================================================  =============  ===========
-Ports                                               Farthest cell  Capacitance
-==================================================  =============  ===========
-request, response, issue and result links           10 um          5 fF
-ring, ``rsp_ready``, ``rst_n``, ``ring_rst_n``      10 um          5 fF
-``clk``, ``ring_clk``                               not bounded    5 fF
-``scan_in``, ``scan_out``, ``scan_en``              not bounded    45 fF
-==================================================  =============  ===========
+====================================================  ==========  ==========  ========
+Ports                                                 First cell  Port's net  Register
+====================================================  ==========  ==========  ========
+Data ports                                            10 um       5 fF        25 um
+Valid, ready and credit ports, resets, ``rsp_ready``  10 um       5 fF        reported
+Scan ports and ``scan_en``                            10 um       5 fF        reported
+``clk``, ``ring_clk``                                 10 um       5 fF        none
+====================================================  ==========  ==========  ========
 
-A clock's root buffer adds only insertion delay, which cancels in the port
-delays (Section 15.5), so only the load on the top's clock driver is bounded.
-The hold and slew buffers of the scan ports may stand away from their pins,
-because their budget is 4 ns at 100 MHz.
+The data ports are the key, table, tag, result, status and link data
+buses and the ring's data, each bit with a register of its own.
 
-Every port must also reach its register. A data input reaches a flop's D pin,
-and a data output comes from a flop's Q or QN pin, through buffers, inverters
-and hold cells and at most one gate, which is the reset or enable gate of the
-valid, ready and credit flops. Each ``scan_in[i]`` reaches the SI pin of its
-chain's first flop, each ``scan_out[i]`` comes from its chain's last flop,
-and each reset reaches the set or reset pins of its synchronizer.
-``rsp_ready`` enters the response logic directly (Section 17), and
-``scan_en`` fans out to every scan flop and clock gate. The distance from the
-pin to the register and the wire on that path are reported but not bounded,
-because the block's own repeaters drive that wire and sign-off times it
-against the port budgets.
+The register bound of 25 um follows from the densest pin group, the 360
+pins of the first issue and result links within 22 um of the north edge.
+Their buffers, registers and hold cells need that depth at the densities
+that leave room for repair.
+
+The valid, ready and credit registers pass one gate, which applies the
+synchronous reset, and they also steer their unit's control logic in the
+same cycle, so they are placed for that logic's timing, and the distance is
+reported only. The reset synchronizers take the reset pins at their set
+inputs. Each ``scan_in[i]`` reaches the first flop of its chain and each
+``scan_out[i]`` leaves its last flop. The chains are shared out over
+horizontal bands of the whole die (Section 13) and start and end at its
+west edge, while the scan pins stand together on that edge, so a chain's
+ends lie up to 200 um from its pins. Shift runs at 100 MHz, with 4 ns of
+budget at each port, and the buffer at each scan pin drives that wire, so
+its length is reported only. A clock's root buffer stands at its pin, and
+the delay to the registers cancels in the port delays (Section 15.5).
 
 16. Power Grid and Layers
 =========================

@@ -12,7 +12,7 @@ import sys
 # Bounds of the Specification, Section 15.6
 FIRST_CELL_UM = 10.0
 PORT_NET_FF   = 5.0
-SCAN_NET_FF   = 45.0
+REGISTER_UM   = 25.0
 
 GROUPS = [("packet pipeline", re.compile(r"(req|rsp)_")),
           ("coprocessor links", re.compile(r"(iss|res)\d_")),
@@ -516,8 +516,8 @@ def measure(layout, port):
 def misses(row, bounds):
     """The bounds that one port breaks."""
     found = []
-    net_limit = bounds["scan_net_ff"] if row["rule"] in ("scan", "fanout") else bounds["port_net_ff"]
-    if row["rule"] in ("register", "synchronizer", "logic") and row["first_um"] > bounds["first_cell_um"]:
+    net_limit = bounds["port_net_ff"]
+    if row["first_um"] > bounds["first_cell_um"]:
         found.append(f"{row['first_cell']} at {row['first_um']:.1f} um (limit {bounds['first_cell_um']:g})")
     if row["net_ff"] > net_limit:
         found.append(f"{row['net_um']:.1f} um of wire, {row['net_ff']:.1f} fF (limit {net_limit:g})")
@@ -525,7 +525,7 @@ def misses(row, bounds):
         found.append("no register behind repeaters and one gate")
     if row["rule"] == "logic" and not row["register"]:
         found.append("no logic behind repeaters")
-    if bounds["register_um"] is not None and row["register_um"] is not None and row["rule"] != "logic" \
+    if row["rule"] == "register" and not row["gates"] and row["register_um"] is not None \
             and row["register_um"] > bounds["register_um"]:
         found.append(f"{row['register']} at {row['register_um']:.1f} um (limit {bounds['register_um']:g})")
     return found
@@ -554,11 +554,11 @@ def main():
     parser.add_argument("--table", help="TSV of every port")
     parser.add_argument("--first-cell-um", type=float, default=FIRST_CELL_UM)
     parser.add_argument("--port-net-ff", type=float, default=PORT_NET_FF)
-    parser.add_argument("--scan-net-ff", type=float, default=SCAN_NET_FF)
-    parser.add_argument("--register-um", type=float, help="judge the register distance too (reported only by default)")
+    parser.add_argument("--register-um", type=float, default=REGISTER_UM,
+                        help="farthest register of a data port, reached through repeaters alone")
     args = parser.parse_args()
     bounds = {"first_cell_um": args.first_cell_um, "port_net_ff": args.port_net_ff,
-              "scan_net_ff": args.scan_net_ff, "register_um": args.register_um}
+              "register_um": args.register_um}
 
     try:
         cells, vias = read_lef(args.lef)
@@ -604,14 +604,14 @@ def main():
     judged = [row for row in rows if row["rule"] in ("register", "synchronizer", "logic")]
     print(f"FIGURE port_first_cell_um {max(row['first_um'] for row in judged):.1f}")
     print(f"FIGURE port_net_ff {max(row['net_ff'] for row in judged):.1f}")
-    print(f"FIGURE port_register_um {max(row['register_um'] or 0.0 for row in judged if row['rule'] != 'logic'):.1f}")
+    data = [row for row in rows if row["rule"] == "register" and not row["gates"] and row["register_um"] is not None]
+    print(f"FIGURE port_data_register_um {max(row['register_um'] for row in data):.1f}")
 
     failed = [row for row in rows if row["misses"]]
     for row in failed:
         print(f"FAIL  {row['port']}: {row['misses']}")
-    limits = f"first cell {bounds['first_cell_um']:g} um, {bounds['port_net_ff']:g} fF, scan {bounds['scan_net_ff']:g} fF"
-    if bounds["register_um"] is not None:
-        limits += f", register {bounds['register_um']:g} um"
+    limits = (f"first cell {bounds['first_cell_um']:g} um, {bounds['port_net_ff']:g} fF,"
+              f" data-port register {bounds['register_um']:g} um")
     if failed:
         print(f"FAIL  port wires: {len(failed)} of {len(rows)} ports out of bounds ({limits})")
         return 1
