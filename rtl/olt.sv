@@ -203,6 +203,7 @@ module olt #(
   logic [15:0]         skip_query_free;
   logic [3:0]          bank_ready;
   logic [3:0]          bank_refill;
+  logic [3:0]          bank_choice;
   logic [3:0]          bank_full;
   logic [3:0]          bank_taken;
   logic [1:0]          next_bank;
@@ -354,6 +355,7 @@ module olt #(
     .reissue_claim             (reissue_claim),
     .scanner_claim             (scanner_claim),
     .bank_write                (alloc_write),
+    .bank_choice               (bank_choice),
     .write_index               (alloc_index),
     .write_word_a              (alloc_word_a),
     .write_word_b              (alloc_word_b),
@@ -398,6 +400,7 @@ module olt #(
       .clk            (clk),
       .unit_clk       (bank_clk[b]),
       .reset          (reset),
+      .test_enable    (scan_en),
       .init_write     (init_write),
       .init_index     (init_index),
       .result_claim   (result_claim[b]),
@@ -417,6 +420,9 @@ module olt #(
       .alloc_word_s   (alloc_word_s),
       .prefetch_read  (prefetch_read[b]),
       .prefetch_index (prefetch_index[b]),
+      .stage_valid    (stage_valid),
+      .alloc_choice   (bank_choice[b]),
+      .refill         (bank_refill[b]),
       .word_a         (word_a[b]),
       .word_b         (word_b[b]),
       .word_c         (word_c[b]),

@@ -31,6 +31,7 @@ module olt_allocator (
   input  logic [3:0]          scanner_claim,
 
   output logic [3:0]          bank_write,
+  output logic [3:0]          bank_choice,
   output logic [7:0]          write_index,
   output logic [63:0]         write_word_a,
   output logic [63:0]         write_word_b,
@@ -188,6 +189,10 @@ module olt_allocator (
   assign bank_taken   = grant;
   assign stage_accept = allocate;
   assign next_bank    = allocate ? choice + 2'd1 : round_robin;
+
+  // The macro clock gates take the choice without the queue room, a
+  // superset of the grant that stays ahead of it.
+  assign bank_choice = stage_valid ? (candidate & (4'b0001 << choice)) : 4'b0000;
 
   always_ff @(posedge common_clk) begin
     if (reset) begin

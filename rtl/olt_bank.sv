@@ -7,6 +7,7 @@ module olt_bank (
   input  logic        clk,
   input  logic        unit_clk,
   input  logic        reset,
+  input  logic        test_enable,
 
   input  logic        init_write,
   input  logic [7:0]  init_index,
@@ -32,6 +33,10 @@ module olt_bank (
 
   input  logic        prefetch_read,
   input  logic [7:0]  prefetch_index,
+
+  input  logic        stage_valid,
+  input  logic        alloc_choice,
+  input  logic        refill,
 
   output logic [63:0] word_a,
   output logic [63:0] word_b,
@@ -91,11 +96,79 @@ module olt_bank (
                       | ({32{select_reissue}} & reissue_word_s);
 
   // ------------------------------------------------------------------------
+  // Macro clock gates
+  // ------------------------------------------------------------------------
+
+  // Enabled from registered state in the cycle of the access. The
+  // allocator's choice stands in for its late grant, and a waiting staged
+  // slot for the prefetch read.
+  logic gate_key;
+  logic gate_c;
+  logic gate_s;
+  logic clock_a;
+  logic clock_b;
+  logic clock_c;
+  logic clock_s;
+
+  assign gate_key = alloc_choice | (reissue_claim & reissue_read);
+  assign gate_c   = gate_key | result_claim;
+  assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | alloc_choice | refill;
+
+  olt_clock_gate u_clock_gate_a (
+    .clk         (clk),
+    .enable      (gate_key),
+    .test_enable (test_enable),
+    .gated_clk   (clock_a)
+  );
+
+  olt_clock_gate u_clock_gate_b (
+    .clk         (clk),
+    .enable      (gate_key),
+    .test_enable (test_enable),
+    .gated_clk   (clock_b)
+  );
+
+  olt_clock_gate u_clock_gate_c (
+    .clk         (clk),
+    .enable      (gate_c),
+    .test_enable (test_enable),
+    .gated_clk   (clock_c)
+  );
+
+  olt_clock_gate u_clock_gate_s (
+    .clk         (clk),
+    .enable      (gate_s),
+    .test_enable (test_enable),
+    .gated_clk   (clock_s)
+  );
+
+  // Gate checks. A gate passes the edge that ends every cycle in which its
+  // macro is enabled, and no edge that ends a cycle in which the bank is
+  // idle: no init, claim, waiting request or waiting prefetch.
+  logic bank_idle;
+
+  assign bank_idle = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~stage_valid & ~refill;
+
+  clock_a_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_key) |-> clock_a);
+  clock_b_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_key) |-> clock_b);
+  clock_c_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_c) |-> clock_c);
+  clock_s_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_s) |-> clock_s);
+
+  clock_a_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset & bank_idle) |-> ~clock_a);
+  clock_b_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset & bank_idle) |-> ~clock_b);
+  clock_c_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset & bank_idle) |-> ~clock_c);
+  clock_s_stops_when_idle: assert property (@(negedge clk) disable iff (reset)
+    ~test_enable & $past(~test_enable & ~reset & bank_idle) |-> ~clock_s);
+
+  // ------------------------------------------------------------------------
   // Macros
   // ------------------------------------------------------------------------
 
   olt_sram_256x64 u_sram_a (
-    .clk        (clk),
+    .clk        (clock_a),
     .enable     (enable_key),
     .write      (select_alloc),
     .address    (address),
@@ -104,7 +177,7 @@ module olt_bank (
   );
 
   olt_sram_256x64 u_sram_b (
-    .clk        (clk),
+    .clk        (clock_b),
     .enable     (enable_key),
     .write      (select_alloc),
     .address    (address),
@@ -113,7 +186,7 @@ module olt_bank (
   );
 
   olt_sram_256x64 u_sram_c (
-    .clk        (clk),
+    .clk        (clock_c),
     .enable     (enable_c),
     .write      (select_alloc),
     .address    (address),
@@ -122,7 +195,7 @@ module olt_bank (
   );
 
   olt_sram_256x32 u_sram_s (
-    .clk        (clk),
+    .clk        (clock_s),
     .enable     (enable_s),
     .write      (write_s),
     .address    (address),
