@@ -29,7 +29,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    logic                expire_free;
    logic [9:0]          expire_ctx;
    logic [9:0]          result_query_ctx;
-@@ -220,6 +224,17 @@
+@@ -221,6 +225,17 @@
    logic [9:0]          under_reissue_ctx;
    logic                reissue_waiting;
  
@@ -47,7 +47,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // Response output
    logic                result_push;
    logic [127:0]        result_push_result;
-@@ -244,6 +259,7 @@
+@@ -245,6 +260,7 @@
    logic                any_quarantine_next;
    logic                result_checking;
    logic [3:0]          bank_clk;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    logic                allocator_wake;
    logic [3:0]          issue_wake;
    logic                result_wake;
-@@ -336,6 +352,7 @@
+@@ -337,6 +353,7 @@
      .test_enable               (scan_en),
      .wake                      (allocator_wake),
      .bank_clk                  (bank_clk),
@@ -63,7 +63,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .init_active               (init_active),
      .now                       (now),
      .reuse_age                 (reuse_age),
-@@ -407,6 +424,7 @@
+@@ -410,6 +427,7 @@
        .reissue_write  (reissue_write),
        .reissue_index  (reissue_index),
        .reissue_word_s (reissue_word_s),
@@ -71,7 +71,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
        .scanner_claim  (scanner_claim[b]),
        .scanner_index  (scanner_index),
        .alloc_write    (alloc_write[b]),
-@@ -509,6 +527,7 @@
+@@ -515,6 +533,7 @@
      .response_status    (result_push_status),
      .release_valid      (result_release),
      .release_ctx        (result_release_ctx),
@@ -79,7 +79,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .release_quarantine (result_release_quarantine),
      .crc_push           (crc_push),
      .crc_ctx            (crc_ctx),
-@@ -616,6 +635,7 @@
+@@ -622,6 +641,7 @@
      .bank_read         (reissue_read),
      .bank_write        (reissue_write),
      .write_word_s      (reissue_word_s),
@@ -87,7 +87,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .bank_data         (reissue_data),
      .bank_word_a       (word_a),
      .bank_word_b       (word_b),
-@@ -623,6 +643,13 @@
+@@ -629,6 +649,13 @@
      .bank_word_s       (word_s),
      .query_ctx         (reissue_query_ctx),
      .query_allocated   (reissue_query_allocated),
@@ -101,7 +101,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .queue_space       (queue_space),
      .queue_claim       (reissue_queue_claim),
      .queue_write       (reissue_queue_write),
-@@ -635,6 +662,10 @@
+@@ -641,6 +668,10 @@
      .abandon_status    (abandon_push_status),
      .abandon_mark      (abandon_mark),
      .abandon_ctx       (abandon_ctx),
@@ -112,7 +112,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .under_reissue     (under_reissue),
      .under_reissue_ctx (under_reissue_ctx),
      .waiting           (reissue_waiting),
-@@ -644,6 +675,22 @@
+@@ -650,6 +681,22 @@
      .queue_wake        (reissue_queue_wake)
    );
  
@@ -135,7 +135,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // ------------------------------------------------------------------------
    // Registers and ring
    // ------------------------------------------------------------------------
-@@ -662,6 +709,12 @@
+@@ -668,6 +715,12 @@
      .ring_error         (ring_error),
      .map_index          (map_index),
      .map_entry          (map_entry),
@@ -148,7 +148,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .cfg_timeout        (cfg_timeout),
      .cfg_retry_limit    (cfg_retry_limit),
      .cfg_time_prescale  (cfg_time_prescale),
-@@ -673,7 +726,8 @@
+@@ -679,7 +732,8 @@
      .count_crc_error    (count_crc_error),
      .count_stale        (count_stale),
      .count_crc_drop     (count_crc_drop),
@@ -169,7 +169,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
    input  logic                init_active,
    input  logic [15:0]         now,
    input  logic [4:0]          reuse_age,
-@@ -122,12 +123,13 @@
+@@ -123,12 +124,13 @@
    // Each bank has its own gate, which is open while a staged slot is not
    // ready, and whenever wake announces work from another unit. The common
    // gate covers the choice, the counts and the state queries, and follows
@@ -185,7 +185,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
  
    assign common_idle = (&bank_idle) & ~(|bank_open);
  
-@@ -209,7 +211,7 @@
+@@ -214,7 +216,7 @@
    assign bank_write   = grant;
    assign write_word_a = stage_key[63:0];
    assign write_word_b = stage_key[127:64];
@@ -197,7 +197,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
 diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
 --- a/rtl/olt_bank.sv
 +++ b/rtl/olt_bank.sv
-@@ -19,6 +19,7 @@
+@@ -20,6 +20,7 @@
    input  logic        reissue_write,
    input  logic [7:0]  reissue_index,
    input  logic [31:0] reissue_word_s,
@@ -205,7 +205,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
  
    input  logic        scanner_claim,
    input  logic [7:0]  scanner_index,
-@@ -70,7 +71,9 @@
+@@ -75,7 +76,9 @@
    logic        enable_key;
    logic        enable_c;
    logic        enable_s;
@@ -215,7 +215,7 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    logic [31:0] write_data_s;
  
    assign address = ({8{select_init}}     & init_index)
-@@ -81,11 +84,16 @@
+@@ -86,11 +89,16 @@
                   | ({8{select_prefetch}} & prefetch_index);
  
    assign enable_key = select_alloc | (select_reissue & reissue_read);
@@ -233,9 +233,19 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    // Init writes zero
    assign write_data_s = ({32{select_alloc}} & alloc_word_s)
                        | ({32{select_reissue}} & reissue_word_s);
-@@ -115,9 +123,9 @@
+@@ -111,7 +119,8 @@
+   logic clock_s;
+ 
+   assign gate_key = alloc_choice | (reissue_claim & reissue_read);
+-  assign gate_c   = gate_key | result_claim;
++  // C takes the reissue's write as well
++  assign gate_c   = alloc_choice | result_claim | reissue_claim;
+   assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | alloc_choice | refill;
+ 
+   olt_clock_gate u_clock_gate_a (
+@@ -188,9 +197,9 @@
    olt_sram_256x64 u_sram_c (
-     .clk        (clk),
+     .clk        (clock_c),
      .enable     (enable_c),
 -    .write      (select_alloc),
 +    .write      (write_c),
