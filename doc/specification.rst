@@ -95,7 +95,8 @@ Unit                     Module                   Function                      
 Request input            ``olt_request_in``       skid buffer, table-map lookup                       759     2,640
 Allocator                ``olt_allocator``        free and quarantine bitmaps, find-first,            2,234   16,872
                                                   staged contexts, bank choice, bank write
-Context bank x4          ``olt_bank``             four macros, slot arbitration, read capture         4       94
+Context bank x4          ``olt_bank``             four macros and their clock gates, slot             4       94
+                                                  arbitration, read capture
 Issue queue x4           ``olt_issue_queue``      queue entries of 180 bits, credit counter,          916     1,838
                                                   link register
 Receive unit x4          ``olt_receive``          link register, CRC-32 check, CRC register,          915     2,640
@@ -191,6 +192,16 @@ S        [4:0]       zero
 Each macro has one port, so a bank serves one operation a cycle. The kit's
 model gives unknown read data in any cycle after one without a read, so read
 data is used only in the cycle after its read.
+
+Each macro is clocked through a gate of its own (Section 14.3). Its output
+changes only at an edge that the gate passes. After a read the output holds
+until that macro's next edge, which may come in the following cycle with the
+chip enable low where the gate's enable is a superset. The kit's model then
+gives unknown data, as it does without the gate. With no edge the output
+holds, in the kit's model and in the testbench's. Every unit that reads a
+macro takes the data in the cycle after the read, under a registered
+read-owner flag, and registers what it keeps. No unit reads a macro's output
+later than that, so the rule holds unchanged with the gated clock.
 
 5. Bank-Slot Schedule
 =====================
@@ -516,9 +527,9 @@ every word addressed to it at once, with ``done`` and ``error`` set, so the
 ring never waits on a core in reset. The ports during a reset are given in
 the Interface Specification, Section 8.
 
-The synchronized reset is ORed into every clock-gate enable, after any enable
-register, so a flop behind a closed gate takes its reset at the same edge as
-an ungated one.
+The synchronized reset is ORed into the enable of every clock gate that has
+flops behind it, after any enable register, so a flop behind a closed gate
+takes its reset at the same edge as an ungated one.
 
 10.2 Ring Reset
 ---------------
@@ -698,10 +709,11 @@ are the only flops off the chains. Every clock gate's test enable is driven by
 At least 90% of flops sit behind clock gates (ICG cells behind
 ``olt_clock_gate``, test enable on ``scan_en``). Gating has two levels. A unit
 gate near the clock root stops a whole unit while it has no work, and leaf
-gates inside the unit cover its register groups. In idle, with both clocks
-running and no lookup outstanding, every unit gate is closed. The clock then
-switches only on the trunk to the unit gates and at the registers that must
-run, which Section 14.4 lists.
+gates inside the unit cover its register groups. Each SRAM macro has a gate
+of its own besides. In idle, with both clocks running and no lookup
+outstanding, every unit gate and every macro gate is closed. The clock then
+switches only on the trunk to the gates and at the registers that must run,
+which Section 14.5 lists.
 
 14.1 Leaf Gates
 ---------------
@@ -710,7 +722,7 @@ Leaf gates are inferred by synthesis from register enables. They cover
 register groups such as each queue and buffer entry, each table-map entry,
 each staged slot and each 16-bit group of the free and quarantine bitmaps.
 A leaf gate takes its clock from its unit's gate, or from the root clock for
-the registers of Section 14.3.
+the registers of Section 14.4.
 
 14.2 Unit Gates
 ---------------
@@ -793,7 +805,75 @@ The scanner's wake also keeps its gate open at every allocation. The walk
 samples the free bits of its group at every edge of its gated clock, so the
 sample that a skip uses never predates an allocation.
 
-14.3 Port Registers
+14.3 Macro Gates
+----------------
+
+The macro model charges the energy of its clock pin at every edge, whatever
+its chip enable, so an ungated macro draws the same clock power in idle as
+at full load. Each of the 16 macros therefore takes its clock from an
+``olt_clock_gate`` of its own, beside its wrapper in ``olt_bank``
+(``u_clock_gate_a`` to ``u_clock_gate_s``), with its test enable on
+``scan_en``. The layout places each gate at its macro and feeds it from the
+leaf level of the register tree.
+
+A macro gate passes the edge that ends the cycle of its macro's access, so its
+enable is decoded in that cycle, unlike a unit gate's. It is decoded from
+registers only and must settle before the rising edge at the gate, like a
+flop's input. The terms are defined as follows, for bank b.
+
+==================  ===========================================================
+Term                Definition
+==================  ===========================================================
+init write          the init pass of the start-up sequence, low during reset
+result claim        the result pipeline's registered claim of bank b
+reissue claim       the reissue unit's registered claim of bank b
+reissue read        the reissue unit in READ with a claim
+scanner claim       the scanner's registered claim of bank b
+bank choice         a request in the stage register, and bank b the allocator's
+                    round-robin choice among the banks that hold a ready staged
+                    context and have no claim
+prefetch wait       a staged slot of bank b that waits for its state word
+==================  ===========================================================
+
+The following table gives each macro's enable, the accesses of Section 5 of
+which it is a superset, and the reason.
+
+=======  ==============================  ================================  ==========================================
+Macro    Gate enable                     Superset of                       Reason
+=======  ==============================  ================================  ==========================================
+A, B     bank choice, or reissue claim   allocation write: open also when  the grant qualifies the choice with the
+         with reissue read               the request's issue queue has no  queue room, and the chip enable then
+                                         room                              passes the bank's slot priority, so both
+                                                                           settle late in the allocation loop
+C        as A and B, or result claim     as A and B                        as A and B
+S        init write, result claim,       allocation write as A and B, and  as A and B, and a reissue write claim
+         reissue claim, scanner claim,   a reissue write claim whose       that finds its queue full is rare, so the
+         bank choice, or prefetch wait   queue filled in the claim cycle   claim alone stands for the reissue
+=======  ==============================  ================================  ==========================================
+
+Every other access is covered exactly. A prefetch read is a waiting slot in a
+bank with no claim and no allocation, and a claimed or allocating bank's S
+gate is open through its other terms. The gate's clock pin sits on the leaf
+level, ahead of the macro's own pin, so an enable taken from the grant or the
+chip enable would leave less time than the chip enable has. The bank choice
+is decoded from the stage register, the ready bits of the staged slots, the
+registered claims and the round-robin pointer, and stops before the grant.
+
+The core reset is not ORed into a macro gate's enable, because no flop sits
+behind it. The claims clear and the init write is held low while the reset
+is asserted, so the macro gates are closed then, and the S gates open with
+the init pass in cycle 0 of the start-up sequence.
+
+In idle no request waits, no bank is claimed and every staged slot holds its
+state word, so every macro gate is closed. Each macro gate has two assertions
+beside it, which the testbench runs. The gate must pass the edge that ends
+every cycle in which its macro's chip enable is high. It must not pass the
+edge that ends a cycle in which its bank is idle and ``scan_en`` is low. A
+bank is idle when it has no init write, no result, reissue or scanner claim,
+no request in the stage register and no staged slot that waits for its
+prefetch. Both assertions are off while the core reset is asserted.
+
+14.4 Port Registers
 -------------------
 
 Arrivals at the ports cannot be predicted a cycle ahead, so the port input
@@ -810,7 +890,7 @@ request crosses asynchronously and cannot be announced a cycle ahead. The
 access start loads the access sample, and it also opens the register file's
 gate for the next cycle, in which the register is written or read.
 
-14.4 Reset and Idle
+14.5 Reset and Idle
 -------------------
 
 The synchronized core reset is ORed into every unit gate's enable after the
@@ -822,8 +902,8 @@ work during the start-up sequence. A unit gate is therefore open in the first
 cycle after the reset, and the start-up sequence and drain run with the
 gates open as their work requires.
 
-In idle every unit gate is closed. The root clock then reaches only the 19
-enable registers, the port input registers (13 valid and credit flops, and
+In idle every unit gate and every macro gate is closed. The root clock then
+reaches only the 16 macro gates, the 19 enable registers, the port input registers (13 valid and credit flops, and
 the leaf gates of their data registers), the time base (``now`` and its
 prescaler, which must advance in idle), the leaf gates of the start-up
 sequence, and the register file's request synchronizer, handshake flops and
@@ -966,6 +1046,33 @@ SLVT cells are at most 28% of cells, which rules out SLVT flops throughout.
 Idle standard-cell power, with both clocks running and no lookup outstanding,
 must be at most 15% of the full-load figure measured with the workload's
 activity. The clock gating of Section 14 serves this limit.
+
+The whole block, macros included, must draw at most 27 mW in idle and at
+most 72 mW at full load (75 mW in the final revision), by the sign-off power
+analysis at TT on the routed layout over the testbench's idle and workload
+windows. The macro gates of Section 14.3 serve these limits. The macro model
+charges 1.345 pJ at each clock transition, whatever the chip enable, so a
+macro whose clock runs in every cycle draws 2 x 1.345 pJ x 900 MHz = 2.42 mW,
+and the 16 macros 38.7 mW. The following table derives the macros' clock
+power with the gates, from the share of cycles in which each kind of gate
+was open in the testbench's windows (RTL simulation of ``test=workload`` and
+``test=idle``, seed 1). The figures rest on the typical-only macro view and
+are estimates.
+
+===============  ======  ===================  ===================  ==================
+Macro            Count   Open, workload       Open, idle           Clock power,
+                                                                   workload
+===============  ======  ===================  ===================  ==================
+A, B             8       25%                  0%                   4.8 mW
+C                4       50%                  0%                   4.8 mW
+S                4       77%                  0%                   7.5 mW
+All              16      44% on average       0%                   17.1 mW, from
+                                                                   38.7 mW
+===============  ======  ===================  ===================  ==================
+
+The gates thus remove about 21.6 mW at full load and all of the 38.7 mW in
+idle. In the workload window each gate was open in exactly the cycles of its
+macro's accesses, because no request waited on a full issue queue there.
 
 19. Final Revision
 ==================
@@ -1180,6 +1287,11 @@ abandon and reissue push). The issue-queue wake of Section 14.2 names every
 candidate of the reissue in the next cycle, including one that a map write
 of the current cycle adds, so that the winning queue's gate is open at the
 push. Of the final revision's flops, 99.4% sit behind clock gates.
+
+The C write of a reissue opens macro C's gate through the reissue claim of
+its bank, as the S write does in the base (Section 14.3). C's gate enable is
+therefore the bank choice, the result claim or the reissue claim, a superset
+of the C accesses by the same reasoning.
 
 20.9 Protocol Model of the Final Revision
 -----------------------------------------
