@@ -43,19 +43,30 @@ foreach inst [buffer_tree [$scan_port getNet]] {
 foreach net $scan_nets { set_dont_touch [get_nets [$net getName]] }
 
 # --------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # --------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a tree of their own, balanced
-# apart from the registers. Their clock pins come off the clock for the
-# build and are hung on the register tree afterwards.
-set srams {}
+# Each SRAM has a clock gate of its own. The tree builder would give the
+# gates a tree apart from the registers', balanced on its own, so the
+# gates come off the clock for the build and are hung on the register tree
+# afterwards. Each gate moves beside its SRAM's clock pin.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set sram_root [$pin getNet]
-  $pin disconnect
-  lappend srams $inst
+  set gate {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set clock_in [$gate findITerm CLK]
+  set sram_root [$clock_in getNet]
+  $clock_in disconnect
+  lassign [$pin getAvgXY] found x y
+  $gate setLocation $x $y
+  lappend sram_gates [list $gate $x $y]
 }
 
 # --------------------------------------------------------------------------
@@ -93,15 +104,17 @@ foreach clock_port {clk ring_clk} {
 }
 
 # --------------------------------------------------------------------------
-# SRAMs onto the register tree
+# SRAM gates onto the register tree
 # --------------------------------------------------------------------------
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# same net as the nearest leaf buffer of its tree. The SRAM is then
-# clocked one gate delay ahead of the registers, which gives its inputs
-# hold margin and its read paths time, and the leaf nets keep their loads.
-# The walk starts at the SRAMs' own clock, so no SRAM can land on the ring
-# clock's tree.
+# Each SRAM gate is fed from the same net as the nearest leaf buffer of
+# the register tree. The SRAM is then clocked one gate delay ahead of the
+# registers, which gives its inputs hold margin and its read paths time,
+# and the leaf nets keep their loads. The walk starts at the SRAM gates'
+# own clock, so no gate can land on the ring clock's tree. An SRAM's clock
+# pin takes 25 fF, on which the synthesized gate (x1) gave 196 ps and a
+# slew of 387 ps at SS, so each gate grows to the largest size.
+set sram_gate_cell ICGx5_ASAP7_75t_L
 set leaf_buffers {}
 foreach inst [buffer_tree $sram_root] {
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
@@ -109,21 +122,16 @@ foreach inst [buffer_tree $sram_root] {
   }
 }
 
-set sram_buffer BUFx4_ASAP7_75t_L
-foreach inst $srams {
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found x y
+foreach entry $sram_gates {
+  lassign $entry gate x y
   set best {}
   foreach buffer [dict keys $leaf_buffers] {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $buffer] }
   }
-  set feed [[[lindex $best 1] findITerm A] getNet]
-  $pin connect $feed
-  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$inst getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
+  [$gate findITerm CLK] connect [[[lindex $best 1] findITerm A] getNet]
+  replace_cell [get_cells [$gate getName]] $sram_gate_cell
 }
 
 # --------------------------------------------------------------------------
