@@ -332,7 +332,7 @@ proc buffer_at_pins {buffer_cell reach} {
       # The register behind a scan output also drives logic, which must not
       # be led round by the pin, so the buffer takes the port alone.
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_$name]
-      set port_net [odb::dbNet_create $block port_$name]
+      set port_net [odb::dbNet_create $block port_net_$name]
       $bterm disconnect
       $bterm connect $port_net
       [$buffer findITerm A] connect $net
