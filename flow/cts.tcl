@@ -31,9 +31,9 @@ proc buffer_tree {net} {
 # Scan enable tree
 # --------------------------------------------------------------------------
 
-# Scan enable is constant in both modes, so repair sees no slew on its
-# tree and would size it down. The tree keeps the buffers that placement
-# gave it.
+# Scan enable is constant in the functional mode and switches only once
+# per shift sequence, so repair would size its tree for neither slew nor
+# load. The tree keeps the buffers that placement gave it.
 set scan_port [$block findBTerm scan_en]
 set scan_nets [list [$scan_port getNet]]
 foreach inst [buffer_tree [$scan_port getNet]] {

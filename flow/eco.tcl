@@ -15,10 +15,10 @@ set dbu   [$block getDefUnits]
 # Scan-enable slew on extracted wires
 # --------------------------------------------------------------------------
 
-# Scan enable is constant in both modes, so no repair times its tree, and
-# the tree is kept as placement built it. The timer gives a net under case
-# analysis no slew at all (140 ps where sign-off reads 333), so the case is
-# lifted here and the tree is read on extracted wires. Every driver with a
+# Scan enable's tree is kept as placement built it, and no repair sizes it.
+# The timer gives a net under case analysis no slew at all (140 ps where
+# sign-off reads 333), so the functional mode's case is lifted here and the
+# tree is read on extracted wires. Every driver with a
 # load above 90% of the SS libraries' limit of 320 ps grows to BUFx12f,
 # which took the worst such load from 341 to 273 ps.
 set slew_limit 320.0
