@@ -310,3 +310,71 @@ Specification, Section 20.9. Every finding is listed in the following table.
        model's liveness run has no core reset, and its liveness checks
        failed on fault 3 as they should.
      - replica model ``olt_replica_live``
+
+3. Hand-off Review
+==================
+
+Release 1.0 was read as the chip's integration team reads a hand-off, and
+``make signoff`` was run once from a clean checkout of it. Findings H1 to H4
+come from that reading. Every finding is listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The release bars of the sign-off command were not run on either
+       level, because the command refuses them together with the recording
+       of figures, so the release rested on a run that could still leave an
+       item open.
+     - High
+     - The two are run apart on the same layouts: first the whole sign-off
+       with the figures recorded, then the release bars on each level.
+     - r13
+   * - H2
+     - The integration notes gave the static drop, the insertion delays and
+       shortest periods, the input pin capacitances and the estimates from
+       the layout of r04, before the unit clock gates, so a chip team would
+       time and floorplan against a block that is not shipped.
+     - High
+     - Every figure table of the notes is generated from the hand-off build
+       and the sign-off reports of the shipped layouts, for each revision
+       where the two differ, and names its run. A check fails when the
+       committed tables differ from the build.
+     - r13 hand-off build, ``integration-tables-check``
+   * - H3
+     - With ``scan_en`` held at 1 on the port, the kit's clock gate cells
+       drop their only GCLK arc that passes a rising edge, so OpenSTA with
+       the kit's Liberty clocked none of the gated flops in shift. The
+       delivered shift SDC left every chain step behind a gate untimed, no
+       shift model was delivered, and the read-back counted SI and D pins
+       together.
+     - Medium
+     - The shift constraints hold the scan flops' SE pins instead of the
+       port and budget ``scan_en`` at the clock gates. The read-back counts
+       SI and D pins apart and fails on any unclocked SI pin. Shift models
+       at SS, TT and FF are delivered and compared with the block's own
+       shift timing.
+     - r11, ``handoff-check-sdc-shift``
+   * - H4
+     - In the final revision 232 ports had a cell more than 10 um from the
+       pin (the output buffer of ``rsp_result[49]`` 79 um away) and 61 had
+       more than 5 fF on the pin's net. In both revisions most data-port
+       registers stood far from their pins (up to 151 um), and the scan
+       ports' hold and slew buffers up to 102 um. Timing-driven placement
+       had spread the registers along late paths, repair moved the output
+       buffers after them, and pins on grid straps moved only after
+       placement.
+     - High
+     - The bound is in the Specification, Section 15.6, and the
+       ``port-wires`` check holds every layout to it. The flow buffers the
+       ports before placement and places buffers and registers on free sites
+       at their pins, held through repair, moves pins off the straps before
+       placement, gives every scan pin and ``scan_en`` a buffer at the pin,
+       and puts the clock roots at their pins.
+     - r12, ``port-wires`` in ``make signoff``
