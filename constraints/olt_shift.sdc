@@ -23,9 +23,12 @@ set_clock_uncertainty -hold  8  [get_clocks ring_clk]
 # Mode
 # --------------------------------------------------------------------------
 
-# Scan enable is held high, so every flop loads its scan input and every
-# clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop loads its scan input. The constant is set on the flops'
+# SE pins, not on scan_en: on the clock gates' SE pins it would meet the
+# kit's Liberty, whose only GCLK arc that passes a rising edge then drops
+# out, and no flop behind a gate would be clocked.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 source constraints/olt_common.sdc
 
@@ -52,3 +55,15 @@ set_input_delay  {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay  {*}$ring_clock -min 0    $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
+
+# Scan enable, to the clock gates of both clocks
+set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0    [get_ports scan_en]
+set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0    -add_delay [get_ports scan_en]
+
+# Each gate takes scan enable within its own clock's budget. A launch by
+# the other clock is no real path, since the two budgets describe one
+# signal, so the crossing bounds of the common constraints do not apply.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
