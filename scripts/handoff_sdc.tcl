@@ -52,50 +52,70 @@ puts $report
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Each warning of check_setup lists its objects below it. Inputs that only
-# set_max_delay times (the resets) need no input delay. In shift, OpenSTA
-# passes no rising edge through a clock gate whose SE is held at 1, so registers
-# behind a gate are left untimed there: such endpoints are counted and
-# left unjudged, while a scan input whose own clock pin does see a clock
-# counts as a problem.
-proc rising_clock {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  expr {$path ne "NULL" && [lindex [$path tag] 3] ne "unclocked"}
-}
+# --------------------------------------------------------------------------
+# Scan inputs
+# --------------------------------------------------------------------------
 
-proc clocked_arrival {pin} {
-  foreach transition {rise fall} {
+# In shift every scan flop must see a rising edge of its clock at CLK and a
+# clocked launch at SI. Under a constant on scan_en the kit's clock gates
+# pass no rising edge, and the flops behind them would be left untimed.
+proc clocked {pin transitions} {
+  foreach transition $transitions {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
     if {$path ne "NULL" && [lindex [$path tag] 3] ne "unclocked"} { return 1 }
   }
   return 0
 }
 
+proc flop_pin {flop name} { get_pins -of_objects $flop -filter "lib_pin_name == $name" }
+
+set scan_flops {}
+set unclocked {}
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+  foreach flop $scan_flops {
+    if {![clocked [flop_pin $flop CLK] rise] || ![clocked [flop_pin $flop SI] {rise fall}]} {
+      lappend unclocked [get_full_name [flop_pin $flop SI]]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------------------
+
+# Each warning of check_setup lists its objects below it. Inputs that only
+# set_max_delay times (the resets) need no input delay. In shift a scan
+# flop's D pin is the functional path, which the func SDC times, so it is
+# counted apart; any other endpoint left unconstrained is a problem.
 set max_delay_ports {}
 foreach {match list} [regexp -all -inline {set_max_delay\s*\\\s*-from \[list ([^\]]*\]\\?\s*(?:\[get_ports[^\]]*\]\\?\s*)*)} $text] {
   foreach {all port} [regexp -all -inline {get_ports \{([^\}]+)\}} $list] { lappend max_delay_ports $port }
 }
+set scan_names [dict create]
+foreach flop $scan_flops { dict set scan_names [get_full_name $flop] 1 }
 set problems {}
-set untimed 0
+if {$mode eq "shift" && ![llength $scan_flops]} { lappend problems "no scan flop (SDFH*) in the netlist" }
+if {[llength $unclocked]} { lappend problems "[llength $unclocked] scan flops with SI unclocked" }
+set open_pins [dict create SI 0 D 0]
 set warning ""
 foreach line [split $report \n] {
   if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> warning]} continue
   if {![regexp {^\s+(\S+)$} $line -> object]} { set warning ""; continue }
   if {[string match "input ports missing set_input_delay" $warning] && $object in $max_delay_ports} continue
-  if {[string match "unconstrained endpoint*" $warning] && $mode eq "shift"} {
-    set instance [file dirname $object]
-    set clock_pin [get_pins -quiet $instance/CLK]
-    if {[file tail $object] ne "SI" || ![llength $clock_pin] || ![rising_clock $clock_pin]
-        || ![clocked_arrival [get_pins $object]]} {
-      incr untimed
-      continue
-    }
+  if {[string match "unconstrained endpoint*" $warning] && [dict exists $scan_names [file dirname $object]]} {
+    set pin [file tail $object]
+    if {$pin eq "D"} { dict incr open_pins D; continue }
+    if {$pin eq "SI"} { dict incr open_pins SI }
   }
   lappend problems "$warning: $object"
 }
 
 puts "$mode: $names names in the file, [llength $unmatched] unmatched"
-if {$untimed} { puts "$mode: $untimed endpoints behind clock gates held open or of the functional path, not judged in OpenSTA" }
+if {$mode eq "shift"} {
+  puts "$mode: [llength $scan_flops] scan flops, [llength $unclocked] with SI unclocked ([lrange $unclocked 0 2])"
+  puts "$mode: unconstrained scan flop pins: [dict get $open_pins SI] SI, [dict get $open_pins D] D (functional path)"
+}
 foreach problem [lrange $problems 0 9] { puts "  $problem" }
 if {[llength $unmatched] || [llength $problems]} {
   puts "FAIL  SDC read-back $mode: [llength $unmatched] unmatched names, [llength $problems] setup problems"
