@@ -216,7 +216,8 @@ HANDOFF_LOGS       ?= $(HANDOFF)/logs
 STA_RUN            := sta -no_init -threads $(THREADS) -exit
 
 HANDOFF_VIEWS := $(HANDOFF)/$(LEVEL).gds $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef \
-                 $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(HANDOFF)/$(LEVEL)_$(corner).lib) \
+                 $(foreach corner,$(CORNERS),$(HANDOFF)/$(LEVEL)_$(corner).spef $(HANDOFF)/$(LEVEL)_$(corner).lib \
+                   $(HANDOFF)/$(LEVEL)_shift_$(corner).lib) \
                  $(foreach mode,$(MODES),$(HANDOFF)/$(LEVEL)_$(mode).sdc)
 
 .PHONY: handoff handoff-views handoff-power handoff-checks handoff-bad-inputs
@@ -237,9 +238,12 @@ $(HANDOFF)/$(LEVEL).v $(HANDOFF)/$(LEVEL).lef $(foreach corner,$(CORNERS),$(HAND
 $(HANDOFF)/$(LEVEL)_%.sdc: flow/handoff_sdc.tcl constraints/olt_%.sdc constraints/olt_common.sdc $(HANDOFF)/$(LEVEL)_SS.spef
 	$(HANDOFF_ENV) MODE=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null
 
-# One session a corner
+# One session a mode and corner. The func models keep the names LEVEL_CORNER.lib.
 $(HANDOFF)/$(LEVEL)_%.lib: flow/handoff_model.tcl $(HANDOFF)/$(LEVEL)_func.sdc $(HANDOFF)/$(LEVEL)_%.spef
-	$(HANDOFF_ENV) CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/model_$*.log flow/handoff_model.tcl > /dev/null
+	$(HANDOFF_ENV) MODE=func CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/model_func_$*.log flow/handoff_model.tcl > /dev/null
+
+$(HANDOFF)/$(LEVEL)_shift_%.lib: flow/handoff_model.tcl $(HANDOFF)/$(LEVEL)_shift.sdc $(HANDOFF)/$(LEVEL)_%.spef
+	$(HANDOFF_ENV) MODE=shift CORNER=$* $(LAYOUT_RUN) -log $(HANDOFF_LOGS)/model_shift_$*.log flow/handoff_model.tcl > /dev/null
 
 handoff-power:
 	mkdir -p $(HANDOFF)
@@ -254,7 +258,8 @@ set -o pipefail; $(1) 2>&1 | tee $(HANDOFF_LOGS)/$(2).log | grep -E "^(PASS|FAIL
   grep -q "^PASS" $(HANDOFF_LOGS)/$(2).log
 endef
 
-HANDOFF_CHECKS := gds lef liberty $(MODES:%=sdc-%) $(CORNERS:%=model-%)
+HANDOFF_CHECKS := gds lef $(MODES:%=liberty-%) $(MODES:%=sdc-%) \
+                  $(foreach mode,$(MODES),$(CORNERS:%=model-$(mode)-%))
 
 # No file carries these names, so every check runs each time.
 handoff-checks: $(HANDOFF_CHECKS:%=handoff-check-%)
@@ -265,18 +270,25 @@ handoff-check-gds: $(HANDOFF_VIEWS)
 handoff-check-lef: $(HANDOFF_VIEWS)
 	$(call read_back,$(HANDOFF_ENV) $(VIEWER_RUN) scripts/handoff_lef.tcl,check_lef)
 
-handoff-check-liberty: $(HANDOFF_VIEWS)
-	$(call read_back,$(HANDOFF_ENV) $(STA_RUN) scripts/handoff_liberty.tcl,check_liberty)
+handoff-check-liberty-%: $(HANDOFF_VIEWS)
+	$(call read_back,$(HANDOFF_ENV) MODE=$* $(STA_RUN) scripts/handoff_liberty.tcl,check_liberty_$*)
 
 handoff-check-sdc-%: $(HANDOFF_VIEWS)
 	$(call read_back,$(HANDOFF_ENV) MODE=$* $(STA_RUN) scripts/handoff_sdc.tcl,check_sdc_$*)
 
-# The block's own port timing, with its SPEF read back, then the comparison
+# The block's own port timing in one mode, with its SPEF read back, then
+# the comparison: handoff-check-model-MODE-CORNER
+model_mode   = $(word 1,$(subst -, ,$(1)))
+model_corner = $(word 2,$(subst -, ,$(1)))
+model_file   = $(HANDOFF)/$(LEVEL)_$(if $(filter func,$(call model_mode,$(1))),,$(call model_mode,$(1))_)$(call model_corner,$(1)).lib
+
 handoff-check-model-%: $(HANDOFF_VIEWS)
-	$(call read_back,$(HANDOFF_ENV) CORNER=$* $(STA_RUN) scripts/handoff_block.tcl,block_$*)
-	set -o pipefail; $(PYTHON) scripts/compare_model.py $(HANDOFF)/$(LEVEL)_$*.lib $(HANDOFF)/work/block_$*.tsv \
-	  $(HANDOFF)/work/$(LEVEL)_func_model.sdc --tolerance-ps $(MODEL_TOLERANCE_PS) --tolerance-pct 0 \
-	  --label $* --summary $(HANDOFF)/work/comparison_$*.tsv | tee $(HANDOFF_LOGS)/compare_$*.log
+	$(call read_back,$(HANDOFF_ENV) MODE=$(call model_mode,$*) CORNER=$(call model_corner,$*) \
+	  $(STA_RUN) scripts/handoff_block.tcl,block_$*)
+	set -o pipefail; $(PYTHON) scripts/compare_model.py $(call model_file,$*) $(HANDOFF)/work/block_$(subst -,_,$*).tsv \
+	  $(HANDOFF)/work/$(LEVEL)_$(call model_mode,$*)_model.sdc --tolerance-ps $(MODEL_TOLERANCE_PS) --tolerance-pct 0 \
+	  --label "$(call model_mode,$*) $(call model_corner,$*)" --summary $(HANDOFF)/work/comparison_$(subst -,_,$*).tsv \
+	  | tee $(HANDOFF_LOGS)/compare_$*.log
 
 # Each read-back and the comparison on a bad copy of one view, where it must
 # fail. The copy stands in a folder of links to the good views, which are
@@ -286,7 +298,8 @@ HANDOFF_BAD := $(HANDOFF)/bad
 define expect_handoff_failure
 @rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
   for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_BAD)/; done && \
-  mkdir $(HANDOFF_BAD)/work && ln -s $(abspath $(HANDOFF)/work/$(LEVEL)_func_model.sdc) $(HANDOFF_BAD)/work/ && \
+  mkdir $(HANDOFF_BAD)/work && \
+  for sdc in $(MODES:%=$(HANDOFF)/work/$(LEVEL)_%_model.sdc); do ln -s $(abspath $$sdc) $(HANDOFF_BAD)/work/; done && \
   rm $(HANDOFF_BAD)/$(2) && sed -f tests/cases/$(1).sed $(HANDOFF)/$(2) > $(HANDOFF_BAD)/$(2)
 @if $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_BAD) HANDOFF_LOGS=$(HANDOFF_BAD) \
     $(HANDOFF_VIEWS:$(HANDOFF)/%=-o $(HANDOFF_BAD)/%) $(3) > $(HANDOFF_BAD).$(1).log 2>&1; then \
@@ -299,8 +312,9 @@ endef
 handoff-bad-inputs: $(HANDOFF_VIEWS)
 	$(call expect_handoff_failure,lef_pin_renamed,$(LEVEL).lef,handoff-check-gds)
 	$(call expect_handoff_failure,lef_ground_removed,$(LEVEL).lef,handoff-check-lef)
-	$(call expect_handoff_failure,model_arc_reclocked,$(LEVEL)_TT.lib,handoff-check-liberty)
+	$(call expect_handoff_failure,model_arc_reclocked,$(LEVEL)_TT.lib,handoff-check-liberty-func)
 	$(call expect_handoff_failure,sdc_reference_pin_missing,$(LEVEL)_func.sdc,handoff-check-sdc-func)
-	$(call expect_handoff_failure,spef_net_dropped,$(LEVEL)_SS.spef,handoff-check-model-SS)
-	$(call expect_handoff_failure,model_setup_shifted,$(LEVEL)_SS.lib,handoff-check-model-SS)
-	$(call expect_handoff_failure,model_output_load_dropped,$(LEVEL)_SS.lib,handoff-check-model-SS)
+	$(call expect_handoff_failure,sdc_scan_enable_held,$(LEVEL)_shift.sdc,handoff-check-sdc-shift)
+	$(call expect_handoff_failure,spef_net_dropped,$(LEVEL)_SS.spef,handoff-check-model-func-SS)
+	$(call expect_handoff_failure,model_setup_shifted,$(LEVEL)_SS.lib,handoff-check-model-func-SS)
+	$(call expect_handoff_failure,model_output_load_dropped,$(LEVEL)_SS.lib,handoff-check-model-func-SS)

@@ -1,6 +1,6 @@
 # ==========================================================================
 # handoff_block.tcl
-# Port timing of the routed block at one corner
+# Port timing of the routed block in one mode at one corner
 # ==========================================================================
 
 # Reads the hand-off netlist, SPEF and SDC back at one corner and writes,
@@ -13,7 +13,9 @@ proc set_thread_count {count} {}
 source flow/settings.tcl
 set handoff_dir $::env(HANDOFF)
 set level       $::env(LEVEL)
+set mode        $::env(MODE)
 set corner      $::env(CORNER)
+set model_sdc   $handoff_dir/work/${level}_${mode}_model.sdc
 
 # --------------------------------------------------------------------------
 # Design
@@ -52,7 +54,7 @@ if {[llength $bare]} {
   puts "FAIL  SPEF read-back $corner: [llength $bare] driven nets without parasitics ([lrange $bare 0 4])"
   exit 1
 }
-read_sdc $handoff_dir/work/${level}_func_model.sdc
+read_sdc $model_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -75,9 +77,48 @@ proc worst_arrival {port transition side} {
   list $clock [ps [$path arrival]]
 }
 
+# {clock {arrival slack}} of an input budgeted against several clocks
+# (scan_en in shift), each clock's worst arrival and its own slack
+proc clock_figures {port transition side} {
+  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+  set arrivals {}
+  set paths [$vertex path_iterator $transition $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set clock [lindex [$path tag] 3]
+    if {$clock eq "unclocked"} continue
+    set arrival [ps [$path arrival]]
+    if {![dict exists $arrivals $clock] || ($side eq "max" ? $arrival > [dict get $arrivals $clock] : $arrival < [dict get $arrivals $clock])} {
+      dict set arrivals $clock $arrival
+    }
+  }
+  $paths finish
+  if {[dict size $arrivals] < 2} { return {} }
+  set slacks {}
+  foreach end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
+    set clock [lindex [[$end path] tag] 3]
+    set slack [ps [$end slack]]
+    if {![dict exists $slacks $clock] || $slack < [dict get $slacks $clock]} { dict set slacks $clock $slack }
+  }
+  set found {}
+  dict for {clock arrival} $arrivals {
+    if {[dict exists $slacks $clock]} { dict set found $clock [list $arrival [dict get $slacks $clock]] }
+  }
+  return $found
+}
+
+proc input_figure {clock arrival slack side} {
+  global uncertainty
+  if {$side eq "max"} {
+    set period [get_property [get_clocks $clock] period]
+    return [expr {$period - [dict get $uncertainty $clock max] - $arrival - $slack}]
+  }
+  expr {$arrival - $slack - [dict get $uncertainty $clock min]}
+}
+
 # The uncertainty of each clock, as the SDC gives it
 set uncertainty {}
-set sdc [open $handoff_dir/work/${level}_func_model.sdc]
+set sdc [open $model_sdc]
 foreach line [split [read $sdc] \n] {
   if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> check value clock]} {
     dict set uncertainty $clock [expr {$check eq "setup" ? "max" : "min"}] $value
@@ -85,7 +126,7 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 
-set table [open $handoff_dir/work/block_$corner.tsv w]
+set table [open $handoff_dir/work/block_${mode}_$corner.tsv w]
 puts $table "port\tdirection\tclock\ttransition\tside\tfigure_ps"
 set clock_ports [get_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]]
 
@@ -93,18 +134,18 @@ foreach port [all_inputs] {
   if {$port in $clock_ports} continue
   foreach transition {rise fall} {
     foreach side {max min} {
-      set found [worst_arrival $port $transition $side]
-      if {![llength $found]} continue
-      lassign $found clock arrival
-      set slack [get_property $port slack_${side}_$transition]
-      if {abs($slack) > 1e20} continue
-      set period [get_property [get_clocks $clock] period]
-      if {$side eq "max"} {
-        set figure [expr {$period - [dict get $uncertainty $clock max] - $arrival - $slack}]
-      } else {
-        set figure [expr {$arrival - $slack - [dict get $uncertainty $clock min]}]
+      set found [clock_figures $port $transition $side]
+      if {![dict size $found]} {
+        set worst [worst_arrival $port $transition $side]
+        if {![llength $worst]} continue
+        set slack [get_property $port slack_${side}_$transition]
+        if {abs($slack) > 1e20} continue
+        set found [dict create [lindex $worst 0] [list [lindex $worst 1] $slack]]
       }
-      puts $table [format "%s\tinput\t%s\t%s\t%s\t%.2f" [get_full_name $port] $clock $transition $side $figure]
+      dict for {clock times} $found {
+        set figure [input_figure $clock {*}$times $side]
+        puts $table [format "%s\tinput\t%s\t%s\t%s\t%.2f" [get_full_name $port] $clock $transition $side $figure]
+      }
     }
   }
 }
@@ -120,4 +161,4 @@ foreach port [all_outputs] {
   }
 }
 close $table
-puts "PASS  SPEF read-back and port timing $corner"
+puts "PASS  SPEF read-back and port timing $mode $corner"

@@ -5,16 +5,18 @@
 
 set handoff_dir $::env(HANDOFF)
 set level       $::env(LEVEL)
+set mode        $::env(MODE)
 
 set failed 0
 set reference {}
 foreach corner {SS TT FF} {
-  set file $handoff_dir/${level}_$corner.lib
+  set model [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+  set file $handoff_dir/$model.lib
   if {[catch { read_liberty $file } message]} {
     puts "FAIL  Liberty read-back: $file: $message"
     exit 1
   }
-  set cell [lindex [get_lib_cells ${level}_$corner/*] 0]
+  set cell [lindex [get_lib_cells $model/*] 0]
   if {$cell eq ""} {
     puts "FAIL  Liberty read-back: no cell in $file"
     exit 1
@@ -52,22 +54,22 @@ foreach corner {SS TT FF} {
     if {$direction in {input output} && ![dict exists $timed [get_name $port]]} { lappend bare [get_name $port] }
   }
 
-  puts "$corner: [get_name $cell], $inputs inputs, $outputs outputs, [llength $arcs] arc sets"
+  puts "$mode $corner: [get_name $cell], $inputs inputs, $outputs outputs, [llength $arcs] arc sets"
   dict for {role count} $roles { puts [format "  %-24s %5d" $role $count] }
   puts "  ports without arcs: [llength $bare] ([join [lsort -dictionary $bare] { }])"
 
   foreach port $bits {
     if {[get_property $port direction] eq "output" && [get_name $port] in $bare} {
-      puts "FAIL  Liberty read-back: output [get_name $port] of the $corner model has no arc"
+      puts "FAIL  Liberty read-back: output [get_name $port] of the $mode $corner model has no arc"
       set failed 1
     }
   }
   if {$reference eq ""} {
     set reference [lsort $arcs]
   } elseif {[lsort $arcs] ne $reference} {
-    puts "FAIL  Liberty read-back: the $corner model's arcs differ from the SS model's"
+    puts "FAIL  Liberty read-back: the $mode $corner model's arcs differ from the SS model's"
     set failed 1
   }
 }
 if {$failed} { exit 1 }
-puts "PASS  Liberty read-back: three models, the same [llength $reference] arcs at each corner"
+puts "PASS  Liberty read-back $mode: three models, the same [llength $reference] arcs at each corner"
