@@ -111,10 +111,10 @@ foreach line [split $report \n] {
   lappend problems "$warning: $object"
 }
 
-puts "$mode: $names names in the file, [llength $unmatched] unmatched"
+puts "      $mode: $names names in the file, [llength $unmatched] unmatched"
 if {$mode eq "shift"} {
-  puts "$mode: [llength $scan_flops] scan flops, [llength $unclocked] with SI unclocked ([lrange $unclocked 0 2])"
-  puts "$mode: unconstrained scan flop pins: [dict get $open_pins SI] SI, [dict get $open_pins D] D (functional path)"
+  puts "      $mode: [llength $scan_flops] scan flops, [llength $unclocked] with SI unclocked ([lrange $unclocked 0 2])"
+  puts "      $mode: unconstrained scan flop pins: [dict get $open_pins SI] SI, [dict get $open_pins D] D (functional path)"
 }
 foreach problem [lrange $problems 0 9] { puts "  $problem" }
 if {[llength $unmatched] || [llength $problems]} {
