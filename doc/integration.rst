@@ -32,6 +32,7 @@ View                    Contents
 ``LEVEL_SS.lib``        timing model at SS (0.63 V, 100 C), mode ``func``
 ``LEVEL_TT.lib``        timing model at TT, mode ``func``
 ``LEVEL_FF.lib``        timing model at FF, mode ``func``
+``LEVEL_shift_SS.lib``  timing model at SS, mode ``shift``, with ``_TT`` and ``_FF`` beside it
 ``LEVEL_SS.spef``       extracted parasitics at SS, with ``_TT`` and ``_FF`` beside it
 ``LEVEL_func.sdc``      constraints of mode ``func``, in ps and fF
 ``LEVEL_shift.sdc``     constraints of mode ``shift``, in ps and fF
@@ -201,6 +202,11 @@ early, to match the block's own timing. The following notes apply as well.
   itself bounds them by a 1 ns maximum delay alone.
 * ``scan_en`` and ``scan_in`` have no arcs, because ``func`` holds them low.
 
+The ``shift`` models are written in the same way from the ``shift`` SDC.
+They hold every port's arcs in that mode, ``scan_in`` and ``scan_out``
+among them, and ``scan_en`` has setup and hold arcs to both clocks, which
+are its clock gates' checks against each gate's own clock.
+
 Each output pin of a model carries a capacitance, which is the block's own
 wire and pin load on the port's net, and its delay tables are indexed by
 the whole load on that net, this capacitance included. OpenSTA adds the
@@ -216,7 +222,11 @@ SS (run record r07, Section 4).
 At each corner the models' port arcs were compared with the block's own
 timing on its netlist, SPEF and SDC, with each output read at the top's load
 plus the pin's capacitance. They agree within 8 ps on both revisions with
-unit clock gates (run record r07, Section 4).
+unit clock gates (run record r07, Section 4). The ``shift`` models agree
+within 8 ps on the final revision at every corner and on the base at FF. On
+the base at SS and TT the setup arcs of ``req_valid`` are 14.5 and 10.8 ps
+more pessimistic than the block, and every other arc agrees within 8 ps
+(run record r11).
 
 6. Links
 ========
@@ -284,11 +294,18 @@ Chain    Clock       Flops
 
 In mode ``shift`` ``scan_en`` is 1, both clocks run at 100 MHz from their own
 ports, and every scan port has a 4 ns budget against its chain's clock.
-Every clock gate's test enable is ``scan_en``, so gated flops shift. No
-timing model of ``shift`` is delivered, and the shift SDC serves the top's
-own timing of that mode. Note that OpenSTA passes no rising edge through a
-clock gate whose test enable is held at 1, so it leaves the gated flops
-untimed in ``shift``. A tool that times them is needed there.
+Every clock gate's test enable is ``scan_en``, so gated flops shift.
+
+The ``shift`` SDC holds the SE pin of every scan flop at 1 rather than the
+``scan_en`` port. The kit's clock gate gives its falling GCLK arc the
+condition ``ENA + !ENA * SE``, and a timer that sees SE held at 1 uses that
+arc alone and drops the gate's unconditional arc, which is the only one
+that passes a rising edge. A constant on the port would therefore leave
+every flop behind a gate unclocked. With the constant on the flops, OpenSTA
+with the kit's Liberty as shipped clocks every scan flop, and ``scan_en``
+is timed at the gates' SE pins within a 4 ns budget against each gate's own
+clock. The top must keep the constant off ``scan_en`` in the same way, and
+can time shift with the ``shift`` models.
 
 9. Power
 ========
