@@ -34,6 +34,7 @@ r08c  whole channels blocked   sign-off        +57.9 (s)  0.0        +12.8 (s)  
 r09   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0            10,424
 r10   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0            10,424
 r10   whole sign-off, final    sign-off        +89.9 (s)  0.0        +13.9 (s)  0          0            11,391
+r11   shift SDC and models     views           +57.9 (s)  not read   +12.8 (s)  n/a        n/a          n/a
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -44,7 +45,8 @@ with its clock tree), r06 (cell growth through the layout, with sign-off of
 slack, electrical and clocks) and r07 (hand-off views of the r04 layout,
 timed by OpenSTA on their own netlist, SPEF and SDC, hold at FF), r08
 (unit clock gates, idle power and the channel blockages), r09 (whole
-sign-off of the gated base, failed in gate simulation) and r10 (whole
-sign-off of both revisions) in this folder. The main sign-off figures of the
+sign-off of the gated base, failed in gate simulation), r10 (whole
+sign-off of both revisions) and r11 (shift constraints that clock every scan
+flop, shift models, sign-off of slack and clocks) in this folder. The main sign-off figures of the
 latest recorded runs are in runs/signoff.csv, written by the sign-off
 command.

@@ -108,11 +108,11 @@ copy of one view, and each failed, as the following lines show.
 3. What Was Not Checked
 =======================
 
-* OpenSTA passes no rising edge through a clock gate whose test enable is
-  held at 1, so in ``shift`` it leaves the 19,203 endpoints behind the gates,
-  the functional inputs and the outputs they launch untimed. The read-back
+* In ``shift`` OpenSTA left the 19,203 endpoints behind the gates, the
+  functional inputs and the outputs they launch untimed. The read-back
   judges only names and the scan inputs whose launch and capture are both
-  clocked. No shift model is written.
+  clocked. No shift model is written. The cause was the SDC's constant on
+  the ``scan_en`` port, not the timer (r11).
 * The idle power and both power figures of ``olt_final`` are missing.
 * The three SPEF files are one extraction, because the kit's rules hold a
   single process corner.
