@@ -47,9 +47,8 @@ both levels, and ``make handoff-bad-inputs`` for the base.
 3.1 Sign-off
 ------------
 
-``signoff run ... --only slack,clocks`` passed both checks on the base
-(slack 42 of 42 items, clocks 16 of 16) and slack on the final revision (42
-of 42). The shift figures are unchanged from r10, as the following table
+``signoff run ... --only slack,clocks`` passed both checks on both levels
+(slack 42 of 42 items, clocks 16 of 16). The shift figures are unchanged from r10, as the following table
 gives, because sign-off already timed every gated flop.
 
 =======  =====================  =====================  =====================  =====================
@@ -146,6 +145,9 @@ also printed ``13957 scan flops, 13912 with SI unclocked``.
 ==========
 
 * ``make handoff-bad-inputs`` was not run on ``olt_final``.
+* Sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks, which judge
+  the new false paths and the budget of ``scan_en``, were started on the
+  base and stopped after 28 minutes without a verdict. They are unchecked.
 * The layouts were not rebuilt with the new constraints. The clock tree
   stage reads them without an unmatched name, but its repair in shift now
   sees ``scan_en`` as a timed input. The scan enable tree is kept by
