@@ -141,6 +141,7 @@ also printed ``13957 scan flops, 13912 with SI unclocked``.
    ok    handoff-check-model-func-SS on spef_net_dropped: FAIL  SPEF read-back SS: 1 driven nets without parasitics (clk)
    ok    handoff-check-model-func-SS on model_setup_shifted: FAIL  model comparison func SS: 1 of 7576 port figures off by more than 8 ps
    ok    handoff-check-model-func-SS on model_output_load_dropped: FAIL  model comparison func SS: 18 of 7576 port figures off by more than 8 ps
+
 4. Not Run
 ==========
 
