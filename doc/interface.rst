@@ -51,8 +51,10 @@ Port                   Dir    Width  Edge    Budget                  Meaning
 =====================  =====  =====  ======  ======================  =====================================================
 
 The north edge carries 1,440 pins, the south edge 342 and the west edge 133.
-Every port except ``rsp_ready`` has a register next to its pin. The scan
-outputs are low in the RTL and connected by scan insertion.
+Every port except ``rsp_ready`` is registered in the block. A data port's
+register takes or drives the pin directly, and a valid, ready or credit
+port passes one gate that applies the synchronous reset. The scan outputs
+are low in the RTL and connected by scan insertion.
 
 Module ``olt`` has two parameters, given in the following table.
 
