@@ -56,14 +56,11 @@ set_input_delay  {*}$ring_clock -min 0    $ring_inputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 set_output_delay {*}$ring_clock -min 0    $ring_outputs
 
-# Scan enable, to the clock gates of both clocks
-set_input_delay {*}$core_clock -max 4000 [get_ports scan_en]
-set_input_delay {*}$core_clock -min 0    [get_ports scan_en]
-set_input_delay {*}$ring_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_clock -min 0    -add_delay [get_ports scan_en]
-
-# Each gate takes scan enable within its own clock's budget. A launch by
-# the other clock is no real path, since the two budgets describe one
-# signal, so the crossing bounds of the common constraints do not apply.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# Scan enable reaches the clock gates of both clocks, and each gate latches
+# it against its own clock. It changes only between shift and capture,
+# while the tester holds it away from the clock edges, so it is bounded by
+# the shift budget as a delay from the port, like the resets, with no hold
+# check. Input delays against each clock would make every path to the other
+# clock's gates a crossing of the 1 ns bound.
+set_max_delay 4000 -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
