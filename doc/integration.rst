@@ -278,10 +278,12 @@ condition ``ENA + !ENA * SE``, and a timer that sees SE held at 1 uses that
 arc alone and drops the gate's unconditional arc, which is the only one
 that passes a rising edge. A constant on the port would therefore leave
 every flop behind a gate unclocked. With the constant on the flops, OpenSTA
-with the kit's Liberty as shipped clocks every scan flop, and ``scan_en``
-is timed at the gates' SE pins within a 4 ns budget against each gate's own
-clock. The top must keep the constant off ``scan_en`` in the same way, and
-can time shift with the ``shift`` models.
+with the kit's Liberty as shipped clocks every scan flop. ``scan_en`` is
+bounded by a maximum delay of 4 ns from its port to the clock gates, as the
+resets are, with no hold check, because it changes only between shift and
+capture and the tester holds it away from the clock edges. The top must keep
+the constant off ``scan_en`` in the same way, and can time shift with the
+``shift`` models.
 
 9. Power
 ========

@@ -154,3 +154,27 @@ also printed ``13957 scan flops, 13912 with SI unclocked``.
   sees ``scan_en`` as a timed input. The scan enable tree is kept by
   ``set_dont_touch``.
 * No timer other than OpenSTA and the layout tool's read the shift models.
+
+5. Whole Sign-off
+=================
+
+The first whole sign-off of the new constraints, on layouts rebuilt with
+them (r13, first attempt), failed two checks on the base. The two false
+paths from one clock through ``scan_en`` to the other matched no path for
+the sign-off command, and they still took the crossing bound of the common
+constraints off the paths from ``scan_en`` to the other clock's gates, as
+the following lines give.
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed, 2589 s
+           fail paths: 2 of 12 exceptions match no path in any mode: set_false_path at constraints/olt_shift.sdc:68, set_false_path at constraints/olt_shift.sdc:69
+   FAIL  constrained  18 of 19 items passed, 2590 s
+           fail crossings/shift: clk to ring_clk: no bound on the paths to u_ring_node.clockgate$_1/SE, ...
+
+``scan_en`` now carries no input delay in shift. It is bounded like the
+resets, by a maximum delay of 4 ns from its port, the shift budget, with no
+hold check, because it changes only between shift and capture. The
+constant stays on the scan flops' SE pins, so every flop is still clocked
+in OpenSTA with the kit's Liberty. The outcome is in r13.
+
