@@ -29,6 +29,7 @@ View                    Contents
 ``LEVEL_SS.lib``        timing model at SS, mode ``func``
 ``LEVEL_TT.lib``        timing model at TT, mode ``func``
 ``LEVEL_FF.lib``        timing model at FF, mode ``func``
+``LEVEL_shift_SS.lib``  timing model at SS, mode ``shift``, with ``_TT`` and ``_FF`` beside it
 ``LEVEL_SS.spef``       extracted parasitics at SS, with ``_TT`` and ``_FF`` beside it
 ``LEVEL_func.sdc``      constraints of mode ``func``, in ps and fF
 ``LEVEL_shift.sdc``     constraints of mode ``shift``, in ps and fF
@@ -156,9 +157,13 @@ as the hand-off SDC of each mode sets them.
 
 .. include:: integration/port_budgets.rst
 
-Every port except ``rsp_ready`` has a register next to its pin.
-``rsp_ready`` drives the response link register's load and the FIFO pop
-directly within its budget.
+Every port's net holds one buffer, within 10 um of the pin and with at
+most 5 fF of wire, and each data port's register stands within 25 um of
+its pin (Specification, Section 15.6). ``make signoff`` checks both on each
+revision. The valid, ready and credit ports reach their registers through
+one gate that applies the synchronous reset, and those registers are placed
+for their unit's logic. ``rsp_ready`` drives the response link register's
+load and the FIFO pop directly within its budget.
 
 5.2 Timing Models
 -----------------
@@ -175,6 +180,11 @@ early, to match the block's own timing. The following notes apply as well.
 * ``rst_n`` and ``ring_rst_n`` have setup arcs to both clocks. The block
   itself bounds them by the maximum delay of Section 5.1 alone.
 * ``scan_en`` and ``scan_in`` have no arcs, because ``func`` holds them low.
+
+The ``shift`` models are written in the same way from the ``shift`` SDC.
+They hold every port's arcs in that mode, ``scan_in`` and ``scan_out``
+among them, and ``scan_en`` has setup and hold arcs to both clocks, which
+are its clock gates' checks against each gate's own clock.
 
 Each output pin of a model carries a capacitance, which is the block's own
 wire and pin load on the port's net, and its delay tables are indexed by
@@ -193,8 +203,9 @@ alone.
 At each corner the models' port arcs were compared with the block's own
 timing on its netlist, SPEF and SDC, with each output read at the top's load
 plus the pin's capacitance. They agree within the comparison's tolerance,
-the 8 ps hold uncertainty, on both revisions with unit clock gates (run
-record r07, Section 4).
+the 8 ps hold uncertainty, on both revisions with unit clock gates. The
+``shift`` models are compared in the same way, and the outcome of each
+comparison is given in run record r13.
 
 6. Links
 ========
@@ -258,12 +269,21 @@ synchronizers.
 
 In mode ``shift`` ``scan_en`` is 1, both clocks run at the shift period of
 Section 4.1 from their own ports, and every scan port has the shift budget
-of Section 5.1 against its chain's clock. Every clock gate's test enable is
-``scan_en``, so gated flops shift. No timing model of ``shift`` is
-delivered, and the shift SDC serves the top's own timing of that mode. Note
-that OpenSTA passes no rising edge through a clock gate whose test enable is
-held at 1, so it leaves the gated flops untimed in ``shift``. A tool that
-times them is needed there.
+of Section 5.1 against its chain's clock.
+Every clock gate's test enable is ``scan_en``, so gated flops shift.
+
+The ``shift`` SDC holds the SE pin of every scan flop at 1 rather than the
+``scan_en`` port. The kit's clock gate gives its falling GCLK arc the
+condition ``ENA + !ENA * SE``, and a timer that sees SE held at 1 uses that
+arc alone and drops the gate's unconditional arc, which is the only one
+that passes a rising edge. A constant on the port would therefore leave
+every flop behind a gate unclocked. With the constant on the flops, OpenSTA
+with the kit's Liberty as shipped clocks every scan flop. ``scan_en`` is
+bounded by a maximum delay of 4 ns from its port to the clock gates, as the
+resets are, with no hold check, because it changes only between shift and
+capture and the tester holds it away from the clock edges. The top must keep
+the constant off ``scan_en`` in the same way, and can time shift with the
+``shift`` models.
 
 9. Power
 ========

@@ -1095,7 +1095,8 @@ Ring input                        (10000 - 4000 - 35 - 35) / 1.05  5,648 ps
 Ring output                       (10000 - 4000 - 35 - 75) / 1.05  5,610 ps
 ================================  ===============================  =================
 
-Every port has a register next to its pin, except ``rsp_ready``. It drives
+Every port is registered at the block's edge (Section 15.6), except
+``rsp_ready``. It drives
 the response link register's load and the FIFO pop directly within its 445 ps
 budget, because a captured ready would lose the response on the link in the
 cycle that ready falls. The SRAMs need about 60 ps
