@@ -38,7 +38,7 @@ table compares the whole block with r10.
 =================================  ==========  ==========  ==========  ==========  =========
 Figure (mW)                        r10 base    r14 base    r10 final   r14 final   Limit
 =================================  ==========  ==========  ==========  ==========  =========
-Idle, whole block                  63.48       24.56       63.59       FINAL_IDLE  27
+Idle, whole block                  63.48       24.56       63.59       24.62       27
 Full load, whole block             82.95       60.96       85.26       62.89       72 / 75
 =================================  ==========  ==========  ==========  ==========  =========
 
