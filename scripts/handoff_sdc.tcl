@@ -85,24 +85,46 @@ if {$mode eq "shift"} {
 # --------------------------------------------------------------------------
 
 # Each warning of check_setup lists its objects below it. Inputs that only
-# set_max_delay times (the resets) need no input delay. In shift a scan
-# flop's D pin is the functional path, which the func SDC times, so it is
-# counted apart; any other endpoint left unconstrained is a problem.
+# set_max_delay times (the resets, and scan_en in shift) need no input
+# delay. In shift a scan flop's D pin is the functional path, which the func
+# SDC times, so it is counted apart; any other endpoint left unconstrained
+# is a problem.
 set max_delay_ports {}
 foreach {match list} [regexp -all -inline {set_max_delay\s*\\\s*-from \[list ([^\]]*\]\\?\s*(?:\[get_ports[^\]]*\]\\?\s*)*)} $text] {
   foreach {all port} [regexp -all -inline {get_ports \{([^\}]+)\}} $list] { lappend max_delay_ports $port }
 }
+foreach {match port} [regexp -all -inline {set_max_delay\s*\\\s*-from \[get_ports \{([^\}]+)\}\] [0-9.]+\n} $text] {
+  lappend max_delay_ports $port
+}
 set scan_names [dict create]
 foreach flop $scan_flops { dict set scan_names [get_full_name $flop] 1 }
+# Scan enable carries no input delay in shift, only a maximum delay from
+# its port, so the clock gates' SE pins show as unconstrained endpoints.
+# They are counted apart, and that delay must time at least one path.
+set gate_enables [dict create]
+if {"scan_en" in $max_delay_ports} {
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == SE"] {
+    dict set gate_enables [get_full_name $pin] 1
+  }
+  with_output_to_variable scan_enable_path { report_checks -from [get_ports scan_en] -path_delay max -format end }
+}
+
 set problems {}
+if {[dict size $gate_enables] && ![regexp {/SE \(ICG} $scan_enable_path]} {
+  lappend problems "the maximum delay from scan_en times no path"
+}
 if {$mode eq "shift" && ![llength $scan_flops]} { lappend problems "no scan flop (SDFH*) in the netlist" }
 if {[llength $unclocked]} { lappend problems "[llength $unclocked] scan flops with SI unclocked" }
-set open_pins [dict create SI 0 D 0]
+set open_pins [dict create SI 0 D 0 SE 0]
 set warning ""
 foreach line [split $report \n] {
   if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> warning]} continue
   if {![regexp {^\s+(\S+)$} $line -> object]} { set warning ""; continue }
   if {[string match "input ports missing set_input_delay" $warning] && $object in $max_delay_ports} continue
+  if {[string match "unconstrained endpoint*" $warning] && [dict exists $gate_enables $object]} {
+    dict incr open_pins SE
+    continue
+  }
   if {[string match "unconstrained endpoint*" $warning] && [dict exists $scan_names [file dirname $object]]} {
     set pin [file tail $object]
     if {$pin eq "D"} { dict incr open_pins D; continue }
@@ -115,6 +137,7 @@ puts "      $mode: $names names in the file, [llength $unmatched] unmatched"
 if {$mode eq "shift"} {
   puts "      $mode: [llength $scan_flops] scan flops, [llength $unclocked] with SI unclocked ([lrange $unclocked 0 2])"
   puts "      $mode: unconstrained scan flop pins: [dict get $open_pins SI] SI, [dict get $open_pins D] D (functional path)"
+  puts "      $mode: clock gate SE pins bounded by the maximum delay from scan_en: [dict get $open_pins SE]"
 }
 foreach problem [lrange $problems 0 9] { puts "  $problem" }
 if {[llength $unmatched] || [llength $problems]} {
