@@ -12,6 +12,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from lef_pins import lef_pins
+
 # Shapes may stand this far past the outline, as the cells' own layers do
 # at the row ends.
 OVERHANG_UM = 0.05
@@ -24,18 +26,7 @@ def read_lef(path):
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, flags=re.M)
     if not macro or not size:
         raise ValueError(f"{path}: no MACRO or SIZE")
-    pins = {}
-    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, flags=re.M | re.S):
-        use = re.search(r"USE (\w+)", match.group(2))
-        rectangles = []
-        layer = None
-        for line in match.group(2).splitlines():
-            words = line.split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                rectangles.append((layer, *map(float, words[1:5])))
-        pins[match.group(1)] = (use.group(1) if use else "SIGNAL", rectangles)
+    pins = lef_pins(text)
     return macro.group(1), float(size.group(1)), float(size.group(2)), pins
 
 

@@ -16,6 +16,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from compare_model import LibertyError, lookup, parse_liberty
+from lef_pins import lef_pins
 from netlist import Netlist, NetlistError
 
 LEVELS  = ("olt", "olt_final")
@@ -138,19 +139,9 @@ def read_lef(path):
         raise InputError(f"cannot read the abstract {path}: {error}")
     size = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, flags=re.M)
     need(size, f"{path}: no SIZE")
-    pins = {}
-    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", text, flags=re.M | re.S):
-        use = re.search(r"USE (\w+)", match.group(2))
-        rectangles = []
-        layer = None
-        for line in match.group(2).splitlines():
-            words = line.split()
-            if words[:1] == ["LAYER"]:
-                layer = words[1]
-            elif words[:1] == ["RECT"]:
-                rectangles.append((layer, *map(float, words[1:5])))
-        need(rectangles, f"{path}: pin {match.group(1)} has no shape")
-        pins[match.group(1)] = (use.group(1) if use else "SIGNAL", rectangles)
+    pins = lef_pins(text)
+    for name, (use, rectangles) in pins.items():
+        need(rectangles, f"{path}: pin {name} has no shape")
     need(pins, f"{path}: no pins")
     return float(size.group(1)), float(size.group(2)), pins
 
