@@ -909,6 +909,13 @@ South    M5, M7       request and response links, ``clk`` and ``rst_n`` at the c
 West     M4, M6       register ring, scan, ``ring_clk`` and ``ring_rst_n`` (133 pins)
 =======  ===========  ================================================================
 
+Each coprocessor's pins are placed in its quarter of the north edge, 1 um
+clear of the quarter's ends. A pin that lands on a grid strap then moves
+along its edge to the nearest clear track, which takes six pins of
+coprocessors 0 and 1 up to 0.5 um past their quarter's end. Every
+coprocessor's pins still lie west of the next one's, and no pin stands more
+than 1 um past its quarter.
+
 15.5 Clock Tree
 ---------------
 

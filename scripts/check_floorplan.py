@@ -23,6 +23,7 @@ CHANNEL = 8.0
 CHANNEL_TOLERANCE = 0.5
 ROW_GAP = 2.16
 CENTRE_TOLERANCE = 2.0
+STRAP_SHIFT = 1.0
 TOP_LAYER = 7
 CHAINS = 16
 MACROS = {"fakeram_256x64": 12, "fakeram7_256x32": 4}
@@ -315,6 +316,7 @@ def check_pins(report, design):
     left, bottom, right, top = design["die"]
     width = right - left
     faults = []
+    spans = {}
     for name, pin in design["pins"].items():
         if pin["special"]:
             continue
@@ -333,10 +335,14 @@ def check_pins(report, design):
         link = re.match(r"(?:iss|res)(\d)_", name)
         if link:
             quarter = int(link.group(1))
-            if not left + quarter * width / 4 <= x <= left + (quarter + 1) * width / 4:
+            spans.setdefault(quarter, []).append(x)
+            if not left + quarter * width / 4 - STRAP_SHIFT <= x <= left + (quarter + 1) * width / 4 + STRAP_SHIFT:
                 faults.append(f"{name} outside the quarter of coprocessor {quarter}")
         if name in ("clk", "rst_n") and abs(x - (left + width / 2)) > CENTRE_TOLERANCE:
             faults.append(f"{name} {x - left - width / 2:+.2f} um from the centre")
+    for quarter in sorted(spans)[:-1]:
+        if quarter + 1 in spans and max(spans[quarter]) >= min(spans[quarter + 1]):
+            faults.append(f"coprocessor {quarter}'s pins reach past coprocessor {quarter + 1}'s")
     report.item("pins", not faults, f"{len(faults)} misplaced" + (f", such as {faults[0]}" if faults else f" of {len(design['pins'])}"))
 
 
