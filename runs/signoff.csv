@@ -12,19 +12,19 @@ olt,bench_one_coprocessor_results_per_1000_cycles,999
 olt,bench_result_link_transfers_per_1000_cycles,1000
 olt,bench_workload_end_ns,28735
 olt,bench_workload_start_ns,6515
-olt,cell_area_um2,10423.5
+olt,cell_area_um2,10688.9
 olt,core_area_um2,31390.2
 olt,die_area_um2,31390.2
-olt,excepted_endpoints,288
-olt,exceptions,10
-olt,hold_slack_ns,0.012777
-olt,max_delays_ns,1
+olt,excepted_endpoints,5062
+olt,exceptions,12
+olt,hold_slack_ns,0.002502
+olt,max_delays_ns,5
 olt,period_ns,1.111
-olt,power_mw,82.9499
-olt,setup_slack_ns,0.057855
+olt,power_mw,84.3248
+olt,setup_slack_ns,0.069813
 olt,synth_cells,50803
-olt,timed_endpoints,64494
-olt,wire_length_um,793335
+olt,timed_endpoints,66881
+olt,wire_length_um,844707
 olt_final,bench_cycles,27082
 olt_final,bench_idle_end_ns,16643
 olt_final,bench_idle_start_ns,7755
@@ -41,16 +41,16 @@ olt_final,bench_replica_mlookups_per_s,898
 olt_final,bench_result_link_transfers_per_1000_cycles,1000
 olt_final,bench_workload_end_ns,28735
 olt_final,bench_workload_start_ns,6515
-olt_final,cell_area_um2,11391.3
+olt_final,cell_area_um2,11621.3
 olt_final,core_area_um2,31390.2
 olt_final,die_area_um2,31390.2
-olt_final,excepted_endpoints,288
-olt_final,exceptions,10
-olt_final,hold_slack_ns,0.013909
-olt_final,max_delays_ns,1
+olt_final,excepted_endpoints,5592
+olt_final,exceptions,12
+olt_final,hold_slack_ns,0.0131
+olt_final,max_delays_ns,5
 olt_final,period_ns,1.111
-olt_final,power_mw,85.2621
-olt_final,setup_slack_ns,0.089894
+olt_final,power_mw,86.1529
+olt_final,setup_slack_ns,0.087478
 olt_final,synth_cells,55617
-olt_final,timed_endpoints,69476
-olt_final,wire_length_um,813075
+olt_final,timed_endpoints,72128
+olt_final,wire_length_um,829404
