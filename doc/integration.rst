@@ -68,9 +68,8 @@ group in the following table.
 
 .. include:: integration/input_capacitance.rst
 
-The inputs in the following table load their pin with 4 fF or more at some
-corner, because of the wire to their first cell, and their drivers must
-allow for it.
+The six inputs with the largest pin capacitance at SS are given in the
+following table.
 
 .. include:: integration/high_capacitance.rst
 
@@ -300,9 +299,10 @@ SRAM figures rest on the typical-only view and are estimates.
 
 The SRAM macros have a typical view only, which serves every corner with
 twice the variation derate of the cells. The worst slack of each mode and
-corner in the whole sign-off is given in the following table. A figure whose
-path starts or ends at an SRAM rests on that view and is marked as an
-estimate.
+corner in the whole sign-off is given in the following table, for the paths
+to registers and for the paths to output ports against their budgets. A
+figure whose path starts or ends at an SRAM rests on that view and is
+marked as an estimate.
 
 .. include:: integration/slack.rst
 

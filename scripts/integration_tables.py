@@ -24,7 +24,7 @@ CORNERS = ("SS", "TT", "FF")
 SCRIPT  = "scripts/integration_tables.py"
 
 # Inputs at or above this load are listed one by one.
-HIGH_CAPACITANCE_FF = 4.0
+LARGEST_INPUTS = 6
 
 GROUPS = (
     ("request link",      r"req_"),
@@ -382,15 +382,14 @@ class Tables:
                          [f"{corner} (fF)" for corner in CORNERS], rows)
 
     def high_capacitance(self):
-        listed = set()
+        inputs = set()
         for revision in self.revisions:
-            for corner in CORNERS:
-                model = revision.models[corner]
-                listed.update(pin for pin, direction in model["directions"].items()
-                              if direction == "input" and model["capacitance"][pin] >= HIGH_CAPACITANCE_FF)
-        need(listed, "no input reaches the listed load")
+            model = revision.models["SS"]
+            inputs.update(pin for pin, direction in model["directions"].items() if direction == "input")
+        need(inputs, "no input in the SS models")
+        largest = lambda pin: max(revision.models["SS"]["capacitance"].get(pin, 0.0) for revision in self.revisions)
+        ranked = sorted(inputs, key=lambda pin: (-largest(pin), pin))[:LARGEST_INPUTS]
         cell = lambda revision, pin: ", ".join(f"{revision.models[corner]['capacitance'][pin]:.1f}" for corner in CORNERS)
-        ranked = sorted(listed, key=lambda pin: -max(revision.models["SS"]["capacitance"][pin] for revision in self.revisions))
         rows = [[f"``{pin}``"] + [cell(revision, pin) for revision in self.revisions] for pin in ranked]
         return by_revision(["Port"], rows, self.run, ", SS, TT, FF (fF)")
 
@@ -525,14 +524,20 @@ class Tables:
                     if pins.get(pin):
                         drivers[pins[pin]] = (cell, pins)
 
+            # Output ports that the netlist assigns from a net
+            assigned = {}
+            for port, source in design.assigns.items():
+                assigned.setdefault(source, []).append(port)
+
             def next_flop(net):
                 # Through repeaters to the one scan input or scan output port
                 found = []
                 pending = [net]
                 while pending:
                     current = pending.pop()
-                    if current in design.outputs and current.startswith("scan_out"):
-                        found.append(("port", current, None))
+                    for port in [current] + assigned.get(current, []):
+                        if port in design.outputs and port.startswith("scan_out"):
+                            found.append(("port", port, None))
                     for cell, name, pin, pins in readers.get(current, []):
                         if pin == "SI":
                             found.append(("flop", name, pins))
@@ -608,7 +613,9 @@ class Tables:
 
     def slack(self):
         rows = []
-        for check, mode in (("setup", "func"), ("hold", "func"), ("setup", "shift"), ("hold", "shift")):
+        checks = [(check, mode) for mode in ("func", "shift")
+                  for check in ("setup", "output_setup", "hold", "output_hold")]
+        for check, mode in checks:
             for corner in CORNERS:
                 cells = []
                 for revision in self.revisions:
@@ -617,7 +624,7 @@ class Tables:
                     need(match, f"{revision.report_path}: cannot read slack {check}/{mode}/{corner} '{text}'")
                     value = 1000 * float(match.group(1))
                     cells.append(f"{value:+.1f}" + (", estimate" if SRAM.search(match.group(2) + " " + match.group(3)) else ""))
-                rows.append([f"{check.capitalize()}, {mode}", corner, *cells])
+                rows.append([f"{check.replace('_', ' ').capitalize()}, {mode}", corner, *cells])
         return by_revision(["Check", "Corner"], rows, self.run, " (ps)")
 
     def estimates(self):
