@@ -35,6 +35,9 @@ r09   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  
 r10   whole sign-off, base     sign-off        +57.9 (s)  0.0        +12.8 (s)  0          0            10,424
 r10   whole sign-off, final    sign-off        +89.9 (s)  0.0        +13.9 (s)  0          0            11,391
 r11   shift SDC and models     views           +57.9 (s)  not read   +12.8 (s)  n/a        n/a          n/a
+r12   port cells at the pins   placement       +67.3      0.0        n/a        n/a        n/a          n/a
+r13   whole sign-off, base     sign-off        +69.8 (s)  0.0        +2.5 (s)   0          0            10,689
+r13   whole sign-off, final    sign-off        +87.5 (s)  0.0        +13.1 (s)  0          0            11,621
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -46,7 +49,9 @@ slack, electrical and clocks) and r07 (hand-off views of the r04 layout,
 timed by OpenSTA on their own netlist, SPEF and SDC, hold at FF), r08
 (unit clock gates, idle power and the channel blockages), r09 (whole
 sign-off of the gated base, failed in gate simulation), r10 (whole
-sign-off of both revisions) and r11 (shift constraints that clock every scan
-flop, shift models, sign-off of slack and clocks) in this folder. The main sign-off figures of the
-latest recorded runs are in runs/signoff.csv, written by the sign-off
-command.
+sign-off of both revisions), r11 (shift constraints that clock every scan
+flop, shift models, sign-off of slack and clocks), r12 (port buffers and
+registers at their pins, judged on the layouts of r13) and r13 (whole
+sign-off and release bars of release 1.0.1) in this folder. The main
+sign-off figures of the latest recorded runs are in runs/signoff.csv,
+written by the sign-off command.

@@ -72,10 +72,10 @@ of their sign-off.
 =====================================  ==============  ==============
 Figure, r13                            Base            Final
 =====================================  ==============  ==============
-Farthest first cell from its pin       3.2 um          @@F_PW1@@ um
-Largest pin's net                      0.8 fF          @@F_PWC@@ fF
-Farthest data-port register            20.8 um         @@F_PW2@@ um
-Ports out of bounds                    0 of 1,915      @@F_PWN@@
+Farthest first cell from its pin       3.2 um          3.2 um
+Largest pin's net                      0.8 fF          0.9 fF
+Farthest data-port register            20.8 um         20.8 um
+Ports out of bounds                    0 of 1,915      0 of 1,915
 =====================================  ==============  ==============
 
 The register distance of the valid, ready and credit ports, of the reset

@@ -16,9 +16,9 @@ ran the whole sign-off of each level with its figures recorded, the idle
 window's power and the own checks. The release bars ran afterwards on the
 same layouts, as ``signoff run signoff/NAME.toml --release`` with an
 ``--out`` of their own, because the command refuses ``--release`` together
-with ``--record``. Between the two the clone took commit f3b9386, which
-changes only the hand-off read-back and documents, so the sign-off's
-inputs are the same.
+with ``--record``. While the recorded runs went on, the clone took commit
+f3b9386 for the hand-off, which changes only the hand-off read-back and
+documents, so both runs read the same sign-off inputs.
 
 Two attempts came first. The first, at commit 0900450, was stopped when
 the sign-off netlist reader failed on a net that shared its name with its
@@ -40,10 +40,38 @@ The verdicts are given in the following table.
 ==============================  ==============================  ==============================
 Run                             Base (olt)                      Final (olt_final)
 ==============================  ==============================  ==============================
-Whole sign-off, ``--record``    SIGNOFF PASS, 28 passed         @@F_RECORD@@
-Release bars, ``--release``     @@B_RELEASE@@                   @@F_RELEASE@@
-Own checks                      9 passed, 0 failed              @@F_OWN@@
+Whole sign-off, ``--record``    SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
+Release bars, ``--release``     SIGNOFF PASS, 29 passed         SIGNOFF PASS, 30 passed
+Own checks                      9 passed, 0 failed              9 passed, 0 failed
 ==============================  ==============================  ==============================
+
+The release runs ended with the following lines.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        42 of 42 items passed, 615 s
+   PASS  clocks       16 of 16 items passed, 2454 s
+   PASS  mutants      2 of 2 items passed, 2605 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS olt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       4 of 4 items passed, 338 s
+   PASS  slack        42 of 42 items passed, 617 s
+   PASS  clocks       16 of 16 items passed, 2881 s
+   PASS  mutants      2 of 2 items passed, 3600 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS olt_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 
 3. Figures
 ==========
@@ -53,19 +81,19 @@ The main figures against r10 are given in the following table.
 ==============================  ==========  ==========  ==========  ==========
 Figure                          r10 base    r13 base    r10 final   r13 final
 ==============================  ==========  ==========  ==========  ==========
-Setup slack, SS func (ps)       +57.9       +69.8       +89.9       @@F_SETUP@@
-Hold slack, FF (ps)             +12.8       +2.5        +13.9       @@F_HOLD@@
-Port registers from mean (ps)   32.8        37.8        23.2        @@F_PORT@@
-Clock-pin slew at TT (ps)       25.9        25.6        40.0        @@F_SLEW@@
-Cells, routed                   58,583      61,815      64,296      @@F_CELLS@@
-Cell area (um2)                 10,424      10,689      11,391      @@F_AREA@@
-Power, workload (mW)            82.95       84.32       85.26       @@F_POWER@@
-Idle power, whole block (mW)    63.48       63.54       63.59       @@F_IDLE@@
-Idle / full, standard cells     5.5%        5.4%        5.4%        @@F_IDLEPCT@@
-Static IR drop                  0.61%       0.61%       0.62%       @@F_IR@@
-Mutants, all / control          86.7 / 80%  86.7 / 90%  86.7 / 80%  @@F_MUT@@
-Port wires, first cell (um)     102.3       3.2         79.2        @@F_PW1@@
-Port wires, data register (um)  150.6       20.8        139.7       @@F_PW2@@
+Setup slack, SS func (ps)       +57.9       +69.8       +89.9       +87.5
+Hold slack, FF (ps)             +12.8       +2.5        +13.9       +13.1
+Port registers from mean (ps)   32.8        37.8        23.2        19.8
+Clock-pin slew at TT (ps)       25.9        25.6        40.0        25.7
+Cells, routed                   58,583      61,815      64,296      66,591
+Cell area (um2)                 10,424      10,689      11,391      11,621
+Power, workload (mW)            82.95       84.32       85.26       86.15
+Idle power, whole block (mW)    63.48       63.54       63.59       63.62
+Idle / full, standard cells     5.5%        5.4%        5.4%        5.4%
+Static IR drop                  0.61%       0.61%       0.62%       0.61%
+Mutants, all / control          86.7 / 80%  86.7 / 90%  86.7 / 80%  86.7 / 80%
+Port wires, first cell (um)     102.3       3.2         79.2        3.2
+Port wires, data register (um)  150.6       20.8        139.7       20.8
 ==============================  ==========  ==========  ==========  ==========
 
 The port cells now stand at the pins (r12), which added about 3,200 cells
