@@ -86,7 +86,8 @@ test-base:
 
 START_CELLS ?= $(BUILD)/scan.def
 LATENCY_LOG ?= $(VERIFY)/latency.log
-OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power latency port-wires
+OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power block-power \
+               macro-activity latency port-wires
 
 # Sign-off power runs over the bench's idle and workload windows, each with
 # its power/instances.tsv beside its report.json
@@ -103,8 +104,15 @@ TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 PORT_LAYOUT     ?= $(BUILD)/final.def
 PORT_SPEF       ?= $(SIGNOFF_OUT)/olt/parasitics/SS.spef
 
+# Whole-block power limits (Specification, Section 18); the final revision's
+# full-load limit is 75 mW.
+IDLE_LIMIT_MW ?= 27
+FULL_LIMIT_MW ?= 72
+IDLE_ACTIVITY  = $(dir $(IDLE_POWER))activity/activity.tcl
+FULL_ACTIVITY  = $(dir $(FULL_POWER))activity/activity.tcl
+
 .PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run \
-        port-wires
+        port-wires block-power macro-activity macro-power
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(NETLIST)
@@ -119,6 +127,21 @@ start-utilization:
 
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(IDLE_POWER) $(FULL_POWER) $(LAYOUT_LEFS) --layout $(BUILD)/final.def
+
+block-power:
+	$(PYTHON) scripts/block_power.py $(IDLE_POWER) $(FULL_POWER) --idle-limit $(IDLE_LIMIT_MW) \
+	  --full-limit $(FULL_LIMIT_MW) --layout $(BUILD)/final.def
+
+# The gate rules of Specification, Section 14.3, on the activity that the
+# sign-off power analysis simulated in each window
+macro-activity:
+	mkdir -p $(VERIFY)
+	$(PYTHON) scripts/macro_activity.py --idle $(IDLE_ACTIVITY) --full $(FULL_ACTIVITY) --table $(VERIFY)/macro_activity.tsv
+
+# The macros' power by part in both windows (a report, no limit)
+macro-power:
+	$(PYTHON) scripts/macro_power.py --idle $(dir $(IDLE_POWER))power/instances.tsv \
+	  --full $(dir $(FULL_POWER))power/instances.tsv --limits signoff/olt.limits.toml
 
 # Standard-cell power by class, the clock network traced in the layout
 power-breakdown:
@@ -180,6 +203,9 @@ bad-inputs:
 	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json)
 	$(call expect_failure,power-breakdown POWER_REPORT=tests/cases/idle_power_ungated/full/report.json \
 	  POWER_INSTANCES=tests/cases/power_breakdown_short_line.tsv)
+	$(call expect_failure,block-power IDLE_POWER=tests/cases/idle_power_ungated/idle/report.json \
+	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json BUILD=build/olt)
+	$(call expect_failure,macro-activity IDLE_POWER=$(FULL_POWER))
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,port-wires PORT_LAYOUT=$(BAD)/port_wires.def)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
@@ -210,7 +236,7 @@ signoff-olt-final: final-gds final-bench
 	$(MAKE) --no-print-directory own-checks BUILD=$(FINAL) NETLIST=$(FINAL)/final.v VERIFY=$(FINAL)/verify \
 	  RTL='$(FINAL_RTL_FILES)' XPROP_RTL='$(FINAL_RTL_FILES)' BENCH_BUILD=$(FINAL)/bench START_TARGET=53 \
 	  IDLE_POWER=$(SIGNOFF_OUT)/final_idle/report.json FULL_POWER=$(SIGNOFF_OUT)/olt_final/report.json \
-	  PORT_SPEF=$(SIGNOFF_OUT)/olt_final/parasitics/SS.spef; checks=$$?; \
+	  FULL_LIMIT_MW=75 PORT_SPEF=$(SIGNOFF_OUT)/olt_final/parasitics/SS.spef; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
 
 # --------------------------------------------------------------------------

@@ -8,7 +8,8 @@ import argparse
 import os
 import sys
 
-from power_breakdown import AGREEMENT, BreakdownError, read_instances, read_lef, read_report, standard_cell_mw
+from power_breakdown import (AGREEMENT, BreakdownError, read_instances, read_lef, read_report, report_layouts, same_layout,
+                             standard_cell_mw)
 
 LIMIT_PCT = 15.0
 
@@ -27,12 +28,7 @@ def run_power(report, instances, cells):
     if abs(table_mw - power_mw) > AGREEMENT * max(power_mw, 1e-9):
         raise BreakdownError(f"{instances} adds up to {table_mw:.3f} mW of standard cells, {report} gives {power_mw:.3f}")
 
-    inputs = data.get("inputs")
-    # A revision with a frozen start names the base's layout too; the
-    # layouts that both reports name must have the same content.
-    layouts = sorted((path, digest) for path, digest in inputs.items() if path.endswith(".def")) if isinstance(inputs, dict) else []
-    if not layouts:
-        raise BreakdownError(f"{report} names no layout")
+    layouts = report_layouts(data, report)
     if not isinstance(figures.get("workload_ns"), (int, float)):
         raise BreakdownError(f"{report} has no figure workload_ns")
     return power_mw, figures["workload_ns"], layouts
@@ -58,10 +54,8 @@ def main():
     except BreakdownError as error:
         print(f"FAIL  idle power: cannot run, {error}")
         return 1
-    idle_files, full_files = dict(idle_layout), dict(full_layout)
-    layout = args.layout or (next(iter(full_files)) if len(full_files) == 1 else None)
-    if layout is None or layout not in idle_files or idle_files[layout] != full_files.get(layout):
-        print(f"FAIL  idle power: cannot run, the two reports do not judge one layout {layout or ''}")
+    if same_layout(idle_layout, full_layout, args.layout) is None:
+        print(f"FAIL  idle power: cannot run, the two reports do not judge one layout {args.layout or ''}")
         return 1
     if full <= 0.0:
         print(f"FAIL  idle power: cannot run, {full:.3f} mW at full load")

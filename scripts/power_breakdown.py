@@ -61,6 +61,26 @@ def read_report(path):
     return data
 
 
+def report_layouts(data, path):
+    """The layouts (DEF path, digest) that a sign-off report names as inputs."""
+    inputs = data.get("inputs")
+    # A revision with a frozen start names the base's layout too; the
+    # layouts that two reports name must have the same content.
+    layouts = sorted((name, digest) for name, digest in inputs.items() if name.endswith(".def")) if isinstance(inputs, dict) else []
+    if not layouts:
+        raise BreakdownError(f"{path} names no layout")
+    return layouts
+
+
+def same_layout(first, second, layout=None):
+    """The DEF that two reports' layout lists share with equal content, or None."""
+    first, second = dict(first), dict(second)
+    layout = layout or (next(iter(second)) if len(second) == 1 else None)
+    if layout is None or layout not in first or first[layout] != second.get(layout):
+        return None
+    return layout
+
+
 def read_instances(path):
     """Rows of power/instances.tsv as (instance, cell, internal, switching, leakage, total) in W."""
     rows = []
