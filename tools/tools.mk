@@ -11,7 +11,7 @@ VIEWER      := openroad
 
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD       ?= build/olt
-THREADS     ?= 8
+THREADS     ?= 4
 PYTHON      ?= python3
 
 export FLOW_HOME BUILD THREADS
