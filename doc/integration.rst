@@ -292,6 +292,15 @@ TT, over the idle and the workload windows of the testbench, on the layouts
 that the whole sign-off judged. They are given in the following table. The
 SRAM figures rest on the typical-only view and are estimates.
 
+Each SRAM macro is clocked through a gate of its own, which passes an edge
+only in the cycles in which the macro is read or written, or is about to be
+(Specification, Section 14.3). In idle no macro clock pin toggles, and the
+macros draw only their leakage and the fixed figure that the analysis adds
+for each macro (1.5 mW for each 256x64 macro and 0.9 mW for each 256x32
+macro, 21.6 mW in all). The SRAM rows add up the macros' clock pins, whose
+energy the macro model charges at each clock transition whatever the chip
+enable, their data pins, their leakage and the fixed figure.
+
 .. include:: integration/power.rst
 
 10. Estimates

@@ -17,6 +17,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from compare_model import LibertyError, lookup, parse_liberty
 from lef_pins import lef_pins
+from macro_power import MacroPowerError, read_instances as read_macro_power
 from netlist import Netlist, NetlistError
 
 LEVELS  = ("olt", "olt_final")
@@ -609,6 +610,20 @@ class Tables:
                   ("Full load, whole block", 1, 0), ("Full load, SRAM macros", 1, 1), ("Full load, standard cells", 1, 2))
         for label, window, index in labels:
             rows.append([label] + [f"{value[window][index]:.2f} mW" for value in values])
+
+        # The macros' clock-pin energy (internal power) and leakage from the
+        # power runs' instance tables, the fixed figure being the rest.
+        def macro_parts(path):
+            try:
+                macros = read_macro_power(str(Path(path).parent / "power" / "instances.tsv"))
+            except MacroPowerError as error:
+                raise InputError(f"cannot read the macros' power: {error}")
+            return (sum(macro["clock"] for macro in macros.values()),
+                    sum(macro["leakage"] for macro in macros.values()))
+        parts = [(macro_parts(revision.idle_path), macro_parts(revision.report_path)) for revision in self.revisions]
+        rows.insert(2, ["Idle, SRAM clock pins"] + [f"{idle[0]:.2f} mW" for idle, _ in parts])
+        rows.insert(6, ["Full load, SRAM clock pins"] + [f"{full[0]:.2f} mW" for _, full in parts])
+        rows.append(["SRAM leakage"] + [f"{full[1]:.2f} mW" for _, full in parts])
         return by_revision(["Figure (TT)"], rows, self.run)
 
     def slack(self):

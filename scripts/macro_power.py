@@ -12,9 +12,12 @@ import tomllib
 MACRO_CELLS = ("fakeram_256x64", "fakeram7_256x32")
 
 
+class MacroPowerError(Exception):
+    pass
+
+
 def fail(message):
-    print(f"FAIL  macro power: {message}")
-    sys.exit(1)
+    raise MacroPowerError(message)
 
 
 def read_instances(path):
@@ -47,6 +50,14 @@ def short_name(instance):
 
 
 def main():
+    try:
+        report()
+    except MacroPowerError as error:
+        print(f"FAIL  macro power: {error}")
+        sys.exit(1)
+
+
+def report():
     parser = argparse.ArgumentParser(description="SRAM macro power by part in the idle and workload windows")
     parser.add_argument("--idle", required=True, help="power/instances.tsv of the idle window")
     parser.add_argument("--full", required=True, help="power/instances.tsv of the workload window")
