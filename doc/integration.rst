@@ -202,9 +202,10 @@ alone.
 At each corner the models' port arcs were compared with the block's own
 timing on its netlist, SPEF and SDC, with each output read at the top's load
 plus the pin's capacitance. They agree within the comparison's tolerance,
-the 8 ps hold uncertainty, on both revisions with unit clock gates. The
-``shift`` models are compared in the same way, and the outcome of each
-comparison is given in run record r13.
+the 8 ps hold uncertainty, on both revisions, in both modes at every
+corner, on the layouts of release 1.1. The ``shift`` models are compared
+in the same way, and the outcome of each comparison is given in run record
+r15.
 
 6. Links
 ========
