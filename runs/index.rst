@@ -38,6 +38,10 @@ r11   shift SDC and models     views           +57.9 (s)  not read   +12.8 (s)  
 r12   port cells at the pins   placement       +67.3      0.0        n/a        n/a        n/a          n/a
 r13   whole sign-off, base     sign-off        +69.8 (s)  0.0        +2.5 (s)   0          0            10,689
 r13   whole sign-off, final    sign-off        +87.5 (s)  0.0        +13.1 (s)  0          0            11,621
+r14   SRAM clock gates, trial  sign-off slack  +55.2 (s)  0.0        +12.3 (s)  0          not read     not read
+r15a  first gated, final       sign-off        not read   n/a        not read   not read   not read     not read
+r15   whole sign-off, base     sign-off        +54.9 (s)  0.0        +13.3 (s)  0          0            10,509
+r15   whole sign-off, final    sign-off        +47.8 (s)  0.0        +12.6 (s)  0          0            11,475
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -51,7 +55,10 @@ timed by OpenSTA on their own netlist, SPEF and SDC, hold at FF), r08
 sign-off of the gated base, failed in gate simulation), r10 (whole
 sign-off of both revisions), r11 (shift constraints that clock every scan
 flop, shift models, sign-off of slack and clocks), r12 (port buffers and
-registers at their pins, judged on the layouts of r13) and r13 (whole
-sign-off and release bars of release 1.0.1) in this folder. The main
+registers at their pins, judged on the layouts of r13), r13 (whole
+sign-off and release bars of release 1.0.1), r14 (first layouts and power
+of the SRAM clock gates, trial) and r15 (the gated layouts' whole sign-off
+and release bars, release 1.1; r15a is its first final layout, which
+failed the slew limit on two scan-enable pins) in this folder. The main
 sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.
