@@ -62,7 +62,7 @@ The verdicts are given in the following table.
 Run                             Base (olt)                      Final (olt_final)
 ==============================  ==============================  ==============================
 Whole sign-off, ``--record``    SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
-Release bars, ``--release``     SIGNOFF PASS, 29 passed         not ended at this commit
+Release bars, ``--release``     SIGNOFF PASS, 29 passed         stopped, 21 passed, 0 failed
 Own checks                      11 passed, 0 failed             11 passed, 0 failed           
 ==============================  ==============================  ==============================
 
@@ -217,5 +217,9 @@ integration-tables RUN=r15``).
 ==========
 
 - The release bars of each level were run once, on these layouts only.
+  The final revision's release run was stopped unfinished at the end of
+  the session, after 21 checks had passed and none had failed; clocks,
+  sdc, constrained, exceptions, drc, gatesim, mutants, goals and record had
+  not ended.
 - The layouts were not repeated at eight threads.
 - The final revision's power by class has no r10 split to compare with.
