@@ -250,6 +250,7 @@ HANDOFF            ?= build/handoff/$(LEVEL)
 HANDOFF_IDLE_POWER ?=
 HANDOFF_FULL_POWER ?=
 MODEL_TOLERANCE_PS ?= 8
+MODEL_TOLERANCE_FF ?= 0.01
 CORNERS            := SS TT FF
 MODES              := func shift
 HANDOFF_ENV         = HANDOFF=$(HANDOFF) LEVEL=$(LEVEL)
@@ -328,6 +329,7 @@ handoff-check-model-%: $(HANDOFF_VIEWS)
 	  $(STA_RUN) scripts/handoff_block.tcl,block_$*)
 	set -o pipefail; $(PYTHON) scripts/compare_model.py $(call model_file,$*) $(HANDOFF)/work/block_$(subst -,_,$*).tsv \
 	  $(HANDOFF)/work/$(LEVEL)_$(call model_mode,$*)_model.sdc --tolerance-ps $(MODEL_TOLERANCE_PS) --tolerance-pct 0 \
+	  --capacitance $(HANDOFF)/work/block_$(subst -,_,$*)_capacitance.tsv --tolerance-ff $(MODEL_TOLERANCE_FF) \
 	  --label "$(call model_mode,$*) $(call model_corner,$*)" --summary $(HANDOFF)/work/comparison_$(subst -,_,$*).tsv \
 	  | tee $(HANDOFF_LOGS)/compare_$*.log
 
@@ -338,15 +340,17 @@ HANDOFF_BAD := $(HANDOFF)/bad
 
 define expect_handoff_failure
 @rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD) && \
-  for view in $(HANDOFF_VIEWS); do ln -s $(abspath $$view) $(HANDOFF_BAD)/; done && \
+  for view in $(HANDOFF_VIEWS); do ln -s "$$(readlink -f $$view)" $(HANDOFF_BAD)/; done && \
   mkdir $(HANDOFF_BAD)/work && \
-  for sdc in $(MODES:%=$(HANDOFF)/work/$(LEVEL)_%_model.sdc); do ln -s $(abspath $$sdc) $(HANDOFF_BAD)/work/; done && \
+  for sdc in $(MODES:%=$(HANDOFF)/work/$(LEVEL)_%_model.sdc); do ln -s "$$(readlink -f $$sdc)" $(HANDOFF_BAD)/work/; done && \
   rm $(HANDOFF_BAD)/$(2) && sed -f tests/cases/$(1).sed $(HANDOFF)/$(2) > $(HANDOFF_BAD)/$(2)
 @if $(MAKE) --no-print-directory HANDOFF=$(HANDOFF_BAD) HANDOFF_LOGS=$(HANDOFF_BAD) \
     $(HANDOFF_VIEWS:$(HANDOFF)/%=-o $(HANDOFF_BAD)/%) $(3) > $(HANDOFF_BAD).$(1).log 2>&1; then \
   echo "MISS  $(3) passed on $(1)"; exit 1; \
+elif ! grep -q '^FAIL' $(HANDOFF_BAD).$(1).log; then \
+  echo "MISS  $(3) stopped on $(1) without a FAIL line of its own"; exit 1; \
 else \
-  echo "ok    $(3) on $(1): $$(grep -m1 -E '^(FAIL|ERROR)' $(HANDOFF_BAD).$(1).log)"; \
+  echo "ok    $(3) on $(1): $$(grep -m1 '^FAIL' $(HANDOFF_BAD).$(1).log)"; \
 fi
 endef
 

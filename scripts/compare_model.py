@@ -137,6 +137,9 @@ def main():
     parser.add_argument("sdc", help="SDC that both were timed with, for the output loads")
     parser.add_argument("--tolerance-ps", type=float, default=3.0)
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--capacitance", help="the block's own port capacitances (handoff_block.tcl), "
+                        "to compare with the model's pin capacitances")
+    parser.add_argument("--tolerance-ff", type=float, default=0.01)
     parser.add_argument("--summary", help="write one summary line per kind of arc to this file")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
@@ -146,7 +149,14 @@ def main():
         loads, derates = read_sdc(args.sdc)
         with open(args.block) as handle:
             rows = list(csv.DictReader(handle, delimiter="\t"))
-    except (OSError, LibertyError, ValueError) as error:
+        capacitances = []
+        if args.capacitance:
+            with open(args.capacitance) as handle:
+                capacitances = [(row["port"], row["direction"], float(row["max_ff"]))
+                                for row in csv.DictReader(handle, delimiter="\t")]
+            if not capacitances:
+                raise ValueError(f"no port capacitances in {args.capacitance}")
+    except (OSError, LibertyError, ValueError, KeyError) as error:
         print(f"FAIL  model comparison: cannot run, {error}")
         return 1
     if not rows:
@@ -186,6 +196,27 @@ def main():
             misses.append(f"{port} {row['transition']} {row['side']} to {row['clock']}: "
                           f"model {model:.2f} ps, block {block:.2f} ps, off by {difference:+.2f}")
 
+    # The model's pin capacitance is what the top's timer loads the driving
+    # net with (input) or adds to the top's load (output): the larger of its
+    # rise and fall figures against the port net's larger figure.
+    if capacitances:
+        worst = (0.0, "")
+        capacitance_misses = 0
+        for port, direction, block in capacitances:
+            if port not in pins:
+                misses.append(f"{port}: no pin in the model")
+                continue
+            model = max(pins[port][0].values())
+            difference = model - block
+            if abs(difference) > abs(worst[0]):
+                worst = (difference, port)
+            if abs(difference) > args.tolerance_ff:
+                capacitance_misses += 1
+                misses.append(f"{port} ({direction}) capacitance: model {model:.4f} fF, block {block:.4f} fF, "
+                              f"off by {difference:+.4f}")
+        print(f"      {'pin capacitance':24s} {len(capacitances):5d} pins, worst {worst[0]:+7.4f} fF ({worst[1]}), "
+              f"{capacitance_misses} beyond {args.tolerance_ff:g} fF")
+
     names = {("input", "max"): "setup", ("input", "min"): "hold",
              ("output", "max"): "clock to output, late", ("output", "min"): "clock to output, early"}
     lines = []
@@ -204,10 +235,13 @@ def main():
     tolerance = f"{args.tolerance_ps:g} ps"
     if args.tolerance_pct:
         tolerance += f" or {args.tolerance_pct:g}%, whichever is larger"
+    checked = f"{len(rows)} port figures (tolerance {tolerance})"
+    if capacitances:
+        checked += f" and {len(capacitances)} pin capacitances (tolerance {args.tolerance_ff:g} fF)"
     if misses:
-        print(f"FAIL  model comparison {args.label}: {len(misses)} of {len(rows)} port figures off by more than {tolerance}")
+        print(f"FAIL  model comparison {args.label}: {len(misses)} misses among {checked}")
         return 1
-    print(f"PASS  model comparison {args.label}: {len(rows)} port figures within {tolerance}")
+    print(f"PASS  model comparison {args.label}: no miss among {checked}")
     return 0
 
 

@@ -54,6 +54,26 @@ if {[llength $bare]} {
   puts "FAIL  SPEF read-back $corner: [llength $bare] driven nets without parasitics ([lrange $bare 0 4])"
   exit 1
 }
+
+# Each port's own capacitance, which the model's pin capacitance should
+# hold: the port net's wire and the pins on it, in fF, the larger of rise
+# and fall and the smaller. It is taken before the SDC's port loads are
+# read, as the model leaves those to the top.
+set scene [sta::cmd_scene]
+set table [open $handoff_dir/work/block_${mode}_${corner}_capacitance.tsv w]
+puts $table "port\tdirection\tmax_ff\tmin_ff"
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {![llength $net]} {
+    puts "FAIL  port capacitance $mode $corner: port $name has no net of its name"
+    exit 1
+  }
+  puts $table [format "%s\t%s\t%.6f\t%.6f" $name [get_property $port direction] \
+    [expr {[$net capacitance $scene max] * 1e15}] [expr {[$net capacitance $scene min] * 1e15}]]
+}
+close $table
+
 read_sdc $model_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
