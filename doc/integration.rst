@@ -204,8 +204,9 @@ timing on its netlist, SPEF and SDC, with each output read at the top's load
 plus the pin's capacitance. They agree within the comparison's tolerance,
 the 8 ps hold uncertainty, on both revisions, in both modes at every
 corner, on the layouts of release 1.1. The ``shift`` models are compared
-in the same way, and the outcome of each comparison is given in run record
-r15.
+in the same way. Each model pin's capacitance agrees within 0.01 fF with
+the port net's wire and pins in the block's SPEF. The outcome of each
+comparison is given in run record r15.
 
 6. Links
 ========

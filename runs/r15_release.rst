@@ -194,8 +194,13 @@ the following, each with the reason it survives.
   stuck at 1: each keeps a unit gate open, which only the power can see.
   The mutant runs simulate the mutated synthesized netlist, which holds
   none of the gates' assertions.
-- ``state == READ`` stuck at 1 in ``u_reissue.checking``: why no run
-  sees it was not traced.
+- ``state == READ`` stuck at 1 in ``u_reissue.checking``: the term is
+  redundant. The bank's read-data flag for the reissue unit rises only in
+  the cycle after the unit's read, and in that cycle the state is still
+  READ, because no claim and so no second read can follow a read while
+  the state is READ. The mutant is therefore equivalent in function, and
+  no bench can kill it. This was traced by reading the RTL of the reissue
+  unit and the bank after the run, and was not proven formally.
 
 The final revision's survivors were the same seven mutants, at the final
 revision's line numbers. The testbench is locked, so
@@ -208,8 +213,26 @@ no test was added for them.
 read-back passes on both revisions, and every model comparison passes on
 both, in both modes at SS, TT and FF (within 8 ps). The three SS arcs of
 the final revision that missed the tolerance on the layouts of r13 are
-within it here; why they moved was not traced. ``make handoff-bad-inputs``
-was not run on these views. The integration notes' tables were generated
+within it here; why they moved was not traced.
+
+The comparison was later extended to each pin's capacitance against the
+port net's wire and pins in the block's SPEF (commit fecf3cd), and ``make
+handoff-checks`` and ``make handoff-bad-inputs`` ran again on these views.
+Every comparison passes, with every pin's capacitance within 0.01 fF, and
+each of the eight bad inputs fails its check on both revisions. Before the
+extension, ``model_output_load_dropped`` passed the delay comparison, since
+the output pins' own capacitance is under 1 fF. The following lines are
+from the base's run.
+
+.. code-block:: text
+
+   PASS  model comparison func SS: no miss among 7576 port figures (tolerance 8 ps)
+         and 1915 pin capacitances (tolerance 0.01 fF)
+   ok    handoff-check-model-func-SS on model_output_load_dropped: FAIL  model comparison
+         func SS: 947 misses among 7576 port figures (tolerance 8 ps) and 1915 pin
+         capacitances (tolerance 0.01 fF)
+
+The integration notes' tables were generated
 from these views and the sign-off reports of this run (``make
 integration-tables RUN=r15``).
 
