@@ -51,7 +51,19 @@ sign-off of each level with its figures recorded, the idle window's power
 and the own checks. The ECO stage added 36 buffers on each level; the
 final revision's ECO gave the same report as the validation above. The
 release bars ran afterwards on the same layouts, as ``signoff run
-signoff/NAME.toml --release`` with an ``--out`` of their own.
+signoff/NAME.toml --release`` with an ``--out`` of their own. The final
+revision's first release run was stopped unfinished at the end of a
+session, after 21 checks had passed and none had failed. It was run again
+on the same layouts and database, alone on the machine, and passed, as the
+following lines give.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 6590 s
+   PASS  mutants      2 of 2 items passed, 6985 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS olt_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 2. Verdicts
 ===========
@@ -62,7 +74,7 @@ The verdicts are given in the following table.
 Run                             Base (olt)                      Final (olt_final)
 ==============================  ==============================  ==============================
 Whole sign-off, ``--record``    SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
-Release bars, ``--release``     SIGNOFF PASS, 29 passed         stopped, 21 passed, 0 failed
+Release bars, ``--release``     SIGNOFF PASS, 29 passed         SIGNOFF PASS, 30 passed
 Own checks                      11 passed, 0 failed             11 passed, 0 failed           
 ==============================  ==============================  ==============================
 
@@ -239,10 +251,7 @@ integration-tables RUN=r15``).
 8. Not Run
 ==========
 
-- The release bars of each level were run once, on these layouts only.
-  The final revision's release run was stopped unfinished at the end of
-  the session, after 21 checks had passed and none had failed; clocks,
-  sdc, constrained, exceptions, drc, gatesim, mutants, goals and record had
-  not ended.
+- The release bars of each level were run to the end once, on these
+  layouts only.
 - The layouts were not repeated at eight threads.
 - The final revision's power by class has no r10 split to compare with.
