@@ -43,6 +43,16 @@ source flow/scan_stitch.tcl
 # case analysis, which buffer_ports passes over. They get their buffers at
 # the pins here, and repair_design builds scan_en's tree behind its buffer.
 buffer_at_pins BUFx4_ASAP7_75t_R 8
+
+# --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# The clusters go in once the logic has spread and the chains are stitched,
+# so that no spare flop joins a chain and each cluster stands on its site.
+source flow/spares.tcl
+insert_spares flow/spare_plan.tsv
+
 detailed_placement
 fix_port_nets
 estimate_parasitics -placement
@@ -67,7 +77,10 @@ save_stage placed
 write_verilog $build_dir/placed.v
 
 # Stop on an endpoint, register or loop that the constraints leave untimed
+# The spare flops are clocked by their tie cell until a change wires them,
+# so their pins alone are left out of the unclocked list.
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+set gaps [drop_spare_items $gaps]
 if {[string trim $gaps] ne ""} {
   puts $gaps
   error "place: the constraints leave paths untimed"
