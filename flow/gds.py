@@ -86,5 +86,8 @@ if empty:
 args.gds_file.parent.mkdir(parents=True, exist_ok=True)
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+
+# No write time in the header, so that a rebuild gives the same bytes
+save.gds2_write_timestamps = False
 layout.write(str(args.gds_file), save)
 print(f"gds: wrote {args.gds_file}, {layout.cells()} cells, top {top.name}")
