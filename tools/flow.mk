@@ -36,7 +36,7 @@ eco:           $(BUILD)/eco.odb
 finish:        $(BUILD)/final.odb
 gds:           $(BUILD)/final.gds
 report:        $(BUILD)/final.spef
-final_picture: $(BUILD)/final.png
+final_picture: $(BUILD)/final.png $(BUILD)/final_spares.png
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -64,7 +64,8 @@ $(BUILD)/pdn.odb: flow/pdn.tcl $(SETTINGS) $(BUILD)/floorplan.odb
 $(BUILD)/scan.odb: flow/scan_swap.tcl $(SETTINGS) $(BUILD)/pdn.odb
 	$(LAYOUT_RUN) -log $(LOGS)/scan.log flow/scan_swap.tcl > /dev/null
 
-$(BUILD)/placed.odb: flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl $(SETTINGS) $(BUILD)/scan.odb
+$(BUILD)/placed.odb: flow/place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.tsv $(SETTINGS) \
+                      $(BUILD)/scan.odb
 	$(LAYOUT_RUN) -log $(LOGS)/place.log flow/place.tcl > /dev/null
 	$(LAYOUT_RUN) -log $(LOGS)/place_review.log tools/place_review.tcl > /dev/null
 
@@ -99,6 +100,10 @@ $(BUILD)/placed.png: flow/draw.tcl $(BUILD)/placed.def
 $(BUILD)/final.png: flow/draw.tcl $(BUILD)/final.def
 	STAGE=final $(VIEWER_RUN) flow/draw.tcl > $(LOGS)/draw_final.log 2>&1
 	convert $@ -resize 600x -colors 32 PNG8:$(BUILD)/final_small.png
+
+$(BUILD)/final_spares.png: flow/draw_spares.tcl $(BUILD)/final.def
+	$(VIEWER_GUI) flow/draw_spares.tcl > $(LOGS)/draw_spares.log 2>&1
+	convert $@ -resize 800x -colors 32 PNG8:$(BUILD)/final_spares_small.png
 
 # The planned starting utilization: 0.49 for the base, 0.53 for the final revision
 START_UTILIZATION ?= 0.49

@@ -19,3 +19,4 @@ export FLOW_HOME BUILD THREADS
 # Each layout stage is one script, run to its end, with its own log.
 LAYOUT_RUN  = $(LAYOUT) -no_init -no_splash -exit
 VIEWER_RUN  = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+VIEWER_GUI  = QT_QPA_PLATFORM=offscreen $(VIEWER) -gui -no_init -no_splash
