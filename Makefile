@@ -87,7 +87,7 @@ test-base:
 START_CELLS ?= $(BUILD)/scan.def
 LATENCY_LOG ?= $(VERIFY)/latency.log
 OWN_CHECKS  := equivalence scan-check xprop vt-share clock-gating start-utilization idle-power block-power \
-               macro-activity latency port-wires
+               macro-activity latency port-wires spare-census
 
 # Sign-off power runs over the bench's idle and workload windows, each with
 # its power/instances.tsv beside its report.json
@@ -112,7 +112,7 @@ IDLE_ACTIVITY  = $(dir $(IDLE_POWER))activity/activity.tcl
 FULL_ACTIVITY  = $(dir $(FULL_POWER))activity/activity.tcl
 
 .PHONY: own-checks bad-inputs vt-share clock-gating start-utilization idle-power power-breakdown latency latency-run \
-        port-wires block-power macro-activity macro-power
+        port-wires block-power macro-activity macro-power spare-census
 
 vt-share:
 	$(PYTHON) scripts/vt_share.py $(NETLIST)
@@ -160,6 +160,14 @@ port-wires:
 	$(PYTHON) scripts/port_wires.py $(PORT_LAYOUT) --spef $(PORT_SPEF) --lef $(TECH_LEF) $(LAYOUT_LEFS) \
 	  --table $(VERIFY)/port_wires.tsv
 
+# The spare clusters of the routed layout against their plan
+SPARE_PLAN   ?= flow/spare_plan.tsv
+SPARE_LAYOUT ?= $(BUILD)/final.def
+
+spare-census:
+	mkdir -p $(VERIFY)
+	$(PYTHON) scripts/spare_census.py $(SPARE_LAYOUT) --plan $(SPARE_PLAN) $(LAYOUT_LEFS) --table $(VERIFY)/spare_census.tsv
+
 # Every check runs, and the count of misses comes last.
 own-checks:
 	@passed=0; failed=0; \
@@ -192,6 +200,8 @@ bad-inputs:
 	sed -f tests/cases/start_utilization_large_flops.sed $(START_CELLS) > $(BAD)/scan.def
 	test -f $(PORT_SPEF)
 	sed -f tests/cases/port_wires_pin_moved.sed $(PORT_LAYOUT) > $(BAD)/port_wires.def
+	sed -f tests/cases/spare_cluster_removed.sed $(SPARE_LAYOUT) > $(BAD)/spare_cluster_removed.def
+	sed -f tests/cases/spare_input_on_logic.sed $(SPARE_LAYOUT) > $(BAD)/spare_input_on_logic.def
 	cp $(RTL) $(BAD)/rtl/
 	sed -f tests/cases/xprop_unreset_fifo_count.sed rtl/olt_response_out.sv > $(BAD)/rtl/olt_response_out.sv
 	$(call expect_failure,scan-check NETLIST=$(BAD)/scan.v)
@@ -208,6 +218,8 @@ bad-inputs:
 	$(call expect_failure,macro-activity IDLE_POWER=$(FULL_POWER))
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,port-wires PORT_LAYOUT=$(BAD)/port_wires.def)
+	$(call expect_failure,spare-census SPARE_LAYOUT=$(BAD)/spare_cluster_removed.def)
+	$(call expect_failure,spare-census SPARE_LAYOUT=$(BAD)/spare_input_on_logic.def)
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
 
 # --------------------------------------------------------------------------
