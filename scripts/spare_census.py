@@ -327,7 +327,7 @@ def main():
     logic = [name for name in standard if name not in spares]
     points = numpy.array([centre(components[name], cells) for name in logic])
     worst_all = []
-    print(f"      {'function':<10} {'worst um':>9}  cell")
+    print(f"      {'function':<10} {'worst um':>9} {'beyond':>7}  cell")
     for function, _, _ in plan.mix:
         targets = numpy.array([centre(components[name], cells) for name in spares if plan.cells[name][1] == function])
         if not len(targets):
@@ -337,7 +337,7 @@ def main():
         for target in targets:
             numpy.minimum(nearest, numpy.abs(points[:, 0] - target[0]) + numpy.abs(points[:, 1] - target[1]), out=nearest)
         index = int(numpy.argmax(nearest))
-        print(f"      {function:<10} {nearest[index]:9.2f}  {logic[index]}")
+        print(f"      {function:<10} {nearest[index]:9.2f} {int((nearest > plan.bound).sum()):7d}  {logic[index]}")
         worst_all.append((float(nearest[index]), function, logic[index]))
     worst = max(worst_all)
     report.item("distance", worst[0] <= plan.bound, f"{len(logic)} logic cells, worst {worst[0]:.2f} um to a {worst[1]} "
