@@ -9,6 +9,8 @@ import os
 import re
 import sys
 
+from spare_plan import PlanError, SparePlan
+
 TARGET_PCT    = 49.0
 TOLERANCE_PCT = 1.0
 HALO_UM       = 2.0
@@ -57,7 +59,8 @@ def read_def(path):
         if not words:
             continue
         place = re.search(r"\+ (?:PLACED|FIXED) \( (\S+) (\S+) \) (\S+)", statement)
-        placed.append((words[2], place and (float(place.group(1)) / dbu, float(place.group(2)) / dbu, place.group(3))))
+        placed.append((words[2], place and (float(place.group(1)) / dbu, float(place.group(2)) / dbu, place.group(3)),
+                       words[1].replace("\\", "")))
     if len(placed) != int(components.group(1)):
         raise ReadError(f"{path}: {len(placed)} components read of {components.group(1)}")
     return rows, placed
@@ -81,26 +84,28 @@ def main():
     parser.add_argument("--cells", required=True, help="DEF of the scan-inserted netlist, for the cell area")
     parser.add_argument("--target", type=float, default=TARGET_PCT, help="planned share in percent (final revision 53)")
     parser.add_argument("--lef-dir", default=LEF_DIR)
+    parser.add_argument("--plan", default="flow/spare_plan.tsv", help="spare plan, whose cells are counted apart")
     args = parser.parse_args()
 
     try:
         cells = read_lef([os.path.join(args.lef_dir, name) for name in LEFS])
         rows, placed = read_def(args.placed)
         _, netlist = read_def(args.cells)
-        unknown = sorted({master for master, _ in placed + netlist if not (cells.get(master) or {}).get("size")})
+        plan = SparePlan(args.plan)
+        unknown = sorted({master for master, _, _ in placed + netlist if not (cells.get(master) or {}).get("size")})
         if unknown or not rows:
             raise ReadError(f"no rows, or no LEF size for {unknown[:3]}")
-    except (OSError, ReadError) as error:
+    except (OSError, ReadError, PlanError) as error:
         print(f"FAIL  start utilization: cannot run, {error}")
         return 1
 
     # Core: the rows' extent
-    height = cells[next(master for master, _ in placed if cells[master]["class"].startswith("CORE"))]["size"][1]
+    height = cells[next(master for master, _, _ in placed if cells[master]["class"].startswith("CORE"))]["size"][1]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[1] for row in rows) + height)
 
     keep_outs = []
-    for master, place in placed:
+    for master, place, _ in placed:
         if not cells[master]["class"].startswith("BLOCK"):
             continue
         if not place:
@@ -113,12 +118,30 @@ def main():
                           min(core[2], place[0] + width + HALO_UM), min(core[3], place[1] + depth + HALO_UM)))
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(keep_outs)
 
+    # The spares go in at placement, so the scan-inserted netlist has none
+    netlist_spares, netlist_strangers = plan.split(name for _, _, name in netlist)
+    spares, strangers = plan.split(name for _, _, name in placed)
+    if netlist_spares or netlist_strangers or strangers:
+        print(f"FAIL  start utilization: cannot run, {len(netlist_spares) + len(netlist_strangers)} spares in {args.cells}, "
+              f"{len(strangers)} spare_ instances that the plan does not name in {args.placed}")
+        return 1
+    spares = set(spares)
+
     # Logic cells only: taps, end caps and fill are added by the floorplan
-    area = sum(cells[master]["size"][0] * cells[master]["size"][1] for master, _ in netlist
-               if cells[master]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW"))
-    share = 100.0 * area / free
+    def area(components, keep=lambda name: True):
+        return sum(cells[master]["size"][0] * cells[master]["size"][1] for master, _, name in components
+                   if cells[master]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW") and keep(name))
+
+    area_start = area(netlist)
+    placed_design = area(placed, lambda name: name not in spares)
+    placed_spares = area(placed, lambda name: name in spares)
+    share = 100.0 * area_start / free
     print(f"      core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {len(keep_outs)} macros, {free:.0f} um2 free")
-    print(f"      cells {area:.0f} um2 in {args.cells}")
+    print(f"      cells {area_start:.0f} um2 in {args.cells}")
+    print(f"      placed {placed_design:.0f} um2 without spares, {100.0 * placed_design / free:.1f}%, in {args.placed}")
+    print(f"      placed {placed_design + placed_spares:.0f} um2 with {len(spares)} spares, "
+          f"{100.0 * (placed_design + placed_spares) / free:.1f}%")
+    print(f"FIGURE placed_utilization_pct {100.0 * (placed_design + placed_spares) / free:.1f}")
     print(f"FIGURE start_utilization_pct {share:.1f}")
     verdict = "PASS" if abs(share - args.target) <= TOLERANCE_PCT else "FAIL"
     print(f"{verdict}  start utilization {share:.1f}% (target {args.target:g} +- {TOLERANCE_PCT:g})")
