@@ -10,8 +10,6 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-import numpy
-
 from spare_plan import PlanError, SparePlan
 
 # The cluster is laid out from a quarter of its width west of its site, and
@@ -179,6 +177,28 @@ def add_net(path, number, words, nets):
 # Census
 # --------------------------------------------------------------------------
 
+def nearest(points, targets, step=5.0):
+    """Manhattan distance from each point to its nearest target, by rings of buckets."""
+    buckets = defaultdict(list)
+    for x, y in targets:
+        buckets[(int(x // step), int(y // step))].append((x, y))
+    reach = max(max(abs(i), abs(j)) for i, j in buckets) + 2
+    distances = []
+    for x, y in points:
+        column, row = int(x // step), int(y // step)
+        best = float("inf")
+        for ring in range(reach + max(abs(column), abs(row)) + 1):
+            for i in range(column - ring, column + ring + 1):
+                for j in ((row - ring, row + ring) if abs(i - column) < ring else range(row - ring, row + ring + 1)):
+                    for target_x, target_y in buckets.get((i, j), ()):
+                        best = min(best, abs(target_x - x) + abs(target_y - y))
+            # Targets beyond this ring are at least its width away
+            if best <= ring * step:
+                break
+        distances.append(best)
+    return distances
+
+
 class Report:
     def __init__(self):
         self.failed = 0
@@ -325,20 +345,19 @@ def main():
 
     # Distance from every logic cell to the nearest spare of each function
     logic = [name for name in standard if name not in spares]
-    points = numpy.array([centre(components[name], cells) for name in logic])
+    points = [centre(components[name], cells) for name in logic]
     worst_all = []
     print(f"      {'function':<10} {'worst um':>9} {'beyond':>7}  cell")
     for function, _, _ in plan.mix:
-        targets = numpy.array([centre(components[name], cells) for name in spares if plan.cells[name][1] == function])
-        if not len(targets):
+        targets = [centre(components[name], cells) for name in spares if plan.cells[name][1] == function]
+        if not targets:
             worst_all.append((float("inf"), function, "no spare placed"))
             continue
-        nearest = numpy.full(len(points), numpy.inf)
-        for target in targets:
-            numpy.minimum(nearest, numpy.abs(points[:, 0] - target[0]) + numpy.abs(points[:, 1] - target[1]), out=nearest)
-        index = int(numpy.argmax(nearest))
-        print(f"      {function:<10} {nearest[index]:9.2f} {int((nearest > plan.bound).sum()):7d}  {logic[index]}")
-        worst_all.append((float(nearest[index]), function, logic[index]))
+        distances = nearest(points, targets)
+        index = max(range(len(distances)), key=distances.__getitem__)
+        beyond = sum(distance > plan.bound for distance in distances)
+        print(f"      {function:<10} {distances[index]:9.2f} {beyond:7d}  {logic[index]}")
+        worst_all.append((distances[index], function, logic[index]))
     worst = max(worst_all)
     report.item("distance", worst[0] <= plan.bound, f"{len(logic)} logic cells, worst {worst[0]:.2f} um to a {worst[1]} "
                 f"spare from {worst[2]} (bound {plan.bound:g} um)")
