@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_plan import PlanError, SparePlan
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
@@ -365,11 +367,18 @@ def check_layers(report, design, settings, pdn):
 # Scan chains
 # --------------------------------------------------------------------------
 
-def check_scan(report, design, cells):
+def check_scan(report, design, cells, plan):
     components, nets = design["components"], design["nets"]
+    spares, strangers = plan.split(components)
+    spares = set(spares)
+    report.item("spare names", not strangers, f"{len(strangers)} spare_ instances that the plan does not name"
+                + (f", such as {strangers[0]}" if strangers else f", {len(spares)} planned spares"))
     plain = [name for name, component in components.items() if PLAIN_FLOP.match(component["master"])]
     flops = {name for name, component in components.items() if SCAN_FLOP.match(component["master"])}
-    report.item("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain flops left")
+    spare_flops = flops & spares
+    flops -= spare_flops
+    report.item("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} plain flops left, "
+                f"{len(spare_flops)} spare flops apart")
 
     net_of = {}
     for net, members in nets.items():
@@ -467,7 +476,10 @@ def check_scan(report, design, cells):
     missing = flops - chained
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    report.item("scan chains", not faults, faults[0] if faults else f"{CHAINS} chains over {len(chained)} flops, chain 0 on ring_clk alone")
+    if chained & spares:
+        faults.append(f"{len(chained & spares)} spares on a chain, such as {sorted(chained & spares)[0]}")
+    report.item("scan chains", not faults, faults[0] if faults else f"{CHAINS} chains over {len(chained)} flops, "
+                f"chain 0 on ring_clk alone, {len(spare_flops)} spare flops on none")
 
 
 # --------------------------------------------------------------------------
@@ -482,6 +494,7 @@ def main():
                         help="planned starting utilization (the final revision's is 0.53)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
+    parser.add_argument("--plan", default="flow/spare_plan.tsv", help="spare plan, whose flops stay off the chains")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -494,6 +507,11 @@ def main():
         print(f"FAIL  cannot run: missing {', '.join(missing)}")
         return 1
 
+    try:
+        plan = SparePlan(args.plan)
+    except PlanError as error:
+        print(f"FAIL  cannot run: {error}")
+        return 1
     cells, site_height = read_lef(lefs)
     design = read_def(args.def_file)
     start = read_def(args.start) if args.start else design
@@ -509,7 +527,7 @@ def main():
     check_halos(report, design, cells)
     check_pins(report, design)
     check_layers(report, design, args.settings, args.pdn)
-    check_scan(report, design, cells)
+    check_scan(report, design, cells, plan)
     print(f"{'FAIL' if report.failed else 'PASS'}  {report.failed} of the floorplan checks failed")
     return 1 if report.failed else 0
 
