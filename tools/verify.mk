@@ -78,6 +78,7 @@ $(VERIFY)/cells.v:
 
 scan-check: $(VERIFY)/cells.v tests/olt_scan_tb.sv
 	$(call need,$(NETLIST) $(SCAN_CHAINS))
+	$(PYTHON) scripts/scan_flops.py $(NETLIST) $(SCAN_CHAINS) --plan $(SPARE_PLAN)
 	$(call judge,600,$(VERIFY)/scan.log,SCAN PASS,$(GATE_SIM) --top olt_scan_tb tests/olt_scan_tb.sv \
 	  $(NETLIST) $(CELL_MODELS) $(MACRO_MODELS) $$(awk 'NR > 1 { print "+length" $$1 "=" $$2 }' $(SCAN_CHAINS)))
 
