@@ -194,6 +194,7 @@ endef
 bad-inputs:
 	mkdir -p $(BAD)/rtl
 	sed -f tests/cases/scan_chain_cut.sed $(NETLIST) > $(BAD)/scan.v
+	sed -f tests/cases/scan_spare_chained.sed $(NETLIST) > $(BAD)/scan_spare.v
 	sed -f tests/cases/clock_gating_bypassed.sed $(NETLIST) > $(BAD)/clock_gating.v
 	sed -f tests/cases/vt_share_all_slvt.sed $(NETLIST) > $(BAD)/vt_share.v
 	sed -f tests/cases/equivalence_inverted_rsp_valid.sed $(NETLIST) > $(BAD)/equivalence.v
@@ -205,6 +206,7 @@ bad-inputs:
 	cp $(RTL) $(BAD)/rtl/
 	sed -f tests/cases/xprop_unreset_fifo_count.sed rtl/olt_response_out.sv > $(BAD)/rtl/olt_response_out.sv
 	$(call expect_failure,scan-check NETLIST=$(BAD)/scan.v)
+	$(call expect_failure,scan-check NETLIST=$(BAD)/scan_spare.v)
 	$(call expect_failure,xprop-rtl XPROP_RTL='$(BAD)/rtl/*.sv')
 	$(call expect_failure,clock-gating NETLIST=$(BAD)/clock_gating.v)
 	$(call expect_failure,vt-share NETLIST=$(BAD)/vt_share.v)
