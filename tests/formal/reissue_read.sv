@@ -5,7 +5,10 @@
 
 // The reissue unit, the allocator that clocks the banks' flags and the four
 // banks, connected as in the top. Every other unit is cut, and its signals
-// are free inputs that may change in any half cycle.
+// are free inputs that may change in any half cycle. The result pipeline's
+// claim to the unit and its registered claims to the banks are left
+// unrelated, and scan_en and the reset are free after start-up, which only
+// adds behaviour. The clock gates are the kit cell's own model.
 
 module reissue_read (
   input  logic          clk,

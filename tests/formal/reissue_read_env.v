@@ -19,7 +19,8 @@ module reissue_read_env (
   always @*
     assume (clk != last_clk);
 
-  // Reset held over the first two cycles
+  // Reset over the first two cycles, so every flop behind a gate takes it
+  // at one edge at least, as the core reset does (Specification, Section 10.1)
   reg [2:0] steps = 3'd0;
 
   always @($global_clock)
