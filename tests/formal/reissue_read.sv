@@ -8,7 +8,9 @@
 // are free inputs that may change in any half cycle. The result pipeline's
 // claim to the unit and its registered claims to the banks are left
 // unrelated, and scan_en and the reset are free after start-up, which only
-// adds behaviour. The clock gates are the kit cell's own model.
+// adds behaviour. The clock gates are the kit cell's own model. With
+// FINAL_REVISION defined it takes the final revision's ports, and the
+// replica table and the counts per target are free as well.
 
 module reissue_read (
   input  logic          clk,
@@ -58,6 +60,16 @@ module reissue_read (
   input  logic [1:0]    stage_coproc,
   input  logic [3:0]    stage_local_table,
 
+`ifdef FINAL_REVISION
+  // Replica table and counts per target
+  input  logic [3:0]    replica_entry,
+  input  logic          replica_busy,
+  input  logic          replica_write,
+  input  logic [7:0]    replica_address,
+  input  logic [3:0]    replica_data,
+  input  logic [43:0]   target_counts,
+`endif
+
   // Issue queues and response FIFO
   input  logic [3:0]    queue_space,
   input  logic [2:0]    free_slots
@@ -85,6 +97,15 @@ module reissue_read (
   logic [3:0][63:0] word_c;
   logic [3:0][31:0] word_s;
 
+`ifdef FINAL_REVISION
+  logic [63:0]      reissue_word_c;
+  logic [10:0]      target_count [4];
+
+  for (genvar k = 0; k < 4; k++) begin : g_count
+    assign target_count[k] = target_counts[11*k +: 11];
+  end
+`endif
+
   olt_reissue u_reissue (
     .clk               (clk),
     .reset             (reset),
@@ -109,6 +130,20 @@ module reissue_read (
     .bank_read         (reissue_read),
     .bank_write        (reissue_write),
     .write_word_s      (reissue_word_s),
+`ifdef FINAL_REVISION
+    .write_word_c      (reissue_word_c),
+    .replica_table     (),
+    .replica_entry     (replica_entry),
+    .replica_busy      (replica_busy),
+    .replica_write     (replica_write),
+    .replica_address   (replica_address),
+    .replica_data      (replica_data),
+    .target_count      (target_count),
+    .abandon_target    (),
+    .move              (),
+    .move_from         (),
+    .move_to           (),
+`endif
     .bank_data         (reissue_data),
     .bank_word_a       (word_a),
     .bank_word_b       (word_b),
@@ -233,6 +268,9 @@ module reissue_read (
       .reissue_write  (reissue_write),
       .reissue_index  (reissue_index),
       .reissue_word_s (reissue_word_s),
+`ifdef FINAL_REVISION
+      .reissue_word_c (reissue_word_c),
+`endif
       .scanner_claim  (scanner_claim[b]),
       .scanner_index  (scanner_index),
       .alloc_write    (alloc_write[b]),
