@@ -10,6 +10,7 @@
 proc read_spare_plan {path} {
   set mix {}
   set lines {}
+  set radius ""
   set file [open $path]
   foreach line [split [read $file] "\n"] {
     set line [string trim $line]
@@ -19,10 +20,12 @@ proc read_spare_plan {path} {
       grid    { lassign [lrange $line 1 end] region axis first pitch count
                 dict set lines $region $axis [list $first $pitch $count] }
       bound   {}
+      radius  { set radius [lindex $line 1] }
       default { close $file; error "spares: unknown line in $path: $line" }
     }
   }
   close $file
+  if {$radius eq ""} { error "spares: $path gives no cluster radius" }
 
   set sites {}
   dict for {region axes} $lines {
@@ -37,7 +40,7 @@ proc read_spare_plan {path} {
       }
     }
   }
-  return [list $mix $sites]
+  return [list $mix $sites $radius]
 }
 
 proc spare_cluster_name {x y} {
@@ -114,7 +117,7 @@ proc insert_spares {plan_path} {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   set db    [ord::get_db]
-  lassign [read_spare_plan $plan_path] mix sites
+  lassign [read_spare_plan $plan_path] mix sites radius
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   spare_rows
 
@@ -134,37 +137,33 @@ proc insert_spares {plan_path} {
       for {set k 0} {$k < $count} {incr k} { lappend cells [list $function $k $master] }
     }
 
-    # Halve the cluster's width between the site's row and the one above
-    set total 0
-    foreach entry $cells { incr total [[lindex $entry 2] getWidth] }
-    set row_offsets {0 1 -1 2 -2 3 -3 4}
-    set filled {}
+    # Each cell takes the free spot nearest the site, over the rows around
+    # it, so the cluster stays compact where port cells crowd the rows.
+    set y_site [expr {round($y_um * $dbu)}]
     set low ""
     set tie_cells {}
-    set width_done 0
     foreach entry $cells {
       lassign $entry function k master
-      set width [$master getWidth]
-      set first_row [expr {$width_done < $total / 2 ? 0 : 1}]
-      set placed 0
-      foreach offset [lrange $row_offsets $first_row end] {
+      set width  [$master getWidth]
+      set height [$master getHeight]
+      set best {}
+      foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
         set y [expr {$base_row + $offset * $row_height}]
-        set from [expr {[dict exists $filled $y] ? [dict get $filled $y] : $x - $total / 4}]
-        set spot [spare_spot $y $from $width]
+        set spot [spare_spot $y [expr {$x - $width / 2}] $width]
         if {![llength $spot]} continue
         lassign $spot left orient
-        if {abs($left - $from) > 6 * $dbu} continue
-        set inst [odb::dbInst_create $block $master ${cluster}_${function}_$k]
-        $inst setOrient $orient
-        $inst setLocation $left $y
-        $inst setPlacementStatus FIRM
-        dict lappend ::spare_taken $y [list $left [expr {$left + $width}]]
-        dict set filled $y [expr {$left + $width}]
-        set placed 1
-        break
+        set cost [expr {abs($left + $width / 2 - $x) + abs($y + $height / 2 - $y_site)}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $left $y $orient] }
       }
-      if {!$placed} { error "spares: no room for ${cluster}_${function}_$k near ($x_um, $y_um)" }
-      incr width_done $width
+      if {$best eq "" || [lindex $best 0] > $radius * $dbu} {
+        error "spares: no room for ${cluster}_${function}_$k within $radius um of ($x_um, $y_um)"
+      }
+      lassign $best cost left y orient
+      set inst [odb::dbInst_create $block $master ${cluster}_${function}_$k]
+      $inst setOrient $orient
+      $inst setLocation $left $y
+      $inst setPlacementStatus FIRM
+      dict lappend ::spare_taken $y [list $left [expr {$left + $width}]]
       incr added
       if {$function eq "tielo"} { set low $inst }
       lappend tie_cells [list $function $inst]
