@@ -12,13 +12,6 @@ from collections import Counter, defaultdict
 
 from spare_plan import PlanError, SparePlan
 
-# The cluster is laid out from a quarter of its width west of its site, and
-# each cell may step up to 6 um past the end of the one before it, in a row
-# up to 4 from the row nearest the site. A cell centre further from its site
-# than the quarter width, one step, half the widest cell and 5 rows has been
-# moved since.
-STEP_UM = 6.0
-ROWS    = 5
 PHYSICAL = ("CORE WELLTAP", "CORE SPACER")
 HEADERS  = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW", "TRACKS",
             "GCELLGRID", "PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS",
@@ -283,9 +276,7 @@ def main():
     print(f"FIGURE spare_area_pct {100.0 * spare_area / standard_area:.2f}")
 
     # Offsets from the sites
-    widths = [cells[master]["size"][0] for _, master, count in plan.mix for _ in range(count)]
-    row_height = cells[plan.mix[0][1]]["size"][1]
-    limit = sum(widths) / 4 + STEP_UM + max(widths) / 2 + ROWS * row_height
+    limit = plan.radius
     offsets, table = {}, []
     members = defaultdict(list)
     for name in spares:

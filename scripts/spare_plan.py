@@ -23,6 +23,7 @@ class SparePlan:
         self.path = path
         self.mix = []
         self.bound = None
+        self.radius = None
         lines = {}
         try:
             with open(path) as plan:
@@ -44,6 +45,8 @@ class SparePlan:
                     lines.setdefault(region, {})[axis] = (float(words[3]), float(words[4]), int(words[5]))
                 elif words[0] == "bound" and len(words) == 2 and self.bound is None:
                     self.bound = float(words[1])
+                elif words[0] == "radius" and len(words) == 2 and self.radius is None:
+                    self.radius = float(words[1])
                 else:
                     raise ValueError
             except ValueError:
@@ -56,6 +59,8 @@ class SparePlan:
             raise PlanError(f"{path}: the cluster mix has no tie-low cell")
         if self.bound is None:
             raise PlanError(f"{path} has no distance bound")
+        if self.radius is None:
+            raise PlanError(f"{path} has no cluster radius")
 
         # Sites: every x line times every y line of a region
         self.sites = {}
