@@ -703,13 +703,14 @@ die, runs east through its lower half and back west through its upper half,
 and takes the flops behind one clock gate one after another, so that only
 the steps from gate to gate need hold repair. Scan flops have only a QN
 output, so each flop inverts the shifted data. The reset synchronizer flops
-are the only flops off the chains. Every clock gate's test enable is driven by
+and the spare flops of Section 21 are the only flops off the chains. Every clock gate's test enable is driven by
 ``scan_en``, so gated flops shift.
 
 14. Clock Gating
 ================
 
-At least 90% of flops sit behind clock gates (ICG cells behind
+At least 90% of flops, the spare flops of Section 21 apart, sit behind clock
+gates (ICG cells behind
 ``olt_clock_gate``, test enable on ``scan_en``). Gating has two levels. A unit
 gate near the clock root stops a whole unit while it has no work, and leaf
 gates inside the unit cover its register groups. Each SRAM macro has a gate
@@ -1445,3 +1446,129 @@ matches its context's generation after three reallocations. The limit of Section
 coprocessor, and a slowed coprocessor must answer within the maximum result
 age like the others. The model keeps the searches of a stalled coprocessor
 from being sent.
+
+21. Spare Cells
+===============
+
+The base layers of both levels carry spare cells, so that a functional fix
+found after the base layers are committed can be wired in metal alone, on
+cells that are already placed. The spares stand in clusters of 14 cells on
+a grid over the standard-cell area, with extra clusters over the control
+units, where a late change is likeliest. Both levels carry the same 89
+clusters on the same sites, since they share the outline and the macro
+places.
+
+21.1 Cluster Mix
+----------------
+
+A late fix in this design is most often a compare or increment slice of a
+counter, a select between two sources, a gate on an enable or a valid, a
+register bit, or a buffer that repairs a path after the change. The mix
+covers each of these with the cells that synthesis and repair use most for
+them in the routed base netlist of r15: SDFHx1 for 11,927 of the 13,957
+flops, INVx1 as the commonest gate (5,905), FAx1 in the counters and
+compares (1,195), XOR2x2 and XNOR2x2 in the generation and CRC compares
+(831), AND2x2, NOR2x1 and NAND2x1 on enables and valids (2,064), and BUFx3
+and BUFx4 as repair buffers (3,805). The complex gates that synthesis
+prefers (AO32, OA332, AO221) are too specific for a fix, so the cluster has
+one AO22 and one OA21, which build a select or an enable with one inverter.
+Each cluster holds the cells of the following table.
+
+============  ======================  =====  ==========================================
+Function      Cell                    Count  Use in a fix
+============  ======================  =====  ==========================================
+register      SDFHx1_ASAP7_75t_R      2      a register bit (Section 21.4)
+compare       XOR2x2_ASAP7_75t_R      1      a bit of an equality compare
+increment     FAx1_ASAP7_75t_R        1      a counter slice, as a full or half adder
+select        AO22x1_ASAP7_75t_R      1      a select between two sources
+complex       OA21x2_ASAP7_75t_R      1      an enable qualified by two terms
+nand          NAND2x1_ASAP7_75t_R     1      a gate on an enable or a valid
+nor           NOR2x1_ASAP7_75t_R      1      a gate on an enable or a valid
+and           AND2x2_ASAP7_75t_R      1      a gate on an enable or a valid
+inverter      INVx1_ASAP7_75t_R       2      a select's inverse, a polarity
+buffer        BUFx4_ASAP7_75t_R       1      repair of a path that the fix lengthens
+tielo         TIELOx1_ASAP7_75t_R     1      holds every input of the cluster at 0
+tiehi         TIEHIx1_ASAP7_75t_R     1      free, a constant 1 for the fix
+============  ======================  =====  ==========================================
+
+A cluster takes 1.866 um2 and 6.91 um of row, laid over two rows. Every
+cell is RVT, which keeps the spares' leakage low and adds nothing to the
+SLVT share.
+
+21.2 Count and Sites
+--------------------
+
+The clusters stand on the sites of the following table, each region a grid
+of x lines times y lines. The centre column and the north band hold a grid
+of 20 um pitch. Each macro group's two pin channels hold a column of four
+clusters, because repair places buffers there. The extra sites, offset by
+half a pitch, lie over the control units as the placement of r15 put them:
+the allocator, the reissue unit with the final revision's replica choice,
+the scanner and the response output in the centre column, and issue
+steering, the result unit and the register ring in the north band west of
+x = 215 um.
+
+==============  ================================  ================  ========
+Region          x lines (um)                      y lines (um)      Clusters
+==============  ================================  ================  ========
+North band      5 to 245, pitch 20                97, 116           26
+Centre column   85 to 165, pitch 20               10 to 70, 20      20
+Pin channels    20.72, 62.16, 188.4, 229.84       11 to 77, 22      16
+Control, north  15 to 215, pitch 20               106               11
+Control, centre 95 to 155, pitch 20               20 to 80, 20      16
+All                                                                 89
+==============  ================================  ================  ========
+
+The 89 clusters hold 1,246 cells (1,068 logic and flops, 178 tie cells) in
+166 um2, about 2% of each level's routed standard cells and under 3% of its
+cell area. The plan is kept in the layout's spare plan table, which the
+layout and the census both read.
+
+21.3 Distance Bound
+-------------------
+
+From every placed logic cell to the nearest spare of each function, the
+Manhattan distance between cell centres is at most 25 um. The grids of
+Section 21.2 put every point of the open areas within 20 um of a site, and
+each cell of a cluster stands within 5 um of its site, the plan's cluster
+radius. The bound keeps a fix's new wire to about 5 fF at 0.2 fF/um, which
+adds about 20 ps at SS behind the weakest spare (4.2 ps/fF, Section 15.6)
+and fits in the setup slack that the control units' paths keep. A longer
+path can take the cluster's BUFx4.
+
+21.4 Spare Flops
+----------------
+
+The spare flops are SDFHx1 scan flops, as the design uses, with their clock,
+data, scan-enable and scan-in pins on the cluster's tie-low net. They are
+on no chain, so the chains and their shift length are those of Section 13.
+A change that needs a register bit cuts the flop's clock pin from the tie
+net and wires it to the leaf clock net of the registers it joins: the
+output of the leaf gate that clocks them, or of the unit gate for
+registers without one. The flop then sits behind that gate, and the fix
+takes the gate's enable. A spare flop that is used stays off the chains,
+which leaves one flop unscanned, or joins its band's chain by a cut of one
+chain net, which lengthens that chain, about 915 flops, by one shift cycle.
+
+21.5 Placement and Protection
+-----------------------------
+
+The clusters are inserted after global placement and chain stitching, each
+cell on the free legal site nearest its cluster's site, and held there.
+Every spare and every tie net is marked dont_touch, so repair, the clock
+tree, hold repair, routing, fill and the ECO stage neither move, size nor
+remove them. Every spare is in the GDS, the DEF and the netlist. The own
+checks that count flops and cells (clock gating, SLVT share, scan shift,
+starting utilization and power) count the spares apart and say so. The
+starting utilization of Section 15.1 is measured as before on the
+scan-inserted netlist, which has no spares.
+
+21.6 Metal-Only Changes
+-----------------------
+
+A metal-only change keeps the base layers of the routed database of the
+release it starts from: every cell, spares, taps and fillers included, with
+the same master, place and orientation, and the wells, diffusion, poly, V0
+and M1 with them. It may change the signal wires on M2 to M7 and the vias
+V1 to V6, but no shape of the supply grid (the M1 and M2 rails and the M5,
+M6 and M7 straps). The outline, the pins and their shapes are frozen.
