@@ -10,6 +10,7 @@ include tools/flow.mk
 include tools/verify.mk
 include tools/ci.mk
 -include model/murphi/model.mk
+include tests/formal/formal.mk
 include eco/final.mk
 
 # --------------------------------------------------------------------------
@@ -78,7 +79,8 @@ test:
 	$(MAKE) --no-print-directory -j2 test-base final-test
 
 test-base:
-	$(MAKE) --no-print-directory -j1 signoff-function equivalence early check_floorplan
+	$(MAKE) --no-print-directory -j1 signoff-function equivalence early check_floorplan \
+	  spare-census SPARE_LAYOUT=$(BUILD)/placed.def formal-reissue formal-reissue-final formal-reissue-bad
 
 # --------------------------------------------------------------------------
 # Own checks
