@@ -19,6 +19,7 @@ from compare_model import LibertyError, lookup, parse_liberty
 from lef_pins import lef_pins
 from macro_power import MacroPowerError, read_instances as read_macro_power
 from netlist import Netlist, NetlistError
+from spare_plan import PlanError, SparePlan
 
 LEVELS  = ("olt", "olt_final")
 CORNERS = ("SS", "TT", "FF")
@@ -597,6 +598,54 @@ class Tables:
         rows.append(["off the chains", "", f"{base_off}", f"{final_off}"])
         return by_revision(["Chain", "Clock"], rows, self.run, ", flops")
 
+    def spare_cells(self):
+        try:
+            plan = SparePlan()
+        except PlanError as error:
+            raise InputError(f"cannot read the spare plan: {error}")
+
+        def census(revision):
+            names = [name for _, name, _ in revision.netlist.instances]
+            masters = {name: cell for cell, name, _ in revision.netlist.instances}
+            spares, strangers = plan.split(names)
+            need(not strangers, f"the {revision.level} netlist has spare_ instances that the plan does not name, "
+                                f"such as {', '.join(sorted(strangers)[:3])}")
+            missing = set(plan.cells) - set(spares)
+            need(not missing, f"the {revision.level} netlist lacks {len(missing)} planned spares, "
+                              f"such as {', '.join(sorted(missing)[:3])}")
+            wrong = [name for name in spares if masters[name] != plan.cells[name][2]]
+            need(not wrong, f"the {revision.level} netlist has spares of another cell, such as {wrong[0]}")
+            counts = {}
+            for name in spares:
+                function = plan.cells[name][1]
+                counts[function] = counts.get(function, 0) + 1
+
+            # Their power in the workload window, from the run's instance table
+            table = Path(revision.report_path).parent / "power" / "instances.tsv"
+            power = 0.0
+            try:
+                with open(table) as rows:
+                    header = rows.readline().rstrip("\n").split("\t")
+                    need(header[:1] == ["instance"] and "total_w" in header, f"{table} has no instance and total_w columns")
+                    column = header.index("total_w")
+                    for line in rows:
+                        fields = line.rstrip("\n").split("\t")
+                        if fields[0] in plan.cells:
+                            power += float(fields[column])
+            except (OSError, ValueError, IndexError) as error:
+                raise InputError(f"cannot read the spares' power from {table}: {error}")
+            return counts, len(spares), 1000.0 * power
+
+        results = self.each(census)
+        rows = []
+        for function, master, count in plan.mix:
+            rows.append([function, f"``{master}``", str(count)] + [str(counts[function]) for counts, _, _ in results])
+        rows.append(["all", "", str(sum(count for _, _, count in plan.mix))] + [str(total) for _, total, _ in results])
+        table = by_revision(["Function", "Cell", "Per cluster"], rows, self.run)
+        power = ", ".join(f"{revision.level} {watts:.3f} mW" for revision, (_, _, watts) in zip(self.revisions, results))
+        return (f"Each revision's hand-off netlist holds the {len(plan.sites)} spare clusters of the plan, as the following\n"
+                f"table counts them. In the workload window the spares drew {power}.\n\n" + table)
+
     def power(self):
         def figures(report, path):
             total = report_figure(report, path, "power_mw")
@@ -705,6 +754,7 @@ FRAGMENTS = (
     ("power",              "Idle and full-load power"),
     ("slack",              "Worst slack per mode and corner"),
     ("estimates",          "Figures resting on the SRAM view"),
+    ("spare_cells",        "Spare cells of the base layers"),
 )
 
 
