@@ -69,10 +69,26 @@ proc clocked {pin transitions} {
 
 proc flop_pin {flop name} { get_pins -of_objects $flop -filter "lib_pin_name == $name" }
 
+# The spare flops of the plan are on no chain and clocked by their tie
+# cell, so they are counted apart in both modes.
+source flow/spares.tcl
+lassign [read_spare_plan flow/spare_plan.tsv] spare_mix spare_sites
+set spare_names [dict create]
+foreach site $spare_sites {
+  lassign $site region x y
+  foreach entry $spare_mix {
+    lassign $entry function cell count
+    for {set k 0} {$k < $count} {incr k} { dict set spare_names [spare_cluster_name $x $y]_${function}_$k 1 }
+  }
+}
+set spare_pins 0
+
 set scan_flops {}
 set unclocked {}
 if {$mode eq "shift"} {
-  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+  foreach flop [get_cells -quiet -filter "ref_name =~ SDFH*" *] {
+    if {![dict exists $spare_names [get_full_name $flop]]} { lappend scan_flops $flop }
+  }
   foreach flop $scan_flops {
     if {![clocked [flop_pin $flop CLK] rise] || ![clocked [flop_pin $flop SI] {rise fall}]} {
       lappend unclocked [get_full_name [flop_pin $flop SI]]
@@ -120,6 +136,7 @@ set warning ""
 foreach line [split $report \n] {
   if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> warning]} continue
   if {![regexp {^\s+(\S+)$} $line -> object]} { set warning ""; continue }
+  if {[dict exists $spare_names [file dirname $object]]} { incr spare_pins; continue }
   if {[string match "input ports missing set_input_delay" $warning] && $object in $max_delay_ports} continue
   if {[string match "unconstrained endpoint*" $warning] && [dict exists $gate_enables $object]} {
     dict incr open_pins SE
@@ -134,6 +151,7 @@ foreach line [split $report \n] {
 }
 
 puts "      $mode: $names names in the file, [llength $unmatched] unmatched"
+puts "      $mode: [dict size $spare_names] planned spares, $spare_pins of their pins counted apart"
 if {$mode eq "shift"} {
   puts "      $mode: [llength $scan_flops] scan flops, [llength $unclocked] with SI unclocked ([lrange $unclocked 0 2])"
   puts "      $mode: unconstrained scan flop pins: [dict get $open_pins SI] SI, [dict get $open_pins D] D (functional path)"
