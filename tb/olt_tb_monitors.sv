@@ -11,7 +11,7 @@ package olt_tb_gates;
   localparam int MACRO_GATES = 16;
   localparam int GATES       = UNIT_GATES + MACRO_GATES;
 
-  // Unit gates first, then the macro gates, by instance under olt
+  // Unit gates first, then the macro gates, by gate_path under olt
   string names [GATES] = '{
     "u_request_in.u_clock_gate",
     "u_allocator.g_bank[0].u_clock_gate",
@@ -68,7 +68,7 @@ package olt_tb_gates;
   function automatic string instance_of(input string path, input string monitor);
     int    start;
     int    stop;
-    string cell;
+    string unit_path;
     start = -1;
     for (int i = 0; i + 4 <= path.len(); i++)
       if (path.substr(i, i + 3) == "dut.") begin
@@ -80,15 +80,15 @@ package olt_tb_gates;
     stop = path.len() - monitor.len() - 1;
     if (stop <= start || path.substr(stop, path.len() - 1) != {".", monitor})
       return "";
-    cell = path.substr(start, stop - 1);
-    if (cell.len() > 7 && cell.substr(cell.len() - 7, cell.len() - 1) == ".u_cell")
-      cell = cell.substr(0, cell.len() - 8);
-    return cell;
+    unit_path = path.substr(start, stop - 1);
+    if (unit_path.len() > 7 && unit_path.substr(unit_path.len() - 7, unit_path.len() - 1) == ".u_cell")
+      unit_path = unit_path.substr(0, unit_path.len() - 8);
+    return unit_path;
   endfunction
 
-  function automatic int attach(input string instance);
+  function automatic int attach(input string gate_path);
     for (int i = 0; i < GATES; i++)
-      if (names[i] == instance) begin
+      if (names[i] == gate_path) begin
         found[i] = 1'b1;
         return i;
       end
@@ -111,7 +111,7 @@ package olt_tb_gates;
     units  = found_count(0, UNIT_GATES);
     macros = found_count(UNIT_GATES, MACRO_GATES);
     if (units + macros == 0) begin
-      $display("NOTE %0t ns gate monitor: no unit or macro clock gate cell found (%0d other gate cells), so the gate checks are not made in this run",
+      $display("NOTE %0t ns gate monitor: no unit or macro clock gate unit_path found (%0d other gate cells), so the gate checks are not made in this run",
                $realtime, other_cells);
       return;
     end
@@ -135,7 +135,7 @@ package olt_tb_gates;
 endpackage
 
 // --------------------------------------------------------------------------
-// Clock gate cell monitor
+// Clock gate unit_path monitor
 // --------------------------------------------------------------------------
 
 module olt_tb_gate_monitor (
@@ -145,12 +145,12 @@ module olt_tb_gate_monitor (
   input logic GCLK
 );
 
-  string instance;
+  string gate_path;
   int    index = -1;
 
   initial begin
-    instance = olt_tb_gates::instance_of($sformatf("%m"), "u_gate_monitor");
-    index    = olt_tb_gates::attach(instance);
+    gate_path = olt_tb_gates::instance_of($sformatf("%m"), "u_gate_monitor");
+    index    = olt_tb_gates::attach(gate_path);
   end
 
   always @(posedge GCLK) begin
@@ -158,7 +158,7 @@ module olt_tb_gate_monitor (
       olt_tb_gates::pulses[index]++;
       if (olt_tb_gates::closed && SE !== 1'b1)
         olt_tb_common::fail("gate monitor", $sformatf("%s passed a clock edge in the %s, where it is closed",
-                                                      instance, olt_tb_gates::closed_label));
+                                                      gate_path, olt_tb_gates::closed_label));
     end
   end
 
@@ -176,14 +176,14 @@ module olt_tb_state_word_monitor (
   input logic [31:0] wd_in
 );
 
-  string instance;
+  string gate_path;
 
   initial
-    instance = olt_tb_gates::instance_of($sformatf("%m"), "u_write_monitor");
+    gate_path = olt_tb_gates::instance_of($sformatf("%m"), "u_write_monitor");
 
   always @(posedge clk) begin
     if (olt_tb_gates::writes_judged && ce_in === 1'b1 && we_in === 1'b1 && wd_in[5:0] !== 6'd0)
-      olt_tb_common::fail("write monitor", $sformatf("%s written with bits 5 to 0 at %b", instance, wd_in[5:0]));
+      olt_tb_common::fail("write monitor", $sformatf("%s written with bits 5 to 0 at %b", gate_path, wd_in[5:0]));
   end
 
 endmodule
