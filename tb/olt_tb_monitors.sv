@@ -68,7 +68,7 @@ package olt_tb_gates;
   function automatic string instance_of(input string path, input string monitor);
     int    start;
     int    stop;
-    string unit_path;
+    string trimmed;
     start = -1;
     for (int i = 0; i + 4 <= path.len(); i++)
       if (path.substr(i, i + 3) == "dut.") begin
@@ -80,10 +80,10 @@ package olt_tb_gates;
     stop = path.len() - monitor.len() - 1;
     if (stop <= start || path.substr(stop, path.len() - 1) != {".", monitor})
       return "";
-    unit_path = path.substr(start, stop - 1);
-    if (unit_path.len() > 7 && unit_path.substr(unit_path.len() - 7, unit_path.len() - 1) == ".u_cell")
-      unit_path = unit_path.substr(0, unit_path.len() - 8);
-    return unit_path;
+    trimmed = path.substr(start, stop - 1);
+    if (trimmed.len() > 7 && trimmed.substr(trimmed.len() - 7, trimmed.len() - 1) == ".u_cell")
+      trimmed = trimmed.substr(0, trimmed.len() - 8);
+    return trimmed;
   endfunction
 
   function automatic int attach(input string gate_path);
@@ -111,16 +111,18 @@ package olt_tb_gates;
     units  = found_count(0, UNIT_GATES);
     macros = found_count(UNIT_GATES, MACRO_GATES);
     if (units + macros == 0) begin
-      $display("NOTE %0t ns gate monitor: no unit or macro clock gate unit_path found (%0d other gate cells), so the gate checks are not made in this run",
+      $display("NOTE %0t ns gate monitor: no unit or macro clock gate cell found (%0d other gate cells), so the gate checks are not made in this run",
                $realtime, other_cells);
       return;
     end
     missing = "";
     for (int i = 0; i < GATES; i++)
-      if (!found[i])
+      if (!found[i] && missing.len() == 0)
+        missing = {", not found: ", names[i]};
+      else if (!found[i])
         missing = {missing, " ", names[i]};
-    $display("NOTE %0t ns gate monitor: %0d of %0d unit gates and %0d of %0d macro gates found%s%s", $realtime, units,
-             UNIT_GATES, macros, MACRO_GATES, (missing == "") ? "" : ", not found:", missing);
+    $display("NOTE %0t ns gate monitor: %0d of %0d unit gates and %0d of %0d macro gates found%s", $realtime, units,
+             UNIT_GATES, macros, MACRO_GATES, missing);
   endfunction
 
   function automatic void close_gates(input string label);
@@ -135,7 +137,7 @@ package olt_tb_gates;
 endpackage
 
 // --------------------------------------------------------------------------
-// Clock gate unit_path monitor
+// Clock gate cell monitor
 // --------------------------------------------------------------------------
 
 module olt_tb_gate_monitor (
