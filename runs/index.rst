@@ -42,6 +42,7 @@ r14   SRAM clock gates, trial  sign-off slack  +55.2 (s)  0.0        +12.3 (s)  
 r15a  first gated, final       sign-off        not read   n/a        not read   not read   not read     not read
 r15   whole sign-off, base     sign-off        +54.9 (s)  0.0        +13.3 (s)  0          0            10,509
 r15   whole sign-off, final    sign-off        +47.8 (s)  0.0        +12.6 (s)  0          0            11,475
+r16   bench monitors           mutants         n/a        n/a        n/a        n/a        n/a          n/a
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -59,6 +60,7 @@ registers at their pins, judged on the layouts of r13), r13 (whole
 sign-off and release bars of release 1.0.1), r14 (first layouts and power
 of the SRAM clock gates, trial) and r15 (the gated layouts' whole sign-off
 and release bars, release 1.1; r15a is its first final layout, which
-failed the slew limit on two scan-enable pins) in this folder. The main
+failed the slew limit on two scan-enable pins) and r16 (the bench's gate
+and S-word monitors against the mutant survivors of r15) in this folder. The main
 sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.
