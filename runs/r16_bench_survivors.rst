@@ -90,8 +90,12 @@ passed (four starts of each of the 11 runs), each with the following note.
      (0 other gate cells), so the gate checks are not made in this run
 
 The word ``unit_path`` in that note was a slip of a variable rename, mended
-after the run. The runs on the base's final netlist and the final revision's
-gate-level check were not finished (Section 4).
+after the run. The first gate-level check stopped at the final netlist for
+want of the layout's DEF. A second one, with the DEF and the mended note, was
+stopped unfinished with 40 of 44 runs passed on the synthesized netlist and
+29 of 44 on the final netlist, none failed, each printing the note with
+``cell`` in place of ``unit_path``. The final revision's gate-level check was
+not started.
 
 4. Run Times and Open Points
 ============================
@@ -99,9 +103,8 @@ gate-level check were not finished (Section 4).
 The bench's runs took 6.8 s together on the base and 10.8 s on the final
 revision (the simulator's own wall times), against the budget of 40 s.
 
-The following were not run or not shown. The base's gate-level runs on the
-final netlist were stopped unfinished, and the final revision's gate-level
-check was not started. The mended note was checked by lint only, not by a
-new build. No mutant was applied by hand to a copy of the RTL, because the
+The following were not run or not shown. The base's gate-level check was
+not run to its end, and the final revision's was not started. The mended
+note was built only in the stopped gate-level check, not by ``make bench``. No mutant was applied by hand to a copy of the RTL, because the
 sign-off's mutant runs are that input for each of the five kills and keep
 their command beside the log (``mutants/runs/NUMBER.log.cmd``).
