@@ -209,6 +209,7 @@ bad-inputs:
 	sed -f tests/cases/xprop_unreset_fifo_count.sed rtl/olt_response_out.sv > $(BAD)/rtl/olt_response_out.sv
 	$(call expect_failure,scan-check NETLIST=$(BAD)/scan.v)
 	$(call expect_failure,scan-check NETLIST=$(BAD)/scan_spare.v)
+	grep -q "^FAIL  scan flops: 1 spare flops with their scan input off" $(BAD)/scan-check.log
 	$(call expect_failure,xprop-rtl XPROP_RTL='$(BAD)/rtl/*.sv')
 	$(call expect_failure,clock-gating NETLIST=$(BAD)/clock_gating.v)
 	$(call expect_failure,vt-share NETLIST=$(BAD)/vt_share.v)
@@ -223,7 +224,9 @@ bad-inputs:
 	$(call expect_failure,latency LATENCY_LOG=tests/cases/latency_slow_issue.txt)
 	$(call expect_failure,port-wires PORT_LAYOUT=$(BAD)/port_wires.def)
 	$(call expect_failure,spare-census SPARE_LAYOUT=$(BAD)/spare_cluster_removed.def)
+	grep -q "^FAIL  clusters .* short such as spare_x165_y070" $(BAD)/spare-census.log
 	$(call expect_failure,spare-census SPARE_LAYOUT=$(BAD)/spare_input_on_logic.def)
+	grep -q "^FAIL  inputs tied .* spare_x085_y030_nand_0/A on clknet_0_clk" $(BAD)/spare-census.log
 	$(call expect_failure,equivalence NETLIST=$(BAD)/equivalence.v EQ_BUDGET=300)
 
 # --------------------------------------------------------------------------
