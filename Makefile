@@ -17,7 +17,7 @@ include eco/final.mk
 # Sources
 # --------------------------------------------------------------------------
 
-BENCH_SOURCES := tb/olt_tb_common.sv tb/olt_tb_monitors.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
+BENCH_SOURCES := tb/olt_tb_common.sv tb/olt_tb_coprocessor.sv tb/olt_tb_ring.sv tb/olt_tb.sv
 SIM_MODELS    := $(sort $(wildcard tb/models/*.sv))
 BENCH_BUILD   := build/bench
 BENCH_DESIGN  := design.json

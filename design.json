@@ -48,7 +48,6 @@
     "top": "olt_tb",
     "files": [
       "tb/olt_tb_common.sv",
-      "tb/olt_tb_monitors.sv",
       "tb/olt_tb_coprocessor.sv",
       "tb/olt_tb_ring.sv",
       "tb/olt_tb.sv"

@@ -919,17 +919,6 @@ gated clock must pass every edge while ``scan_en`` is high. It must not pass
 the edge that ends cycle t + 1 when its unit was idle in cycle t (no own terms
 and no wake, reset low) and ``scan_en`` stays low.
 
-The assertions are lost where the design is read without them, as in the
-mutant runs, so the testbench also watches every ICG cell from outside the
-design and names it by its instance. No unit or macro gate may pass an edge
-in the idle run's measured window, which starts more than 500 cycles after
-the last response. The scanner's gate must pass the edges that end cycles 2
-and 3 after a request transfer in cycle 0, which its wake of request busy
-announces. A run whose netlist keeps no gate cell under its RTL name, such as
-a flattened gate-level run, prints that the gate checks are not made. The
-same monitors check at the pins of every S macro that bits 5 to 0 of each
-written word are 0 (Section 4).
-
 15. Floorplan and Clocking
 ==========================
 

@@ -108,3 +108,25 @@ not run to its end, and the final revision's was not started. The mended
 note was built only in the stopped gate-level check, not by ``make bench``. No mutant was applied by hand to a copy of the RTL, because the
 sign-off's mutant runs are that input for each of the five kills and keep
 their command beside the log (``mutants/runs/NUMBER.log.cmd``).
+
+5. Withdrawn
+============
+
+The monitors were taken out of the testbench again before release 1.2.
+The sign-off's ``design`` check, which the runs above left out, does not
+allow a bench that reaches inside the design, and both binds count as such,
+as the following lines of a later CI run give.
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 14 s
+         fail bench/inside: 2 places where the bench reaches inside the design:
+              tb/olt_tb_monitors.sv:248 bind ICGx1_ASAP7_75t_R, tb/olt_tb_monitors.sv:249 bind fakeram7_256x32
+
+The bench may only drive and watch the block's ports. A unit gate held
+open, or a gate that misses edges its unit does not need, changes no
+port's value in any cycle, and bit 5 of the S word is never read back to a
+port, so no test of the block through its ports can kill these five
+mutants. They stay listed as survivors, with the reason. The figures of
+Section 2 are those of the bench with the monitors, and do not hold for
+the released bench.

@@ -126,12 +126,6 @@ module olt_tb;
   assign rsp_valid      = dut_rsp_valid & ~shifting;
   assign ring_out_valid = dut_ring_out_valid & ~ring_shifting;
 
-  olt_tb_gate_checks u_gate_checks (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .request_transfer (req_valid & req_ready)
-  );
-
   // Link views by index
   logic         iss_valid  [4];
   logic [179:0] iss_data   [4];
@@ -1363,9 +1357,7 @@ module olt_tb;
     wait_cycles(500);
 
     print_figure("idle_start_ns", now_ns());
-    olt_tb_gates::close_gates("idle window");
     wait_cycles(8000);
-    olt_tb_gates::open_gates();
     print_figure("idle_end_ns", now_ns());
 
     // The block wakes up with its credits intact
