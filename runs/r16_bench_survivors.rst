@@ -124,9 +124,9 @@ as the following lines of a later CI run give.
               tb/olt_tb_monitors.sv:248 bind ICGx1_ASAP7_75t_R, tb/olt_tb_monitors.sv:249 bind fakeram7_256x32
 
 The bench may only drive and watch the block's ports. A unit gate held
-open, or a gate that misses edges its unit does not need, changes no
-port's value in any cycle, and bit 5 of the S word is never read back to a
-port, so no test of the block through its ports can kill these five
-mutants. They stay listed as survivors, with the reason. The figures of
+open changes no port's value in any cycle, and bit 5 of the S word is never
+read back to a port, so no test through the ports can kill those four. The
+scanner's gate shut in the cycles after a request changed no port's value
+in any run of the bench, and no run was found that would show it. They stay listed as survivors, with the reason. The figures of
 Section 2 are those of the bench with the monitors, and do not hold for
 the released bench.
