@@ -378,3 +378,72 @@ come from that reading. Every finding is listed in the following table.
        placement, gives every scan pin and ``scan_en`` a buffer at the pin,
        and puts the clock roots at their pins.
      - r12, ``port-wires`` in ``make signoff``
+
+4. Release 1.1 Review
+=====================
+
+Release 1.1 was read for how well its base layers prepare a later fix in
+metal alone, and its testbench for the mutants that survived its last
+draw. Findings J1 to J4 come from that reading. Every finding is listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J1
+     - Release 1.1 has no spare cells. A functional fix found after its
+       base layers are committed would need a respin of every layer.
+     - High
+     - The Specification, Section 21, plans 89 clusters of 14 spare cells
+       on a grid over the standard-cell area, denser over the control
+       units, with a distance bound from every logic cell. The layout
+       inserts them after global placement, held and dont_touch, and the
+       ``spare-census`` check holds each routed layout to the plan. The
+       own checks count the spares apart.
+     - r17, ``spare-census`` in ``make signoff``
+   * - J2
+     - Four mutants that keep a unit gate open, where the Specification
+       says it is closed, or shut it where its unit has no need of the
+       clock, survived on both levels: the testbench checks function
+       only, and the mutant runs hold none of the RTL's assertions.
+     - Medium
+     - The sign-off allows the bench to watch the block's ports only. A
+       gate held open changes no port's value, so three cannot be killed,
+       and the scanner's gate shut after a request changed none in any run
+       of the bench. Monitors bound to the gate
+       cells killed all four in a trial, but a bench that reaches inside
+       the design fails the sign-off's ``design`` check, so they were
+       taken out. The gates' assertions in the RTL still check the gate
+       rules in every RTL run, and the survivors stay listed.
+     - r16
+   * - J3
+     - Three more mutants survived on both levels: the scanner's push
+       cancelled in the cycle it is made, which the testbench never made,
+       reserved bit 5 of the S word stuck at 1, which nothing read, and
+       ``state == READ`` stuck at 1 in the reissue unit, believed
+       redundant but not proven.
+     - Medium
+     - A proof of the reissue unit with the banks and the allocator
+       (``make formal-reissue`` and ``formal-reissue-final``) shows that
+       ``checking`` always equals the banks' read-data flag, so the term is
+       redundant and its mutant equivalent. Bit 5 of the S word is never
+       read back to a port, so no test through the ports can see it, and
+       a check at the macro pins fails the ``design`` check as in J2. The
+       scanner's cancelled push is not tested: the case needs the push in
+       its lookup's completion cycle and 64 reuses of the context while
+       the reissue unit is held, and no sequence of the testbench gives
+       it. Both survivors stay listed.
+     - r16, ``formal-reissue``
+   * - J4
+     - The README's first paragraph still named release 1.0.1 after
+       release 1.1 had been made.
+     - Low
+     - The README opens with the current release, and its table gives
+       every figure with its run and commit.
+     - README
