@@ -12,19 +12,19 @@ olt,bench_one_coprocessor_results_per_1000_cycles,999
 olt,bench_result_link_transfers_per_1000_cycles,1000
 olt,bench_workload_end_ns,28735
 olt,bench_workload_start_ns,6515
-olt,cell_area_um2,10509.1
+olt,cell_area_um2,10776.5
 olt,core_area_um2,31390.2
 olt,die_area_um2,31390.2
-olt,excepted_endpoints,5098
+olt,excepted_endpoints,5096
 olt,exceptions,12
-olt,hold_slack_ns,0.013297
+olt,hold_slack_ns,0.010748
 olt,max_delays_ns,5
 olt,period_ns,1.111
-olt,power_mw,60.9282
-olt,setup_slack_ns,0.0549
+olt,power_mw,61.916
+olt,setup_slack_ns,0.079714
 olt,synth_cells,50783
-olt,timed_endpoints,66931
-olt,wire_length_um,754372
+olt,timed_endpoints,66930
+olt,wire_length_um,770472
 olt_final,bench_cycles,27082
 olt_final,bench_idle_end_ns,16643
 olt_final,bench_idle_start_ns,7755
@@ -41,16 +41,16 @@ olt_final,bench_replica_mlookups_per_s,898
 olt_final,bench_result_link_transfers_per_1000_cycles,1000
 olt_final,bench_workload_end_ns,28735
 olt_final,bench_workload_start_ns,6515
-olt_final,cell_area_um2,11474.8
+olt_final,cell_area_um2,11622
 olt_final,core_area_um2,31390.2
 olt_final,die_area_um2,31390.2
-olt_final,excepted_endpoints,5614
+olt_final,excepted_endpoints,5606
 olt_final,exceptions,12
-olt_final,hold_slack_ns,0.012623
+olt_final,hold_slack_ns,0.012665
 olt_final,max_delays_ns,5
 olt_final,period_ns,1.111
-olt_final,power_mw,62.7939
-olt_final,setup_slack_ns,0.047767
+olt_final,power_mw,61.9932
+olt_final,setup_slack_ns,0.093413
 olt_final,synth_cells,55670
-olt_final,timed_endpoints,72171
-olt_final,wire_length_um,805316
+olt_final,timed_endpoints,72167
+olt_final,wire_length_um,799114
