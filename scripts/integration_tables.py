@@ -574,14 +574,21 @@ class Tables:
                 result.append((clocks.pop(), flops))
                 index += 1
             need(result, f"{revision.level}.v: no scan chains")
-            flops = [pins for cell, name, pins in design.instances if FLOP.match(cell)]
+            # The plan's spare flops have their scan pins on a tie cell and
+            # are counted apart.
+            try:
+                planned = SparePlan().cells
+            except PlanError as error:
+                raise InputError(f"cannot read the spare plan: {error}")
+            flops = [pins for cell, name, pins in design.instances if FLOP.match(cell) and name not in planned]
+            spares = sum(1 for cell, name, _ in design.instances if FLOP.match(cell) and name in planned)
             off = sum(1 for pins in flops if "SI" not in pins)
             need(off + sum(count for _, count in result) == len(flops),
                  f"{revision.level}.v: {len(flops)} flops, but {off} off the chains and "
                  f"{sum(count for _, count in result)} on them")
-            return result, off
+            return result, off, spares
 
-        (base_chains, base_off), (final_chains, final_off) = self.each(chains)
+        (base_chains, base_off, base_spares), (final_chains, final_off, final_spares) = self.each(chains)
         need(len(base_chains) == len(final_chains), "the revisions have different numbers of chains")
         rows = []
         groups = {}
@@ -596,6 +603,7 @@ class Tables:
             rows.append([label, clock, describe([base for _, base, _ in members]),
                          describe([final for _, _, final in members])])
         rows.append(["off the chains", "", f"{base_off}", f"{final_off}"])
+        rows.append(["spare flops, on none", "", f"{base_spares}", f"{final_spares}"])
         return by_revision(["Chain", "Clock"], rows, self.run, ", flops")
 
     def spare_cells(self):
@@ -614,7 +622,7 @@ class Tables:
             need(not missing, f"the {revision.level} netlist lacks {len(missing)} planned spares, "
                               f"such as {', '.join(sorted(missing)[:3])}")
             wrong = [name for name in spares if masters[name] != plan.cells[name][2]]
-            need(not wrong, f"the {revision.level} netlist has spares of another cell, such as {wrong[0]}")
+            need(not wrong, f"the {revision.level} netlist has spares of another cell, such as {(wrong + [''])[0]}")
             counts = {}
             for name in spares:
                 function = plan.cells[name][1]
@@ -639,12 +647,13 @@ class Tables:
         results = self.each(census)
         rows = []
         for function, master, count in plan.mix:
-            rows.append([function, f"``{master}``", str(count)] + [str(counts[function]) for counts, _, _ in results])
+            rows.append([function, f"``{master}``", str(count)] + [f"{counts[function]:,}" for counts, _, _ in results])
         rows.append(["all", "", str(sum(count for _, _, count in plan.mix))] + [str(total) for _, total, _ in results])
         table = by_revision(["Function", "Cell", "Per cluster"], rows, self.run)
-        power = ", ".join(f"{revision.level} {watts:.3f} mW" for revision, (_, _, watts) in zip(self.revisions, results))
-        return (f"Each revision's hand-off netlist holds the {len(plan.sites)} spare clusters of the plan, as the following\n"
-                f"table counts them. In the workload window the spares drew {power}.\n\n" + table)
+        power = " and ".join(f"{1000.0 * watts:.2f} uW ({revision.level})"
+                             for revision, (_, _, watts) in zip(self.revisions, results))
+        return (f"Each revision's hand-off netlist holds the {len(plan.sites)} spare clusters of the plan, as the\n"
+                f"following table counts them. In the workload window the spares drew {power}.\n\n" + table)
 
     def power(self):
         def figures(report, path):
