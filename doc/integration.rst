@@ -331,18 +331,18 @@ not rest on the SRAM view.
 Both revisions carry 89 clusters of spare cells in their base layers, as
 the Specification, Section 21, plans them. Every spare is in the GDS, the
 DEF and the hand-off netlist, with its inputs on its cluster's tie-low
-cell and its outputs unconnected. The spares have no path to a port, so the
-timing models and the abstract are those of a block without them. The
-following table counts the spares of each revision's hand-off netlist.
+cell and its outputs unconnected. The spares have no path to a port, so
+they add no arc to the timing models. The following table counts the
+spares of each revision's hand-off netlist.
 
 .. include:: integration/spare_cells.rst
 
 A metal-only change starts from the routed database of its revision at the
-release commit, ``build/olt/final.odb`` for the base and
-``build/olt_final/final.odb`` for the final revision, with their DEF and GDS
-beside them. ``make gds final-gds`` rebuilds both from a clean checkout of
-the release commit at the pinned count of four threads (``THREADS=4``, the
-default), and the rebuilt DEF and GDS equal the release's byte for byte. The
+commit of the release that it changes, ``build/olt/final.odb`` for the
+base and ``build/olt_final/final.odb`` for the final revision, with their
+DEF and GDS beside them. ``make gds final-gds`` rebuilds both from a clean
+checkout at the pinned count of four threads (``THREADS=4``, the default),
+and two such rebuilds gave the same DEF and GDS byte for byte (r17). The
 change keeps every cell and its place and may change only the signal wires
 on M2 to M7 and the vias V1 to V6, with the outline and pins frozen
 (Specification, Section 21.6).
