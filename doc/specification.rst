@@ -1508,16 +1508,16 @@ the scanner and the response output in the centre column, and issue
 steering, the result unit and the register ring in the north band west of
 x = 215 um.
 
-==============  ================================  ================  ========
-Region          x lines (um)                      y lines (um)      Clusters
-==============  ================================  ================  ========
-North band      5 to 245, pitch 20                97, 116           26
-Centre column   85 to 165, pitch 20               10 to 70, 20      20
-Pin channels    20.72, 62.16, 188.4, 229.84       11 to 77, 22      16
-Control, north  15 to 215, pitch 20               106               11
-Control, centre 95 to 155, pitch 20               20 to 80, 20      16
-All                                                                 89
-==============  ================================  ================  ========
+===============  ===========================  ============  ========
+Region           x lines (um)                 y lines (um)  Clusters
+===============  ===========================  ============  ========
+North band       5 to 245, pitch 20           97, 116       26
+Centre column    85 to 165, pitch 20          10 to 70, 20  20
+Pin channels     20.72, 62.16, 188.4, 229.84  11 to 77, 22  16
+Control, north   15 to 215, pitch 20          106           11
+Control, centre  95 to 155, pitch 20          20 to 80, 20  16
+All                                                         89
+===============  ===========================  ============  ========
 
 The 89 clusters hold 1,246 cells (1,068 logic and flops, 178 tie cells) in
 166 um2, about 2% of each level's routed standard cells and under 3% of its
