@@ -43,6 +43,8 @@ r15a  first gated, final       sign-off        not read   n/a        not read   
 r15   whole sign-off, base     sign-off        +54.9 (s)  0.0        +13.3 (s)  0          0            10,509
 r15   whole sign-off, final    sign-off        +47.8 (s)  0.0        +12.6 (s)  0          0            11,475
 r16   bench monitors           mutants         n/a        n/a        n/a        n/a        n/a          n/a
+r17   spares, base             sign-off        +79.7 (s)  0.0        +10.7 (s)  0          0            10,776
+r17   spares, final            sign-off        +93.4 (s)  0.0        +12.7 (s)  0          0            11,622
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -58,9 +60,10 @@ sign-off of both revisions), r11 (shift constraints that clock every scan
 flop, shift models, sign-off of slack and clocks), r12 (port buffers and
 registers at their pins, judged on the layouts of r13), r13 (whole
 sign-off and release bars of release 1.0.1), r14 (first layouts and power
-of the SRAM clock gates, trial) and r15 (the gated layouts' whole sign-off
+of the SRAM clock gates, trial), r15 (the gated layouts' whole sign-off
 and release bars, release 1.1; r15a is its first final layout, which
-failed the slew limit on two scan-enable pins) and r16 (the bench's gate
-and S-word monitors against the mutant survivors of r15) in this folder. The main
+failed the slew limit on two scan-enable pins), r16 (the bench's gate
+and S-word monitors against the mutant survivors of r15, withdrawn) and
+r17 (the spare-cell layouts and their whole sign-off) in this folder. The main
 sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.

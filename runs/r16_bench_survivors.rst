@@ -3,9 +3,9 @@
 .. Bench monitors for the mutant survivors of r15
 .. ==========================================================================
 
-==================================================
+===================================================
 r16: Bench monitors for the mutant survivors of r15
-==================================================
+===================================================
 
 1. Change
 =========
@@ -42,15 +42,15 @@ Control logic (bar 14)     16 of 20      19 of 20      16 of 20      19 of 20
 The five mutants that the monitors kill, each in its first failing run of
 the base draw, are the following.
 
-=======  ===========================================================  ===============  =======================================
-Mutant   Change                                                       Run              Check
-=======  ===========================================================  ===============  =======================================
-16       ``g_bank[2].u_bank.u_sram_s.write_data[5]`` stuck at 1      ``latency``      S word written with bit 5 set
-22       ``u_response_out.valid_register`` stuck at 1 in ``idle``     ``idle``         response gate open in the idle window
-90       ``u_result.u_clock_gate.enable`` stuck at 1                  ``idle``         result gate open in the idle window
-93       ``u_timeout_scanner.wake`` stuck at 0 in ``idle``            ``latency``      scanner gate shut after a transfer
-100      ``~idle`` stuck at 1 in ``u_response_out.gate_open``         ``idle``         response gate open in the idle window
-=======  ===========================================================  ===============  =======================================
+======  ========================================================  ===========  =====================================
+Mutant  Change                                                    Run          Check
+======  ========================================================  ===========  =====================================
+16      ``g_bank[2].u_bank.u_sram_s.write_data[5]`` stuck at 1    ``latency``  S word written with bit 5 set
+22      ``u_response_out.valid_register`` stuck at 1 in ``idle``  ``idle``     response gate open in the idle window
+90      ``u_result.u_clock_gate.enable`` stuck at 1               ``idle``     result gate open in the idle window
+93      ``u_timeout_scanner.wake`` stuck at 0 in ``idle``         ``latency``  scanner gate shut after a transfer
+100     ``~idle`` stuck at 1 in ``u_response_out.gate_open``      ``idle``     response gate open in the idle window
+======  ========================================================  ===========  =====================================
 
 The final revision's draw holds the same mutants as 17, 24, 90, 93 and 100,
 killed by the same checks in the same runs. Its survivors are 19 and 105.
