@@ -160,7 +160,7 @@ each of its eight bad inputs failed its check. ``make bad-inputs`` ran on
 the base's routed netlist with the clean clone's SS parasitics, and every
 own check failed on its bad input. The macro activity check's bad input
 failed for want of the sign-off's activity files in that folder, not on
-its planted fault.
+its planted fault. ``make bad-inputs`` was not run on the final revision.
 
 7. Open Points
 ==============
