@@ -215,7 +215,7 @@ bad-inputs:
 	$(call expect_failure,vt-share NETLIST=$(BAD)/vt_share.v)
 	$(call expect_failure,start-utilization START_CELLS=$(BAD)/scan.def)
 	$(call expect_failure,idle-power IDLE_POWER=tests/cases/idle_power_ungated/idle/report.json \
-	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json)
+	  FULL_POWER=tests/cases/idle_power_ungated/full/report.json BUILD=build/olt)
 	$(call expect_failure,power-breakdown POWER_REPORT=tests/cases/idle_power_ungated/full/report.json \
 	  POWER_INSTANCES=tests/cases/power_breakdown_short_line.tsv)
 	$(call expect_failure,block-power IDLE_POWER=tests/cases/idle_power_ungated/idle/report.json \

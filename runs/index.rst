@@ -64,6 +64,6 @@ of the SRAM clock gates, trial), r15 (the gated layouts' whole sign-off
 and release bars, release 1.1; r15a is its first final layout, which
 failed the slew limit on two scan-enable pins), r16 (the bench's gate
 and S-word monitors against the mutant survivors of r15, withdrawn) and
-r17 (the spare-cell layouts and their whole sign-off) in this folder. The main
-sign-off figures of the latest recorded runs are in runs/signoff.csv,
+r17 (the spare-cell layouts, their whole sign-off and release bars,
+release 1.2) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.

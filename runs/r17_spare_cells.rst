@@ -85,12 +85,29 @@ Run                             Base (olt)                      Final (olt_final
 ==============================  ==============================  ==============================
 Whole sign-off, ``--record``    SIGNOFF PASS, 28 passed         SIGNOFF PASS, 29 passed
 Own checks                      12 passed, 0 failed             12 passed, 0 failed
-Release bars, ``--release``     not run                         not run
+Release bars, ``--release``     SIGNOFF PASS, 29 passed         SIGNOFF PASS, 30 passed
 ==============================  ==============================  ==============================
 
-The base's run took 5,261 s. The release bars were not run: the final
-revision's whole run took 8,329 s, and the two release runs would not have
-ended within the session, so release 1.2 is not made yet.
+The base's run took 5,261 s and the final revision's 8,329 s. The release
+bars then ran on a third clean clone, of commit 688cd43, whose layout
+inputs are those of d5fd3a1. It rebuilt both layouts with ``make gds
+final-gds`` at four threads (Section 4), and ran ``signoff run
+signoff/NAME.toml --release -j 7`` for each level, with an ``--out`` of
+its own, the two side by side and nothing else on the machine. The base's
+run took about 61 minutes and the final revision's about 95. The last
+lines of the final revision's run are the following.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 5508 s
+   PASS  mutants      2 of 2 items passed, 5734 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS olt_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base gave ``SIGNOFF PASS olt: 29 passed`` with ``record`` at 28 of 28
+items. The release runs' figures equal those of the recorded runs, so
+commit 688cd43 is release 1.2.
 
 The bench of this commit is that of release 1.1. The monitors of r16 had
 been merged after it and taken out again, because the sign-off's
@@ -101,15 +118,16 @@ the reissue proofs, passed in 34 minutes.
 4. Rebuild
 ==========
 
-The layouts were built three times from the same layout inputs: by the
+The layouts were built four times from the same layout inputs: by the
 clean clone of d5fd3a1 above, by a second clean clone, of commit ea6af56,
-with ``make gds final-gds`` at four threads, and before both in a working
-folder whose synthesis, floorplan, grid and scan stages came from the
-clean build of release 1.1, since their inputs had not changed. The three
-builds' DEF and GDS are equal, as the following SHA-256 sums give.
+and by the release clone of 688cd43, both with ``make gds final-gds`` at
+four threads, and before all three in a working folder whose synthesis,
+floorplan, grid and scan stages came from the clean build of release 1.1,
+since their inputs had not changed. The four builds' DEF and GDS are
+equal, as the following SHA-256 sums give.
 
 ==========================  ====================================================================
-File                        SHA-256, all three builds
+File                        SHA-256, all four builds
 ==========================  ====================================================================
 ``olt/final.def``           09ac06a8639f751c9423de892b32fbbf310b40a79a7bc608fe85663e1fa4ec0c
 ``olt/final.gds``           1d1aae8c16d0edd2628a30ac1d1d779f347a85ef0156bae3f6fc48b446e4c39f
@@ -157,16 +175,24 @@ and FF. The SDC read-back first failed on the spare flops' clock pins,
 which check_setup lists as unclocked, and now counts the planned spares'
 pins apart. ``make handoff-bad-inputs`` ran on both revisions' views, and
 each of its eight bad inputs failed its check. ``make bad-inputs`` ran on
-the base's routed netlist with the clean clone's SS parasitics, and every
-own check failed on its bad input. The macro activity check's bad input
-failed for want of the sign-off's activity files in that folder, not on
-its planted fault. ``make bad-inputs`` was not run on the final revision.
+both levels in the release clone of 688cd43, each on its routed netlist
+and DEF with the SS parasitics and activity of its release run. Every own
+check failed on its bad input on both levels, the macro activity check
+with 16 misses of the gate rules over 16 macros. On the final revision
+the idle power check first failed for the wrong reason, because its two
+canned reports judge the base's layout and the target named the final's.
+The target now names the base's layout for it, as it did for the block
+power check, and the check then failed on its planted fault (30.4% of
+full load against 15%). This change of the target came after release 1.2.
+On the final revision the four-state bad input's first error is an
+assertion of the outstanding counter, which the unreset FIFO count
+reaches, and the unknown control outputs follow.
 
 7. Open Points
 ==============
 
-The release bars were not run (Section 3). The scanner's same-cycle cancel
-has no test, and five mutants survive that only a monitor inside the
-design could kill (r16). The figures that rest on the SRAMs' typical view
+The release bars passed on both levels (Section 3). The scanner's
+same-cycle cancel has no test in release 1.2, and five mutants survive
+that only a monitor inside the design could kill (r16). The figures that rest on the SRAMs' typical view
 are estimates.
 
