@@ -406,7 +406,8 @@ the following table.
        inserts them after global placement, held and dont_touch, and the
        ``spare-census`` check holds each routed layout to the plan. The
        own checks count the spares apart.
-     - r17, ``spare-census`` in ``make signoff``
+     - r17 (whole sign-off and release bars of release 1.2),
+       ``spare-census`` in ``make signoff``
    * - J2
      - Four mutants that keep a unit gate open, where the Specification
        says it is closed, or shut it where its unit has no need of the
