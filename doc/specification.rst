@@ -652,9 +652,9 @@ whose answers are lost, and checks that every lookup gets exactly one response
 with its own result and that the copies and late answers count as stale. The
 faults and their sequences are listed in the following table.
 
-============  ==============================  ============================================  =================================
+============  ==============================  ============================================  =====================================
 Fault         Rule (section)                  Failure found without it                      Sequence
-============  ==============================  ============================================  =================================
+============  ==============================  ============================================  =====================================
 messages 1    generation check (7.2)          a copy of an answer completes a later lookup  ``messages_generation_check``
 messages 2    stale while under reissue       an answer completes a lookup whose reissue    ``messages_reissue_in_work``
               (7.2)                           is under way
@@ -665,8 +665,8 @@ messages 4    result age below                the same, with an answer older tha
 messages 5    reuse age of a staged           a copy of an answer matches its context       ``messages_reuse_age``
               context (6)                     after 64 quick reuses, when the bank has one
                                               free context
-messages 6    entries cancelled at            a reissue entry of a completed lookup acts    ``messages_cancel_at_completion``
-              completion (8.2)                on a later lookup of the same context
+messages 6    entries cancelled at            a reissue entry of a completed lookup acts    ``messages_cancel_at_completion``,
+              completion (8.2)                on a later lookup of the same context         ``messages_cancel_at_timeout_push``
 messages 7    quarantine (7.3)                a late answer of a reissued lookup matches    ``messages_quarantine_wait``
                                               a later lookup of its context
 bank cycle 1  staged context not              a copy of an answer completes a lookup        ``bank_cycle_staged_slot``
@@ -681,7 +681,7 @@ bank cycle 4  scanner claims after 15         a bank that always holds a ready c
 bank cycle 5  decision on the state at the    a second copy read in the cycle of the        ``bank_cycle_decision_state``
               start of its cycle (8.1)        first one's decision completes the lookup
                                               again
-============  ==============================  ============================================  =================================
+============  ==============================  ============================================  =====================================
 
 A sequence cannot place an event inside the block in a chosen cycle, such as
 a scanner read, so the timing at the ports stands in for it. In
@@ -690,6 +690,16 @@ copy of the failed answer arrives 1 to 12 cycles after it, which covers both
 sides of the reissue unit's read. In ``messages_reissue_in_work`` and
 ``messages_cancel_at_completion`` the reissue unit is held by a reissue that
 waits for room in a coprocessor's full issue queue.
+
+In ``messages_cancel_at_timeout_push`` the scanner's timeout push must fall
+in the completion cycle of its own lookup. One scanner pass times out 28
+lookups that lost their first answer, placed eight contexts apart in bank 0,
+and reissues them. Each reissue is answered close to a pass later, one cycle
+earlier for each lookup further on in scan order, so that the next pass
+reads the lookups from about 16 cycles before to about 15 cycles after their
+completions. The reissue unit is held by then. An entry left live by the push
+in the completion cycle would take the room of one of eight CRC failures
+that follow, so CRC_DROP_COUNT must not move.
 
 13. Scan
 ========

@@ -2503,6 +2503,189 @@ module olt_tb;
       wait_response(queued[i], 600);
   endtask
 
+  // Timeout pushes in the completion cycle of their lookup. The swept
+  // lookups lose their first answer, one scanner pass times them all out,
+  // and each reissue is answered close to a pass later, one cycle earlier
+  // for each lookup further on in scan order. The next pass therefore reads
+  // the first ones before their completion and the last ones after it. Z's
+  // reissue holds the reissue unit by then, so a push left live in the
+  // completion cycle takes the room of one of eight CRC failures.
+  localparam int SWEPT_LOOKUPS = 28;
+  localparam int SWEPT_SPACING = 8;
+  localparam int SWEPT_OFFSET  = 5;
+  localparam int SWEPT_TIMEOUT = 960;
+  localparam int SCANNER_PASS  = 1024;
+  localparam int REISSUE_SLOTS = 8;
+
+  // A reissue leaves the pins 7 cycles after its timeout push, and an
+  // answer delay of d completes the lookup d + 5 cycles after the reissue,
+  // so SWEPT_ANSWER meets the next push after a pass of exactly 1,024
+  // cycles.
+  // The scanner loses a few cycles in the pass, and at group starts where
+  // result claims hold it, so the first lookup is answered 18 cycles
+  // later, which puts the completion cycle near the middle of the sweep.
+  localparam int SWEPT_ANSWER  = SCANNER_PASS - 12;
+  localparam int SWEPT_FIRST   = SWEPT_ANSWER + 18;
+
+  task automatic cancelled_timeout_push();
+    offer_t      offer;
+    offer_t      blocker;
+    offer_t      swept[$];
+    logic [9:0]  swept_ctx[$];
+    logic [9:0]  ctx;
+    logic [5:0]  gen;
+    logic [31:0] drops;
+    bit          sweeping;
+    int          last_bank;
+    int          next_index[4];
+    int          last_swept[4];
+    int          placed;
+    int          waited;
+    int          last_position;
+    int          reissued;
+    longint      first_issue;
+    longint      last_allocation;
+    longint      start;
+    longint      offset;
+    longint      earliest;
+    longint      latest;
+
+    sequence_start("messages_cancel_at_timeout_push (olt_messages FAULT 6)");
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+
+    // Placement, one lookup at a time. From a core reset the allocator
+    // takes the banks in turn and each bank's indices in rising order, so
+    // the next context is known unless a claim holds its bank. A swept
+    // lookup goes to indices 5, 13, 21 and on of bank 0 while no answer is
+    // due. Its result and reissue claims fall while the scanner is 2, 4 or
+    // 7 contexts past it, and none of those is a group start, which the
+    // scanner would have to read.
+    last_bank       = 3;
+    next_index      = '{4{0}};
+    last_swept      = '{4{-SWEPT_SPACING}};
+    placed          = 0;
+    first_issue     = -1;
+    last_allocation = 0;
+    while (placed < SWEPT_LOOKUPS && next_index[0] < 240) begin
+      sweeping = (last_bank + 1) % 4 == 0 && next_index[0] % SWEPT_SPACING == SWEPT_OFFSET
+                 && next_index[0] >= last_swept[0] + SWEPT_SPACING;
+      if (sweeping) begin
+        waited = 0;
+        while (lookups.size() > swept.size() && waited < 200) begin
+          wait_cycles(1);
+          waited++;
+        end
+        offer_one(4'b1110, make_plan_word(SWEPT_FIRST - placed, 1, 0, 1'b0, 1'b0), 1'b0, offer);
+      end else begin
+        offer_one(4'b1110, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+      end
+      wait_issue(offer.tag, 100);
+      if (!issued(offer.tag))
+        return;
+      {ctx, gen} = issue_of(offer.tag);
+      if (first_issue < 0)
+        first_issue = ctx_issue_cycle[ctx];
+      last_bank = int'(ctx[9:8]);
+      next_index[ctx[9:8]] = int'(ctx[7:0]) + 1;
+      if (sweeping) begin
+        swept.push_back(offer);
+        swept_ctx.push_back(ctx);
+        last_swept[ctx[9:8]] = int'(ctx[7:0]);
+        last_allocation = ctx_issue_cycle[ctx];
+        if (ctx[9:8] == 2'd0)
+          placed++;
+        else
+          note($sformatf("swept lookup %0d landed on ctx %h, outside bank 0", placed, ctx));
+      end
+    end
+    if (placed < SWEPT_LOOKUPS)
+      fail($sformatf("only %0d of %0d swept lookups placed in bank 0", placed, SWEPT_LOOKUPS));
+
+    // Allocated once, the two contexts after each bank's last swept one
+    // are free again in the sweep rather than staged
+    while (next_index[0] <= last_swept[0] + 2 || next_index[1] <= last_swept[1] + 2
+           || next_index[2] <= last_swept[2] + 2 || next_index[3] <= last_swept[3] + 2) begin
+      offer_one(4'b1110, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+      wait_issue(offer.tag, 100);
+      if (!issued(offer.tag))
+        return;
+      {ctx, gen} = issue_of(offer.tag);
+      last_bank = int'(ctx[9:8]);
+      next_index[ctx[9:8]] = int'(ctx[7:0]) + 1;
+    end
+    waited = 0;
+    while (lookups.size() > swept.size() && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    last_position = 0;
+    foreach (swept_ctx[i])
+      if (int'(swept_ctx[i]) > last_position)
+        last_position = int'(swept_ctx[i]);
+
+    // Arming. The scanner claims position p some p - 1 cycles after the
+    // first issue, later by its stalls. TIMEOUT falls about half way from
+    // the last swept context to the end of a pass.
+    start = first_issue - 1 + longint'((last_position + SCANNER_PASS) / 2 - 40);
+    while (start < cycle || start < last_allocation + SWEPT_TIMEOUT)
+      start += SCANNER_PASS;
+    wait_cycles(int'(start - cycle));
+    reg_write(ADDRESS_TIMEOUT, SWEPT_TIMEOUT);
+    waited = 0;
+    do begin
+      wait_cycles(1);
+      waited++;
+      reissued = 0;
+      foreach (swept[i])
+        if (lookups.exists(int'(swept[i].tag)) && lookups[int'(swept[i].tag)].issues >= 2)
+          reissued++;
+    end while (reissued < swept.size() && waited < 2 * SCANNER_PASS);
+    if (reissued < swept.size())
+      fail($sformatf("%0d of %0d swept lookups reissued after their timeout", reissued, swept.size()));
+
+    // One pass, a position a cycle
+    earliest = 0;
+    latest   = 0;
+    foreach (swept_ctx[i]) begin
+      offset = ctx_issue_cycle[swept_ctx[i]] - longint'(swept_ctx[i]);
+      if (i == 0 || offset < earliest)
+        earliest = offset;
+      if (i == 0 || offset > latest)
+        latest = offset;
+    end
+    note($sformatf("%0d swept lookups reissued %0d to %0d cycles after the scanner's pass start", swept.size(),
+                   earliest, latest));
+    if (latest - earliest > 64)
+      fail($sformatf("swept reissues spread over %0d cycles beyond their positions, not one scanner pass",
+                     latest - earliest));
+
+    // Z and its queue late in the pass, so that they stay younger than
+    // SWEPT_TIMEOUT until TIMEOUT rises again
+    wait_cycles(int'(earliest + 880 - cycle));
+    offer_one(4'b0001, make_plan_word(10, 0, 1, 1'b0, 1'b0), 1'b0, blocker);
+    for (int i = 0; i < ISSUE_QUEUE_DEPTH; i++)
+      offer_one(4'b0001, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
+    wait_issue(blocker.tag, 100);
+    wait_cycles(40);
+    if (cycle > earliest + SCANNER_PASS)
+      fail("Z's reissue was not waiting before the swept pass");
+
+    // Sweep
+    foreach (swept[i])
+      wait_response(swept[i].tag, 2 * SCANNER_PASS);
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+
+    // Room behind Z
+    reg_read(ADDRESS_CRC_DROP_COUNT, drops);
+    offer_many(REISSUE_SLOTS, 4'b1110, make_plan_word(10, 0, 1, 1'b0, 1'b0), 1'b0, 200);
+    wait_cycles(40);
+    expect_count(ADDRESS_CRC_DROP_COUNT, drops, 0, "CRC failures behind the swept timeout pushes");
+
+    return_credits[0] = 1'b1;
+    wait_quiet(4000);
+    check_counters("timeout pushes at completion");
+  endtask
+
   // A's reissue after a CRC failure waits for room in coprocessor 1's full
   // queue while a good copy of A's first answer arrives
   task automatic answer_during_reissue();
@@ -2746,6 +2929,10 @@ module olt_tb;
     clean_reset();
     cancelled_entry();
 
+    return_credits[0] = 1'b0;
+    clean_reset();
+    cancelled_timeout_push();
+
     default_endpoints();
     buffer_entries[1] = 1;
     return_credits[1] = 1'b0;
@@ -2763,6 +2950,15 @@ module olt_tb;
 
     clean_reset();
     quarantine_every_context();
+  endtask
+
+  // The sequence alone, for its run on a copy of the RTL with the fault
+  task automatic test_timeout_push();
+    buffer_entries[0] = 1;
+    return_credits[0] = 1'b0;
+    start_up();
+    wait_ready();
+    cancelled_timeout_push();
   endtask
 
   // ------------------------------------------------------------------------
@@ -2910,6 +3106,7 @@ module olt_tb;
       "resets":          watchdog_us = 250.0;
       "outstanding":     watchdog_us = 150.0;
       "latency":         watchdog_us = 60.0;
+      "timeout_push":    watchdog_us = 60.0;
       "cases":           watchdog_us = 250.0;
       "review":          watchdog_us = 100.0;
       "protocol":        watchdog_us = 300.0;
@@ -2925,6 +3122,7 @@ module olt_tb;
       "resets":          test_resets();
       "outstanding":     test_outstanding();
       "latency":         test_latency();
+      "timeout_push":    test_timeout_push();
       "cases":           test_cases();
       "review":          test_review();
       "protocol":        test_protocol();
