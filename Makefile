@@ -44,6 +44,37 @@ $(BENCH_BUILD)/olt_tb: $(RTL) $(BENCH_SOURCES) $(SIM_MODELS)
 bench: $(BENCH_BUILD)/olt_tb
 	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD) $(BENCH_DESIGN)
 
+# The protocol run's timeout-push sequence alone, on the RTL and on a copy
+# whose reissue FIFO never cancels a timeout push as it is written. The
+# copy must fail that sequence's own check. Its bench is built only when
+# the edited file or the other sources change.
+PUSH_EDIT  := tests/cases/reissue_scanner_uncancelled.sed
+PUSH_BAD   := $(BENCH_BUILD)/timeout_push_bad
+PUSH_CHECK := CRC failures behind the swept timeout pushes
+PUSH_RUN    = timeout 120 $(1)/olt_tb +test=timeout_push +seed=1 > $(1)/timeout_push.log 2>&1
+
+.PHONY: bench-timeout-push bench-timeout-push-mutant
+
+bench-timeout-push: $(BENCH_BUILD)/olt_tb
+	$(call PUSH_RUN,$(BENCH_BUILD)); status=$$?; \
+	  grep -E "^(SEQUENCE|BENCH)" $(BENCH_BUILD)/timeout_push.log; \
+	  test $$status -eq 0 && grep -qx "BENCH PASS" $(BENCH_BUILD)/timeout_push.log
+
+bench-timeout-push-mutant:
+	mkdir -p $(PUSH_BAD)/rtl
+	cp -p $(filter-out rtl/olt_reissue.sv,$(RTL)) $(PUSH_BAD)/rtl/
+	sed -f $(PUSH_EDIT) rtl/olt_reissue.sv > $(PUSH_BAD)/olt_reissue.sv
+	@if cmp -s rtl/olt_reissue.sv $(PUSH_BAD)/olt_reissue.sv; then echo "FAIL  $(PUSH_EDIT) changed nothing"; exit 1; fi
+	cmp -s $(PUSH_BAD)/olt_reissue.sv $(PUSH_BAD)/rtl/olt_reissue.sv || mv $(PUSH_BAD)/olt_reissue.sv $(PUSH_BAD)/rtl/
+	$(MAKE) --no-print-directory $(PUSH_BAD)/olt_tb BENCH_BUILD=$(PUSH_BAD) RTL='$(addprefix $(PUSH_BAD)/,$(RTL))'
+	@if $(call PUSH_RUN,$(PUSH_BAD)) && grep -qx "BENCH PASS" $(PUSH_BAD)/timeout_push.log; then \
+	  echo "MISS  timeout_push passed on $(PUSH_EDIT)"; exit 1; \
+	elif ! grep -q "^BENCH FAIL .*$(PUSH_CHECK)" $(PUSH_BAD)/timeout_push.log; then \
+	  echo "MISS  timeout_push failed on $(PUSH_EDIT) without '$(PUSH_CHECK)', see $(PUSH_BAD)/timeout_push.log"; exit 1; \
+	else \
+	  echo "ok    timeout_push on $(PUSH_EDIT): $$(grep -m1 "^BENCH FAIL .*$(PUSH_CHECK)" $(PUSH_BAD)/timeout_push.log)"; \
+	fi
+
 # --------------------------------------------------------------------------
 # Reference model and cases
 # --------------------------------------------------------------------------
