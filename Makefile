@@ -45,7 +45,7 @@ bench: $(BENCH_BUILD)/olt_tb
 	$(PYTHON) scripts/run_bench.py $(BENCH_BUILD)/olt_tb $(BENCH_BUILD) $(BENCH_DESIGN)
 
 # The protocol run's timeout-push sequence alone, on the RTL and on a copy
-# whose reissue FIFO never cancels a timeout push as it is written. The
+# whose reissue FIFO never cancels a timeout push written into entry 0. The
 # copy must fail that sequence's own check. Its bench is built only when
 # the edited file or the other sources change.
 PUSH_EDIT  := tests/cases/reissue_scanner_uncancelled.sed

@@ -691,15 +691,18 @@ sides of the reissue unit's read. In ``messages_reissue_in_work`` and
 ``messages_cancel_at_completion`` the reissue unit is held by a reissue that
 waits for room in a coprocessor's full issue queue.
 
-In ``messages_cancel_at_timeout_push`` the scanner's timeout push must fall
-in the completion cycle of its own lookup. One scanner pass times out 28
-lookups that lost their first answer, placed eight contexts apart in bank 0,
-and reissues them. Each reissue is answered close to a pass later, one cycle
-earlier for each lookup further on in scan order, so that the next pass
-reads the lookups from about 16 cycles before to about 15 cycles after their
+In ``messages_cancel_at_timeout_push`` the scanner's timeout push must fall in
+the completion cycle of its own lookup. One scanner pass times out 28 lookups
+that lost their first answer, placed eight contexts apart in bank 0, and
+reissues them. Each reissue is answered close to a pass later, one cycle
+earlier for each lookup further on in scan order, so that the next pass reads
+the lookups from about 16 cycles before to about 15 cycles after their
 completions. The reissue unit is held by then. An entry left live by the push
-in the completion cycle would take the room of one of eight CRC failures
-that follow, so CRC_DROP_COUNT must not move.
+in the completion cycle would take the room of one of eight CRC failures that
+follow, so CRC_DROP_COUNT must not move. The sequence runs eight times, once
+for each FIFO entry, with zero to seven more lookups in bank 1 that time out in
+the first pass and move the write pointer of that push on by one entry each
+time.
 
 13. Scan
 ========

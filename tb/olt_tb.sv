@@ -2526,8 +2526,26 @@ module olt_tb;
   // later, which puts the completion cycle near the middle of the sweep.
   localparam int SWEPT_ANSWER  = SCANNER_PASS - 12;
   localparam int SWEPT_FIRST   = SWEPT_ANSWER + 18;
+  localparam int EXTRA_ANSWER  = 300;
 
+  // The sign-off's mutants can change the write of one FIFO entry alone,
+  // so the sweep is run once for each entry. Each run adds one more lookup
+  // in bank 1 that times out in the first pass behind the swept ones, which
+  // moves the write pointer of the push in the completion cycle on by one
+  // entry. Its reissue is answered while the scanner is in bank 2, so its
+  // result claim holds no read of the scanner.
   task automatic cancelled_timeout_push();
+    sequence_start("messages_cancel_at_timeout_push (olt_messages FAULT 6)");
+    for (int extra = 0; extra < REISSUE_SLOTS; extra++) begin
+      if (extra > 0) begin
+        return_credits[0] = 1'b0;
+        clean_reset();
+      end
+      timeout_push_sweep(extra);
+    end
+  endtask
+
+  task automatic timeout_push_sweep(input int extra_lookups);
     offer_t      offer;
     offer_t      blocker;
     offer_t      swept[$];
@@ -2540,6 +2558,8 @@ module olt_tb;
     int          next_index[4];
     int          last_swept[4];
     int          placed;
+    int          extras;
+    bit          extra;
     int          waited;
     int          last_position;
     int          reissued;
@@ -2550,7 +2570,7 @@ module olt_tb;
     longint      earliest;
     longint      latest;
 
-    sequence_start("messages_cancel_at_timeout_push (olt_messages FAULT 6)");
+    note($sformatf("timeout-push sweep with %0d timeouts in bank 1", extra_lookups));
     reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
 
     // Placement, one lookup at a time. From a core reset the allocator
@@ -2564,18 +2584,22 @@ module olt_tb;
     next_index      = '{4{0}};
     last_swept      = '{4{-SWEPT_SPACING}};
     placed          = 0;
+    extras          = 0;
     first_issue     = -1;
     last_allocation = 0;
     while (placed < SWEPT_LOOKUPS && next_index[0] < 240) begin
       sweeping = (last_bank + 1) % 4 == 0 && next_index[0] % SWEPT_SPACING == SWEPT_OFFSET
                  && next_index[0] >= last_swept[0] + SWEPT_SPACING;
+      extra = !sweeping && extras < extra_lookups && (last_bank + 1) % 4 == 1;
       if (sweeping) begin
         waited = 0;
-        while (lookups.size() > swept.size() && waited < 200) begin
+        while (lookups.size() > swept.size() + extras && waited < 200) begin
           wait_cycles(1);
           waited++;
         end
         offer_one(4'b1110, make_plan_word(SWEPT_FIRST - placed, 1, 0, 1'b0, 1'b0), 1'b0, offer);
+      end else if (extra) begin
+        offer_one(4'b1110, make_plan_word(EXTRA_ANSWER, 1, 0, 1'b0, 1'b0), 1'b0, offer);
       end else begin
         offer_one(4'b1110, make_plan_word(10, 0, 0, 1'b0, 1'b0), 1'b0, offer);
       end
@@ -2597,6 +2621,11 @@ module olt_tb;
         else
           note($sformatf("swept lookup %0d landed on ctx %h, outside bank 0", placed, ctx));
       end
+      if (extra) begin
+        extras++;
+        if (ctx[9:8] != 2'd1)
+          note($sformatf("timeout %0d of bank 1 landed on ctx %h", extras, ctx));
+      end
     end
     if (placed < SWEPT_LOOKUPS)
       fail($sformatf("only %0d of %0d swept lookups placed in bank 0", placed, SWEPT_LOOKUPS));
@@ -2614,7 +2643,7 @@ module olt_tb;
       next_index[ctx[9:8]] = int'(ctx[7:0]) + 1;
     end
     waited = 0;
-    while (lookups.size() > swept.size() && waited < 400) begin
+    while (lookups.size() > swept.size() + extras && waited < 400) begin
       wait_cycles(1);
       waited++;
     end
@@ -3106,7 +3135,7 @@ module olt_tb;
       "resets":          watchdog_us = 250.0;
       "outstanding":     watchdog_us = 150.0;
       "latency":         watchdog_us = 60.0;
-      "timeout_push":    watchdog_us = 60.0;
+      "timeout_push":    watchdog_us = 200.0;
       "cases":           watchdog_us = 250.0;
       "review":          watchdog_us = 100.0;
       "protocol":        watchdog_us = 300.0;
