@@ -435,12 +435,14 @@ the following table.
        ``checking`` always equals the banks' read-data flag, so the term is
        redundant and its mutant equivalent. Bit 5 of the S word is never
        read back to a port, so no test through the ports can see it, and
-       a check at the macro pins fails the ``design`` check as in J2. The
-       scanner's cancelled push is not tested: the case needs the push in
-       its lookup's completion cycle and 64 reuses of the context while
-       the reissue unit is held, and no sequence of the testbench gives
-       it. Both survivors stay listed.
-     - r16, ``formal-reissue``
+       a check at the macro pins fails the ``design`` check as in J2, so
+       it stays listed. After release 1.2 the protocol run gained
+       ``messages_cancel_at_timeout_push``, whose sweep puts a timeout push
+       in its lookup's completion cycle and sees a live entry as a CRC
+       drop behind a held reissue. It kills the mutant on the base. On the
+       final revision the reissues queue and the sweep misses, so the
+       mutant stays listed there.
+     - r16, r18, ``formal-reissue``
    * - J4
      - The README's first paragraph still named release 1.0.1 after
        release 1.1 had been made.

@@ -45,6 +45,7 @@ r15   whole sign-off, final    sign-off        +47.8 (s)  0.0        +12.6 (s)  
 r16   bench monitors           mutants         n/a        n/a        n/a        n/a        n/a          n/a
 r17   spares, base             sign-off        +79.7 (s)  0.0        +10.7 (s)  0          0            10,776
 r17   spares, final            sign-off        +93.4 (s)  0.0        +12.7 (s)  0          0            11,622
+r18   timeout-push sequence    mutants         n/a        n/a        n/a        n/a        n/a          n/a
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -65,5 +66,6 @@ and release bars, release 1.1; r15a is its first final layout, which
 failed the slew limit on two scan-enable pins), r16 (the bench's gate
 and S-word monitors against the mutant survivors of r15, withdrawn) and
 r17 (the spare-cell layouts, their whole sign-off and release bars,
-release 1.2) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
+release 1.2) and r18 (the bench's sequence for the scanner's push at
+completion, after release 1.2) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.
