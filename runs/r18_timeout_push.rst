@@ -105,3 +105,16 @@ outside bank 0, so the write pointer of the push in the completion cycle
 moves on by other than one entry there, and that every entry is reached
 is not shown for entries other than 0. The final revision's survivor
 stays listed with the cause above.
+
+In a trial build with an internal probe (not committed), the swept
+lookups placed 16 contexts apart over banks 0 and 1 reached the case on
+both revisions, once each, in a single run of the sweep. That version was not combined with the eight runs for the FIFO
+entries, and no sign-off run used it.
+
+The sequence shows no sign at the ports that it met the case, so a miss
+passes silently on the RTL, and only ``make bench-timeout-push-mutant``
+tells. TIMEOUT is lowered at a time estimated from the first issue, with
+about 300 cycles of margin. If it falls elsewhere, the one-pass check
+fails the run on a good design too. Only the completion half of
+``scanner_cancelled`` is reached: a timeout push in the cycle of its
+lookup's abandon is made by no sequence.
