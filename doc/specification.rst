@@ -519,10 +519,17 @@ the scan chains.
 A core reset alone clears every context, queue, buffer, credit counter,
 counter and configuration register, the table map and the time counter, and
 it returns the core side of the ring handshake to its idle state with
-``acknowledge`` high (Interface Specification, Section 5.3). It does not clear
-the SRAMs, which the init pass rewrites, and it does not touch the ring node.
-The ring node sees the core reset through its own reset synchronizer in the
-ring_clk domain, which asserts at once. While it is asserted, the node answers
+``acknowledge`` high. An ``acknowledge`` that the reset raises from low
+carries a refusal, which the ring node answers with an error (Interface
+Specification, Section 5.3). The reset does not clear the SRAMs, which the
+init pass rewrites, and it does not touch the ring node.
+
+In the ring_clk domain a second ``olt_reset_synchronizer`` sets its copy of
+the core reset as ``rst_n`` falls and clears it two ring_clk edges after
+``rst_n`` rises, so no core reset is missed. The ring node decides on that
+copy in several flops, so it reaches the node through a two-flop
+``olt_synchronizer``, and no ring_clk flop but the synchronizer's first
+samples the asynchronous assertion. While the node sees the reset, it answers
 every word addressed to it at once, with ``done`` and ``error`` set, so the
 ring never waits on a core in reset. The ports during a reset are given in
 the Interface Specification, Section 8.
@@ -560,8 +567,9 @@ Minimum ``rst_n`` low time                                   4 (4.44 ns)
 ===========================================================  ==========
 
 The core side of the ring handshake takes its reset state at the same edge.
-The ring node sees the core reset through an asynchronous assertion, so the
-length of ``rst_n`` does not depend on ring_clk.
+The ring domain's copy of the core reset is set asynchronously and held for
+two ring_clk edges after the release, so the length of ``rst_n`` does not
+depend on ring_clk.
 
 The following table derives the minimum of ``ring_rst_n``, counted in
 ring_clk cycles with both clocks running.

@@ -71,6 +71,7 @@ module olt #(
 
   logic reset;
   logic ring_reset;
+  logic core_reset_held;
   logic core_in_reset;
 
   olt_reset_synchronizer u_core_reset (
@@ -85,10 +86,21 @@ module olt #(
     .reset (ring_reset)
   );
 
+  // The ring node decides on the core reset in several flops, so the copy
+  // that asserts with rst_n passes a synchronizer before the node sees it.
   olt_reset_synchronizer u_core_in_reset (
     .clk   (ring_clk),
     .rst_n (rst_n),
-    .reset (core_in_reset)
+    .reset (core_reset_held)
+  );
+
+  olt_synchronizer #(
+    .WIDTH (1)
+  ) u_core_in_reset_sync (
+    .clk   (ring_clk),
+    .reset (ring_reset),
+    .d     (core_reset_held),
+    .q     (core_in_reset)
   );
 
   // ------------------------------------------------------------------------
@@ -261,6 +273,7 @@ module olt #(
   logic                ring_acknowledge;
   logic [31:0]         ring_read_data;
   logic                ring_error;
+  logic                ring_refused;
 
   // ------------------------------------------------------------------------
   // Unit wake-ups
@@ -666,6 +679,7 @@ module olt #(
     .ring_acknowledge   (ring_acknowledge),
     .ring_read_data     (ring_read_data),
     .ring_error         (ring_error),
+    .ring_refused       (ring_refused),
     .map_index          (map_index),
     .map_entry          (map_entry),
     .cfg_timeout        (cfg_timeout),
@@ -696,7 +710,8 @@ module olt #(
     .ring_write_data  (ring_write_data),
     .ring_acknowledge (ring_acknowledge),
     .ring_read_data   (ring_read_data),
-    .ring_error       (ring_error)
+    .ring_error       (ring_error),
+    .ring_refused     (ring_refused)
   );
 
 endmodule

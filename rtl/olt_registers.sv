@@ -17,6 +17,7 @@ module olt_registers (
   output logic        ring_acknowledge,
   output logic [31:0] ring_read_data,
   output logic        ring_error,
+  output logic        ring_refused,
   input  logic [7:0]  map_index,
   output logic [5:0]  map_entry,
   output logic [15:0] cfg_timeout,
@@ -199,13 +200,23 @@ module olt_registers (
   assign access_error = !mapped | (access_write & !writable);
   assign write_strobe = busy & access_write & !access_error;
 
+  // Read data and error change only with a rising acknowledge, so a core
+  // reset never changes them while the ring node may sample them.
   always_ff @(posedge unit_clk) begin
-    if (reset) begin
-      ring_read_data <= '0;
-      ring_error     <= 1'b0;
-    end else if (busy) begin
+    if (busy) begin
       ring_read_data <= access_error ? '0 : read_value;
       ring_error     <= access_error;
+    end
+  end
+
+  // An acknowledge that the reset raises answers no access. The node then
+  // answers its word with an error, and the request is never served.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      if (!ring_acknowledge)
+        ring_refused <= 1'b1;
+    end else if (busy) begin
+      ring_refused <= 1'b0;
     end
   end
 

@@ -17,7 +17,8 @@ module olt_ring_node (
   output logic [31:0] ring_write_data,
   input  logic        ring_acknowledge,
   input  logic [31:0] ring_read_data,
-  input  logic        ring_error
+  input  logic        ring_error,
+  input  logic        ring_refused
 );
 
   logic valid_register;
@@ -98,8 +99,11 @@ module olt_ring_node (
   end
 
   // Handshake
-  assign abort      = ((state == WAIT_LOW) | (state == REQUEST)) & core_in_reset;
-  assign complete   = (state == REQUEST) & acknowledge_seen & !core_in_reset;
+  // A raised request is never withdrawn. The core may have served it after
+  // a short reset that the node saw late, and a request that the reset
+  // caught is answered by the register file as refused.
+  assign abort      = (state == WAIT_LOW) & core_in_reset;
+  assign complete   = (state == REQUEST) & acknowledge_seen;
   assign answer_out = (state == ANSWER) & !input_out;
 
   always_ff @(posedge ring_clk) begin
@@ -121,7 +125,7 @@ module olt_ring_node (
           end
         end
         REQUEST: begin
-          if (abort | complete) begin
+          if (complete) begin
             state        <= ANSWER;
             ring_request <= 1'b0;
           end
@@ -143,8 +147,8 @@ module olt_ring_node (
       held[ERROR_BIT] <= 1'b1;
     end else if (complete) begin
       held[DONE_BIT]  <= 1'b1;
-      held[ERROR_BIT] <= ring_error;
-      if (!held[WRITE_BIT])
+      held[ERROR_BIT] <= ring_error | ring_refused;
+      if (!held[WRITE_BIT] & !ring_refused)
         held[31:0] <= ring_read_data;
     end
   end

@@ -60,7 +60,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-reason = "both resets are asserted asynchronously and released by a two-flop synchronizer in each domain"
+reason = "both resets are asserted asynchronously and released by a two-flop synchronizer in each domain; the ring domain's copy of the core reset passes a further two-flop synchronizer before the ring node uses it as data"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -69,8 +69,8 @@ reason = "request and acknowledge of the four-phase ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.held", "u_registers.ring_read_data", "u_registers.ring_error"]
-reason = "the held ring word (write, address, data) and the read data and error stay stable while the request or acknowledge that qualifies them is high"
+from   = ["u_ring_node.held", "u_registers.ring_read_data", "u_registers.ring_error", "u_registers.ring_refused"]
+reason = "the held ring word (write, address, data) and the read data, error and refusal stay stable while the request or acknowledge that qualifies them is high; the core reset changes the refusal only as it raises acknowledge from low, and the read data and error not at all"
 
 # --------------------------------------------------------------------------
 # Power
