@@ -319,8 +319,9 @@ Address          Name               Access  Bits     Reset          Meaning
 
 Unused bits read 0 and ignore writes. An access to an unmapped address, or a
 write to a read-only register, is answered with done = 1 and error = 1 and
-changes nothing. A read answered with an error carries data 0. Only bits
-[15:0] of the write data are used, because no writable field is wider.
+changes nothing. A read that the register file answers with an error carries
+data 0. Only bits [15:0] of the write data are used, because no writable field
+is wider.
 
 The counters are 32 bits wide and wrap. A result dropped as stale counts in
 STALE_COUNT whether or not its CRC failed, and a failed one also counts in
