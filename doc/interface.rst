@@ -74,11 +74,11 @@ high.
 
 ``req_ready`` is a register output and does not depend on ``req_valid`` in
 the same cycle. The tracker takes the payload present in the transfer cycle
-and places no other rule on the sender. It holds ``req_ready`` low while it
-cannot take a request, for example while no staged context is ready or the
-issue queue of the request's coprocessor is full. Requests are taken and
-allocated in order, so a request that waits for its coprocessor's queue also
-holds back the requests behind it.
+and places no other rule on the sender. Requests are taken and allocated in
+order, so a request that waits for a staged context or for room in its
+coprocessor's issue queue also holds back the requests behind it. Behind a
+request that waits, the request path takes at most two more, and then holds
+``req_ready`` low until the wait ends.
 
 ``rsp_valid`` and the response payload come from the response link register.
 Once ``rsp_valid`` is high they stay unchanged until the transfer.
