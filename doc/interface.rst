@@ -267,10 +267,11 @@ serves a request only while ``acknowledge`` is low. A word that the node
 answered with an error during a core reset is therefore never also performed
 afterwards, even when ``request`` was still high as the core left reset.
 
-The node can take a new word for itself as soon as its answer has left. It
-raises ``request`` for that word only after it has seen the previous
-``acknowledge`` low. A second word for this node that arrives while the node
-holds one is answered at once with done = 1 and error = 1 and has no effect.
+A word for this node that reaches ``ring_in`` in the ring_clk cycle before
+the previous answer appears on ``ring_out``, or later, is taken. One that
+arrives earlier is answered at once with done = 1 and error = 1 and has no
+effect. The node raises ``request`` for a word that it takes only after it has
+seen the previous ``acknowledge`` low.
 No register is cleared on read, so a repeated access is harmless.
 
 5.4 The Ring During Resets
