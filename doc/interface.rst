@@ -291,6 +291,9 @@ the two is free.
 During a ring reset ``ring_out_valid`` is low and ``ring_in`` is ignored. A
 word that the node held when the ring reset asserted is lost, and a write that
 it carried may or may not have taken effect.
+After a ring reset, ``ring_in`` is taken from the ring_clk cycle that begins
+with the second rising edge after ``ring_rst_n`` rises, or the third if the
+rise falls within the synchronizer's setup window. An earlier word is lost.
 
 6. Register Map
 ===============
@@ -378,8 +381,9 @@ Port                   During a core reset                           Until
 ``ring_out_valid``     words for this node answered with an error    the node sees the core reset end (Section 5.4)
 =====================  ============================================  ==================================================
 
-A ring reset alone leaves every core port working. During it ``ring_in`` is
-ignored and ``ring_out_valid`` is low.
+A ring reset alone leaves every core port working. During it
+``ring_out_valid`` is low, and ``ring_in`` is ignored until the cycle given in
+Section 5.4.
 
 9. Collisions and Their Outcomes
 ================================
