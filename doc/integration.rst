@@ -132,7 +132,7 @@ Cycles             Seen at the ports
 8 to 13            6 initial credits on each ``res{k}_credit``, one a cycle
 from 8             pulses on ``iss{k}_credit`` are counted
 256 to 4,351       arriving results are dropped, and their credits returned
-from 4,353         ``req_ready`` can be high
+4,353              ``req_ready`` rises
 =================  ======================================================
 
 The coprocessor endpoints must be reset with the block, and must send their

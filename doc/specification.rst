@@ -601,7 +601,7 @@ from 7             credit enable high inside the block, for the receive units an
 from 8             issue credits are counted, earlier credit pulses are ignored
 256 to 4,351       drain, every arriving result is dropped and counted as stale
 from 4,352         the request path may take requests, and ``req_ready``, a register
-                   output, can be high from cycle 4,353
+                   output, rises in cycle 4,353
 =================  ===================================================================
 
 Out of reset the free bitmaps are all ones, the quarantine bitmaps all zero
