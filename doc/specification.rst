@@ -439,11 +439,13 @@ never overflows the FIFO.
 8.2 Reissue Decisions
 ---------------------
 
-The reissue FIFO holds 8 entries of {ctx, generation, cause}. The result
-pipeline and the scanner may both push in one cycle, and the push of the
-result pipeline enters first. A timeout push that finds the FIFO full, after
-that push, is dropped without a count. Its context stays ALLOCATED and stale,
-and the scanner finds it again on its next pass.
+The reissue FIFO holds 8 entries of {ctx, generation, cause}. The reissue
+unit takes the head entry out of the FIFO when it claims the bank for its
+read, so 8 more entries can wait behind a reissue that waits for queue room.
+The result pipeline and the scanner may both push in one cycle, and the push
+of the result pipeline enters first. A timeout push that finds the FIFO full,
+after that push, is dropped without a count. Its context stays ALLOCATED and
+stale, and the scanner finds it again on its next pass.
 
 When a lookup completes in the result pipeline or is abandoned, every entry
 for its context is cancelled, including one pushed in the same cycle. The
