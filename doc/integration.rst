@@ -251,11 +251,13 @@ The register ring is a daisy chain on ring_clk of 48-bit words, whose fields
 and hop addressing are given in the Interface Specification, Section 5. A
 word not addressed to the block leaves on ``ring_out`` two ring_clk cycles
 after it arrives on ``ring_in``. While clk runs, the block answers a word
-addressed to it within 8 ring_clk cycles. One transaction may be on the ring
-at a time, and no register is cleared on read, so an access may be repeated.
-During a core reset the block answers its words at once with ``done`` and
-``error`` set. During a ring reset ``ring_out_valid`` is low and ``ring_in``
-is ignored.
+addressed to it within 8 ring_clk cycles. clk may stop only while no lookup is
+outstanding and no transfer or credit is in flight. A word addressed to the
+block that arrives meanwhile is answered once clk runs again. One transaction
+may be on the ring at a time, and no register is cleared on read, so an
+access may be repeated. During a core reset the block answers its words at
+once with ``done`` and ``error`` set. During a ring reset ``ring_out_valid``
+is low and ``ring_in`` is ignored.
 
 8. Scan
 =======

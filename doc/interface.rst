@@ -260,6 +260,9 @@ and raises ``acknowledge`` with the read data and error. The node synchronizes
 data for a read or the data unchanged for a write, and drops ``request``. The
 register file drops ``acknowledge`` when it sees ``request`` low. While clk
 runs the answer leaves within 8 ring_clk cycles of the word's arrival.
+clk may stop only while no lookup is outstanding and no transfer or credit is
+in flight. A word for this node that arrives meanwhile is answered once clk
+runs again.
 
 The register file also holds ``acknowledge`` high while the core is in reset,
 and after the reset until it has seen the synchronized ``request`` low. It
