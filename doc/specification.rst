@@ -469,6 +469,9 @@ otherwise                                             reissue once the target's 
                                                       written in one cycle, TIMEOUT_COUNT + 1 for a timeout
 ====================================================  ===========================================================
 
+While the reissue unit waits for one coprocessor's queue, the reissues and
+timeouts of every link wait with it.
+
 The response FIFO entry for a possible abandon is reserved before the read.
 The reissue unit reserves only while two or more entries are free, which
 leaves one for the result pipeline. While it has an entry to start and fewer
