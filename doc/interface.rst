@@ -74,11 +74,11 @@ high.
 
 ``req_ready`` is a register output and does not depend on ``req_valid`` in
 the same cycle. The tracker takes the payload present in the transfer cycle
-and places no other rule on the sender. It holds ``req_ready`` low while it
-cannot take a request, for example while no staged context is ready or the
-issue queue of the request's coprocessor is full. Requests are taken and
-allocated in order, so a request that waits for its coprocessor's queue also
-holds back the requests behind it.
+and places no other rule on the sender. Requests are taken and allocated in
+order, so a request that waits for a staged context or for room in its
+coprocessor's issue queue also holds back the requests behind it. Behind a
+request that waits, the request path takes at most two more, and then holds
+``req_ready`` low until the wait ends.
 
 ``rsp_valid`` and the response payload come from the response link register.
 Once ``rsp_valid`` is high they stay unchanged until the transfer.
@@ -260,6 +260,9 @@ and raises ``acknowledge`` with the read data and error. The node synchronizes
 data for a read or the data unchanged for a write, and drops ``request``. The
 register file drops ``acknowledge`` when it sees ``request`` low. While clk
 runs the answer leaves within 8 ring_clk cycles of the word's arrival.
+clk may stop only while no lookup is outstanding and no transfer or credit is
+in flight. A word for this node that arrives meanwhile is answered once clk
+runs again.
 
 The register file also holds ``acknowledge`` high while the core is in reset,
 and after the reset until it has seen the synchronized ``request`` low. It
@@ -267,10 +270,11 @@ serves a request only while ``acknowledge`` is low. A word that the node
 answered with an error during a core reset is therefore never also performed
 afterwards, even when ``request`` was still high as the core left reset.
 
-The node can take a new word for itself as soon as its answer has left. It
-raises ``request`` for that word only after it has seen the previous
-``acknowledge`` low. A second word for this node that arrives while the node
-holds one is answered at once with done = 1 and error = 1 and has no effect.
+A word for this node that reaches ``ring_in`` in the ring_clk cycle before
+the previous answer appears on ``ring_out``, or later, is taken. One that
+arrives earlier is answered at once with done = 1 and error = 1 and has no
+effect. The node raises ``request`` for a word that it takes only after it has
+seen the previous ``acknowledge`` low.
 No register is cleared on read, so a repeated access is harmless.
 
 5.4 The Ring During Resets
@@ -290,6 +294,9 @@ the two is free.
 During a ring reset ``ring_out_valid`` is low and ``ring_in`` is ignored. A
 word that the node held when the ring reset asserted is lost, and a write that
 it carried may or may not have taken effect.
+After a ring reset, ``ring_in`` is taken from the ring_clk cycle that begins
+with the second rising edge after ``ring_rst_n`` rises, or the third if the
+rise falls within the synchronizer's setup window. An earlier word is lost.
 
 6. Register Map
 ===============
@@ -319,8 +326,9 @@ Address          Name               Access  Bits     Reset          Meaning
 
 Unused bits read 0 and ignore writes. An access to an unmapped address, or a
 write to a read-only register, is answered with done = 1 and error = 1 and
-changes nothing. A read answered with an error carries data 0. Only bits
-[15:0] of the write data are used, because no writable field is wider.
+changes nothing. A read that the register file answers with an error carries
+data 0. Only bits [15:0] of the write data are used, because no writable field
+is wider.
 
 The counters are 32 bits wide and wrap. A result dropped as stale counts in
 STALE_COUNT whether or not its CRC failed, and a failed one also counts in
@@ -376,8 +384,9 @@ Port                   During a core reset                           Until
 ``ring_out_valid``     words for this node answered with an error    the node sees the core reset end (Section 5.4)
 =====================  ============================================  ==================================================
 
-A ring reset alone leaves every core port working. During it ``ring_in`` is
-ignored and ``ring_out_valid`` is low.
+A ring reset alone leaves every core port working. During it
+``ring_out_valid`` is low, and ``ring_in`` is ignored until the cycle given in
+Section 5.4.
 
 9. Collisions and Their Outcomes
 ================================

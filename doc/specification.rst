@@ -439,11 +439,13 @@ never overflows the FIFO.
 8.2 Reissue Decisions
 ---------------------
 
-The reissue FIFO holds 8 entries of {ctx, generation, cause}. The result
-pipeline and the scanner may both push in one cycle, and the push of the
-result pipeline enters first. A timeout push that finds the FIFO full, after
-that push, is dropped without a count. Its context stays ALLOCATED and stale,
-and the scanner finds it again on its next pass.
+The reissue FIFO holds 8 entries of {ctx, generation, cause}. The reissue
+unit takes the head entry out of the FIFO when it claims the bank for its
+read, so 8 more entries can wait behind a reissue that waits for queue room.
+The result pipeline and the scanner may both push in one cycle, and the push
+of the result pipeline enters first. A timeout push that finds the FIFO full,
+after that push, is dropped without a count. Its context stays ALLOCATED and
+stale, and the scanner finds it again on its next pass.
 
 When a lookup completes in the result pipeline or is abandoned, every entry
 for its context is cancelled, including one pushed in the same cycle. The
@@ -466,6 +468,9 @@ otherwise                                             reissue once the target's 
                                                       queue entry {key, local table, ctx, generation + 1}
                                                       written in one cycle, TIMEOUT_COUNT + 1 for a timeout
 ====================================================  ===========================================================
+
+While the reissue unit waits for one coprocessor's queue, the reissues and
+timeouts of every link wait with it.
 
 The response FIFO entry for a possible abandon is reserved before the read.
 The reissue unit reserves only while two or more entries are free, which
@@ -609,7 +614,7 @@ from 7             credit enable high inside the block, for the receive units an
 from 8             issue credits are counted, earlier credit pulses are ignored
 256 to 4,351       drain, every arriving result is dropped and counted as stale
 from 4,352         the request path may take requests, and ``req_ready``, a register
-                   output, can be high from cycle 4,353
+                   output, rises in cycle 4,353
 =================  ===================================================================
 
 Out of reset the free bitmaps are all ones, the quarantine bitmaps all zero
