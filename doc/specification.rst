@@ -215,41 +215,28 @@ Priority   Operation                            Macros          Decided
 1          init write                           S               cycles 0 to 255 of the start-up sequence
 2          result read                          C, S            claimed one cycle ahead by the result pipeline
 3          reissue read, or reissue write       A, B, C, S / S  claimed one cycle ahead by the reissue unit
-4          scanner read                         S               claimed one cycle ahead by the scanner
+4          scanner read, claimed                S               claimed one cycle ahead by the scanner after
+                                                                15 cycles without an idle slot
 5          allocation write                     A, B, C, S      in the same cycle by the allocator
 6          prefetch read                        S               in the same cycle by the bank
+7          scanner read in an idle slot         S               in the same cycle by the bank
 =========  ===================================  ==============  ===============================================
 
 The claims are registered, and the allocator sees them as bank-busy at the
 start of the cycle. The reissue unit does not claim a bank that the result
 pipeline claims for the same cycle, and it tries again a cycle later.
 
-The scanner claims the bank of the next context in its walk (Section 9). It
-never claims a bank that the result pipeline or the reissue unit claims for
-the same cycle, and it claims only while the reissue FIFO holds at most 4 of
-its 8 entries, which leaves room for the reads it has in flight. Within these
-limits, the bank that it may claim depends on whether a request waits for
-allocation in the request stage, as the following table gives. A bank stays
-open when it holds a ready staged context after the allocation of the current
-cycle and has no result or reissue claim for the next cycle.
-
-========================  ====================================================================
-Request stage             The scanner may claim
-========================  ====================================================================
-empty                     any bank
-holds a request           a bank with no staged context that is ready or waits for its prefetch, or
-                          a bank whose two staged contexts are both ready while another bank,
-                          neither this one nor the allocator's next round-robin choice, stays
-                          open
-========================  ====================================================================
-
-The rule keeps the scanner off a bank whose refill it would hold up, and off a
-bank that the allocator may need in the next cycle. Once the rule has
-deferred the scanner in 15 cycles since its last claim, the scanner claims its
-bank at the next chance regardless of the rule, still yielding to result and
-reissue claims and to a reissue FIFO of more than 4 entries. Every pass of the
-scanner therefore ends, even when all 1,024 contexts are outstanding, all are
-quarantined, or only one bank has free contexts. Section 9 bounds its length.
+The scanner asks the bank of the next context in its walk (Section 9) for a
+read, and the bank gives it the slot in the same cycle when no other operation
+takes it. The walk therefore never delays an allocation or a refill. The
+scanner asks only while the reissue FIFO holds at most 4 of its 8 entries,
+which leaves room for the reads it has in flight. After 15 cycles in which it
+asked without a read, the scanner claims its bank one cycle ahead instead, for
+the first cycle that the result pipeline and the reissue unit have not
+claimed, and that read goes ahead of the allocation and the prefetch. Every
+pass of the scanner therefore ends, even when all 1,024 contexts are
+outstanding, all are quarantined, or only one bank has free contexts. Section
+9 bounds its length.
 
 The allocator chooses, in round-robin order, among the banks that have no
 claim and hold a ready staged context. A bank with no claim and no allocation
@@ -499,14 +486,16 @@ QUARANTINE     (now - issue time) mod 2^16 >= MAX_RESULT_AGE          free the c
 The scanner stops during the start-up sequence and while no context is
 ALLOCATED or QUARANTINED. TIMEOUT acts as at most 0x7FFF (Interface
 Specification, Section 6), so a stale context is found as long as a pass
-takes fewer than 32,768 ticks. The claim rule of Section 5 lets the scanner
-wait at most 15 cycles for each read, besides the cycles in which result or
-reissue claims hold its bank or the reissue FIFO holds more than 4 entries.
-A pass over 1,024 allocated contexts therefore takes at most 16 x 1,024,
-about 16,400 cycles beyond those, half the bound above at the fastest tick and
-well inside the 16-bit wrap of the time counter. At full load the scanner
-gets about one slot in four cycles, so a pass usually takes about 4,096
-cycles.
+takes fewer than 32,768 ticks. The rule of Section 5 gives each read within
+17 cycles: 15 cycles asking for an idle slot, the cycle of the claim and the
+cycle of the claimed read, besides the cycles in which result or reissue
+claims hold its bank or the reissue FIFO holds more than 4 entries. A pass
+over 1,024 allocated contexts therefore takes at most 17 x 1,024, about
+17,400 cycles beyond those, within the bound above at the fastest tick and
+well inside the 16-bit wrap of the time counter. At the full rate of Section
+1.1 the result reads, allocations and prefetches take about three slots in
+four of each bank, so the walk gets about one read in four cycles, and a pass
+takes about 4,100 cycles.
 
 10. Resets and Start-up
 =======================
@@ -859,6 +848,7 @@ result claim        the result pipeline's registered claim of bank b
 reissue claim       the reissue unit's registered claim of bank b
 reissue read        the reissue unit in READ with a claim
 scanner claim       the scanner's registered claim of bank b
+scanner request     the scanner asking bank b for a read in an idle slot
 bank choice         a request in the stage register, and bank b the allocator's
                     round-robin choice among the banks that hold a ready staged
                     context and have no claim
@@ -878,11 +868,13 @@ A, B     bank choice, or reissue claim   allocation write: open also when  the g
 C        as A and B, or result claim     as A and B                        as A and B
 S        init write, result claim,       allocation write as A and B, and  as A and B, and a reissue write claim
          reissue claim, scanner claim,   a reissue write claim whose       that finds its queue full is rare, so the
-         bank choice, or prefetch wait   queue filled in the claim cycle   claim alone stands for the reissue
+         scanner request, bank choice,   queue filled in the claim cycle   claim alone stands for the reissue
+         or prefetch wait
 =======  ==============================  ================================  ==========================================
 
 Every other access is covered exactly. A prefetch read is a waiting slot in a
-bank with no claim and no allocation, and a claimed or allocating bank's S
+bank with no claim and no allocation, a scanner read in an idle slot is a
+request to a bank with no other access, and a claimed or allocating bank's S
 gate is open through its other terms. The gate's clock pin sits on the leaf
 level, ahead of the macro's own pin, so an enable taken from the grant or the
 chip enable would leave less time than the chip enable has. The bank choice
@@ -900,8 +892,8 @@ beside it, which the testbench runs. The gate must pass the edge that ends
 every cycle in which its macro's chip enable is high. It must not pass the
 edge that ends a cycle in which its bank is idle and ``scan_en`` is low. A
 bank is idle when it has no init write, no result, reissue or scanner claim,
-no request in the stage register and no staged slot that waits for its
-prefetch. Both assertions are off while the core reset is asserted.
+no scanner request, no request in the stage register and no staged slot that
+waits for its prefetch. Both assertions are off while the core reset is asserted.
 
 14.4 Port Registers
 -------------------

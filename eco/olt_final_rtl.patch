@@ -1,7 +1,7 @@
 diff -ruN a/rtl/olt.sv b/rtl/olt.sv
 --- a/rtl/olt.sv
 +++ b/rtl/olt.sv
-@@ -117,6 +117,7 @@
+@@ -129,6 +129,7 @@
    logic                count_stale;
    logic                count_crc_drop;
    logic [10:0]         outstanding;
@@ -9,15 +9,15 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    logic                any_quarantine;
    logic [4:0]          reuse_age;
  
-@@ -163,6 +164,7 @@
+@@ -175,6 +176,7 @@
    logic                reissue_read;
    logic                reissue_write;
    logic [31:0]         reissue_word_s;
 +  logic [63:0]         reissue_word_c;
+   logic [3:0]          scanner_request;
+   logic [3:0]          scanner_taken;
    logic [3:0]          scanner_claim;
-   logic [7:0]          scanner_index;
-   logic [3:0]          alloc_write;
-@@ -187,9 +189,11 @@
+@@ -201,9 +203,11 @@
    // Context state
    logic                result_release;
    logic [9:0]          result_release_ctx;
@@ -29,7 +29,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    logic                expire_free;
    logic [9:0]          expire_ctx;
    logic [9:0]          result_query_ctx;
-@@ -221,6 +225,17 @@
+@@ -231,6 +235,17 @@
    logic [9:0]          under_reissue_ctx;
    logic                reissue_waiting;
  
@@ -47,7 +47,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // Response output
    logic                result_push;
    logic [127:0]        result_push_result;
-@@ -245,6 +260,7 @@
+@@ -255,6 +270,7 @@
    logic                any_quarantine_next;
    logic                result_checking;
    logic [3:0]          bank_clk;
@@ -55,7 +55,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    logic                allocator_wake;
    logic [3:0]          issue_wake;
    logic                result_wake;
-@@ -337,6 +353,7 @@
+@@ -348,6 +364,7 @@
      .test_enable               (scan_en),
      .wake                      (allocator_wake),
      .bank_clk                  (bank_clk),
@@ -63,15 +63,15 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .init_active               (init_active),
      .now                       (now),
      .reuse_age                 (reuse_age),
-@@ -410,6 +427,7 @@
+@@ -417,6 +434,7 @@
        .reissue_write  (reissue_write),
        .reissue_index  (reissue_index),
        .reissue_word_s (reissue_word_s),
-+      .reissue_word_c (reissue_word_c),
-       .scanner_claim  (scanner_claim[b]),
-       .scanner_index  (scanner_index),
-       .alloc_write    (alloc_write[b]),
-@@ -515,6 +533,7 @@
++      .reissue_word_c  (reissue_word_c),
+       .scanner_claim   (scanner_claim[b]),
+       .scanner_request (scanner_request[b]),
+       .scanner_index   (scanner_index),
+@@ -524,6 +542,7 @@
      .response_status    (result_push_status),
      .release_valid      (result_release),
      .release_ctx        (result_release_ctx),
@@ -79,7 +79,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .release_quarantine (result_release_quarantine),
      .crc_push           (crc_push),
      .crc_ctx            (crc_ctx),
-@@ -622,6 +641,7 @@
+@@ -627,6 +646,7 @@
      .bank_read         (reissue_read),
      .bank_write        (reissue_write),
      .write_word_s      (reissue_word_s),
@@ -87,7 +87,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .bank_data         (reissue_data),
      .bank_word_a       (word_a),
      .bank_word_b       (word_b),
-@@ -629,6 +649,13 @@
+@@ -634,6 +654,13 @@
      .bank_word_s       (word_s),
      .query_ctx         (reissue_query_ctx),
      .query_allocated   (reissue_query_allocated),
@@ -101,7 +101,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .queue_space       (queue_space),
      .queue_claim       (reissue_queue_claim),
      .queue_write       (reissue_queue_write),
-@@ -641,6 +668,10 @@
+@@ -646,6 +673,10 @@
      .abandon_status    (abandon_push_status),
      .abandon_mark      (abandon_mark),
      .abandon_ctx       (abandon_ctx),
@@ -112,7 +112,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .under_reissue     (under_reissue),
      .under_reissue_ctx (under_reissue_ctx),
      .waiting           (reissue_waiting),
-@@ -650,6 +681,22 @@
+@@ -655,6 +686,22 @@
      .queue_wake        (reissue_queue_wake)
    );
  
@@ -135,8 +135,8 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
    // ------------------------------------------------------------------------
    // Registers and ring
    // ------------------------------------------------------------------------
-@@ -668,6 +715,12 @@
-     .ring_error         (ring_error),
+@@ -674,6 +721,12 @@
+     .ring_refused       (ring_refused),
      .map_index          (map_index),
      .map_entry          (map_entry),
 +    .replica_table      (replica_table),
@@ -148,7 +148,7 @@ diff -ruN a/rtl/olt.sv b/rtl/olt.sv
      .cfg_timeout        (cfg_timeout),
      .cfg_retry_limit    (cfg_retry_limit),
      .cfg_time_prescale  (cfg_time_prescale),
-@@ -679,7 +732,8 @@
+@@ -685,7 +738,8 @@
      .count_crc_error    (count_crc_error),
      .count_stale        (count_stale),
      .count_crc_drop     (count_crc_drop),
@@ -169,7 +169,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
    input  logic                init_active,
    input  logic [15:0]         now,
    input  logic [4:0]          reuse_age,
-@@ -123,12 +124,13 @@
+@@ -121,12 +122,13 @@
    // Each bank has its own gate, which is open while a staged slot is not
    // ready, and whenever wake announces work from another unit. The common
    // gate covers the choice, the counts and the state queries, and follows
@@ -185,7 +185,7 @@ diff -ruN a/rtl/olt_allocator.sv b/rtl/olt_allocator.sv
  
    assign common_idle = (&bank_idle) & ~(|bank_open);
  
-@@ -214,7 +216,7 @@
+@@ -210,7 +212,7 @@
    assign bank_write   = grant;
    assign write_word_a = stage_key[63:0];
    assign write_word_b = stage_key[127:64];
@@ -204,8 +204,8 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
 +  input  logic [63:0] reissue_word_c,
  
    input  logic        scanner_claim,
-   input  logic [7:0]  scanner_index,
-@@ -75,7 +76,9 @@
+   input  logic        scanner_request,
+@@ -83,7 +84,9 @@
    logic        enable_key;
    logic        enable_c;
    logic        enable_s;
@@ -215,14 +215,14 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    logic [31:0] write_data_s;
  
    assign address = ({8{select_init}}     & init_index)
-@@ -86,11 +89,16 @@
+@@ -94,11 +97,16 @@
                   | ({8{select_prefetch}} & prefetch_index);
  
    assign enable_key = select_alloc | (select_reissue & reissue_read);
 -  assign enable_c   = enable_key | select_result;
 +  assign enable_c   = enable_key | select_result | (select_reissue & reissue_write);
    assign enable_s   = select_init | select_result | (select_reissue & (reissue_read | reissue_write))
-                     | select_scanner | select_alloc | select_prefetch;
+                     | select_scanner | select_alloc | select_prefetch | select_idle_scan;
 +  assign write_c    = select_alloc | (select_reissue & reissue_write);
    assign write_s    = select_init | select_alloc | (select_reissue & reissue_write);
  
@@ -233,17 +233,17 @@ diff -ruN a/rtl/olt_bank.sv b/rtl/olt_bank.sv
    // Init writes zero
    assign write_data_s = ({32{select_alloc}} & alloc_word_s)
                        | ({32{select_reissue}} & reissue_word_s);
-@@ -111,7 +119,8 @@
+@@ -119,7 +127,8 @@
    logic clock_s;
  
    assign gate_key = alloc_choice | (reissue_claim & reissue_read);
 -  assign gate_c   = gate_key | result_claim;
 +  // C takes the reissue's write as well
 +  assign gate_c   = alloc_choice | result_claim | reissue_claim;
-   assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | alloc_choice | refill;
+   assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | scanner_request | alloc_choice | refill;
  
    olt_clock_gate u_clock_gate_a (
-@@ -188,9 +197,9 @@
+@@ -196,9 +205,9 @@
    olt_sram_256x64 u_sram_c (
      .clk        (clock_c),
      .enable     (enable_c),
@@ -339,8 +339,8 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  // ==========================================================================
  
  module olt_registers (
-@@ -19,6 +19,12 @@
-   output logic        ring_error,
+@@ -20,6 +20,12 @@
+   output logic        ring_refused,
    input  logic [7:0]  map_index,
    output logic [5:0]  map_entry,
 +  input  logic [7:0]  replica_table,
@@ -352,7 +352,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    output logic [15:0] cfg_timeout,
    output logic [3:0]  cfg_retry_limit,
    output logic [2:0]  cfg_time_prescale,
-@@ -30,7 +36,8 @@
+@@ -31,7 +37,8 @@
    input  logic        count_crc_error,
    input  logic        count_stale,
    input  logic        count_crc_drop,
@@ -362,7 +362,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  );
  
    // Register map
-@@ -41,9 +48,11 @@
+@@ -42,9 +49,11 @@
    localparam logic [9:0]  ADDRESS_MAX_RESULT_AGE = 10'h004;
    localparam logic [9:0]  ADDRESS_OUTSTANDING    = 10'h017;
    localparam logic [5:0]  COUNTER_PAGE           = 6'h01;
@@ -375,7 +375,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    localparam int          COUNTERS               = 7;
  
    logic        request_seen;
-@@ -57,7 +66,9 @@
+@@ -58,7 +67,9 @@
    logic [15:0] access_data;
  
    logic        table_map_hit;
@@ -385,7 +385,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
    logic        mapped;
    logic        writable;
    logic        access_error;
-@@ -69,6 +80,8 @@
+@@ -70,6 +81,8 @@
    logic [2:0]  time_prescale;
    logic [8:0]  max_result_age;
    logic [5:0]  table_map [256];
@@ -394,7 +394,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  
    logic [COUNTERS-1:0] count_pulse;
    logic [31:0]         counter [COUNTERS];
-@@ -153,8 +166,10 @@
+@@ -154,8 +167,10 @@
    // ------------------------------------------------------------------------
  
    // Address decode and read
@@ -407,7 +407,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
  
    always_comb begin
      read_value = '0;
-@@ -163,8 +178,13 @@
+@@ -164,8 +179,13 @@
      if (table_map_hit) begin
        read_value[5:0] = table_map[access_address[7:0]];
        writable        = 1'b1;
@@ -421,7 +421,7 @@ diff -ruN a/rtl/olt_registers.sv b/rtl/olt_registers.sv
      end else begin
        case (access_address)
          ADDRESS_ID: begin
-@@ -257,6 +277,28 @@
+@@ -268,6 +288,28 @@
  
    assign map_entry = table_map[map_index];
  

@@ -175,6 +175,8 @@ module olt #(
   logic                reissue_read;
   logic                reissue_write;
   logic [31:0]         reissue_word_s;
+  logic [3:0]          scanner_request;
+  logic [3:0]          scanner_taken;
   logic [3:0]          scanner_claim;
   logic [7:0]          scanner_index;
   logic [3:0]          alloc_write;
@@ -213,12 +215,8 @@ module olt #(
   logic                scanner_query_quarantined;
   logic [5:0]          skip_query_group;
   logic [15:0]         skip_query_free;
-  logic [3:0]          bank_ready;
   logic [3:0]          bank_refill;
   logic [3:0]          bank_choice;
-  logic [3:0]          bank_full;
-  logic [3:0]          bank_taken;
-  logic [1:0]          next_bank;
 
   // Reissue FIFO
   logic                crc_push;
@@ -394,11 +392,7 @@ module olt #(
     .scanner_query_quarantined (scanner_query_quarantined),
     .skip_query_group          (skip_query_group),
     .skip_query_free           (skip_query_free),
-    .bank_ready                (bank_ready),
     .bank_refill               (bank_refill),
-    .bank_full                 (bank_full),
-    .bank_taken                (bank_taken),
-    .next_bank                 (next_bank),
     .outstanding               (outstanding),
     .any_quarantine            (any_quarantine),
     .any_quarantine_next       (any_quarantine_next)
@@ -423,8 +417,9 @@ module olt #(
       .reissue_write  (reissue_write),
       .reissue_index  (reissue_index),
       .reissue_word_s (reissue_word_s),
-      .scanner_claim  (scanner_claim[b]),
-      .scanner_index  (scanner_index),
+      .scanner_claim   (scanner_claim[b]),
+      .scanner_request (scanner_request[b]),
+      .scanner_index   (scanner_index),
       .alloc_write    (alloc_write[b]),
       .alloc_index    (alloc_index),
       .alloc_word_a   (alloc_word_a),
@@ -443,7 +438,8 @@ module olt #(
       .result_data    (result_data[b]),
       .reissue_data   (reissue_data[b]),
       .scanner_data   (scanner_data[b]),
-      .prefetch_data  (prefetch_data[b])
+      .prefetch_data  (prefetch_data[b]),
+      .scanner_taken  (scanner_taken[b])
     );
   end
 
@@ -587,15 +583,11 @@ module olt #(
     .any_quarantine     (any_quarantine),
     .result_claim_next  (result_claim_next),
     .reissue_claim_next (reissue_claim_next),
-    .bank_ready         (bank_ready),
-    .bank_refill        (bank_refill),
-    .bank_full          (bank_full),
-    .bank_taken         (bank_taken),
-    .next_bank          (next_bank),
-    .request_waiting    (stage_valid),
     .reissue_room       (reissue_room),
+    .request            (scanner_request),
+    .taken              (scanner_taken),
     .claim              (scanner_claim),
-    .claim_index        (scanner_index),
+    .read_index         (scanner_index),
     .bank_data          (scanner_data),
     .bank_word_s        (word_s),
     .skip_group         (skip_query_group),

@@ -60,11 +60,7 @@ module olt_allocator (
   input  logic [5:0]          skip_query_group,
   output logic [15:0]         skip_query_free,
 
-  output logic [3:0]          bank_ready,
   output logic [3:0]          bank_refill,
-  output logic [3:0]          bank_full,
-  output logic [3:0]          bank_taken,
-  output logic [1:0]          next_bank,
   output logic [10:0]         outstanding,
   output logic                any_quarantine,
   output logic                any_quarantine_next
@@ -115,6 +111,8 @@ module olt_allocator (
   logic [3:0][1:0][5:0] slot_generation;
   logic [3:0]           slot_older;
   logic [1:0]           round_robin;
+  logic [3:0]           bank_ready;
+  logic [3:0]           bank_full;
 
   // ------------------------------------------------------------------------
   // Unit clock gates
@@ -186,9 +184,7 @@ module olt_allocator (
   end
 
   assign grant        = allocate ? (4'b0001 << choice) : 4'b0000;
-  assign bank_taken   = grant;
   assign stage_accept = allocate;
-  assign next_bank    = allocate ? choice + 2'd1 : round_robin;
 
   // The macro clock gates take the choice without the queue room, a
   // superset of the grant that stays ahead of it.

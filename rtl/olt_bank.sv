@@ -22,6 +22,7 @@ module olt_bank (
   input  logic [31:0] reissue_word_s,
 
   input  logic        scanner_claim,
+  input  logic        scanner_request,
   input  logic [7:0]  scanner_index,
 
   input  logic        alloc_write,
@@ -45,7 +46,8 @@ module olt_bank (
   output logic        result_data,
   output logic        reissue_data,
   output logic        scanner_data,
-  output logic        prefetch_data
+  output logic        prefetch_data,
+  output logic        scanner_taken
 );
 
   // ------------------------------------------------------------------------
@@ -58,14 +60,20 @@ module olt_bank (
   logic select_scanner;
   logic select_alloc;
   logic select_prefetch;
+  logic select_idle_scan;
 
   // Claims are exclusive by construction; the priority only backs that up.
-  assign select_init     = init_write;
-  assign select_result   = ~init_write & result_claim;
-  assign select_reissue  = ~init_write & ~result_claim & reissue_claim;
-  assign select_scanner  = ~init_write & ~result_claim & ~reissue_claim & scanner_claim;
-  assign select_alloc    = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & alloc_write;
-  assign select_prefetch = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~alloc_write & prefetch_read;
+  // The scanner's unclaimed read takes the slot only when it is idle.
+  assign select_init      = init_write;
+  assign select_result    = ~init_write & result_claim;
+  assign select_reissue   = ~init_write & ~result_claim & reissue_claim;
+  assign select_scanner   = ~init_write & ~result_claim & ~reissue_claim & scanner_claim;
+  assign select_alloc     = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & alloc_write;
+  assign select_prefetch  = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~alloc_write & prefetch_read;
+  assign select_idle_scan = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~alloc_write & ~prefetch_read
+                          & scanner_request;
+
+  assign scanner_taken = select_idle_scan;
 
   // ------------------------------------------------------------------------
   // Macro controls
@@ -81,14 +89,14 @@ module olt_bank (
   assign address = ({8{select_init}}     & init_index)
                  | ({8{select_result}}   & result_index)
                  | ({8{select_reissue}}  & reissue_index)
-                 | ({8{select_scanner}}  & scanner_index)
+                 | ({8{select_scanner | select_idle_scan}} & scanner_index)
                  | ({8{select_alloc}}    & alloc_index)
                  | ({8{select_prefetch}} & prefetch_index);
 
   assign enable_key = select_alloc | (select_reissue & reissue_read);
   assign enable_c   = enable_key | select_result;
   assign enable_s   = select_init | select_result | (select_reissue & (reissue_read | reissue_write))
-                    | select_scanner | select_alloc | select_prefetch;
+                    | select_scanner | select_alloc | select_prefetch | select_idle_scan;
   assign write_s    = select_init | select_alloc | (select_reissue & reissue_write);
 
   // Init writes zero
@@ -100,8 +108,8 @@ module olt_bank (
   // ------------------------------------------------------------------------
 
   // Enabled from registered state in the cycle of the access. The
-  // allocator's choice stands in for its late grant, and a waiting staged
-  // slot for the prefetch read.
+  // allocator's choice stands in for its late grant, a waiting staged slot
+  // for the prefetch read, and the scanner's request for its idle-slot read.
   logic gate_key;
   logic gate_c;
   logic gate_s;
@@ -112,7 +120,7 @@ module olt_bank (
 
   assign gate_key = alloc_choice | (reissue_claim & reissue_read);
   assign gate_c   = gate_key | result_claim;
-  assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | alloc_choice | refill;
+  assign gate_s   = init_write | result_claim | reissue_claim | scanner_claim | scanner_request | alloc_choice | refill;
 
   olt_clock_gate u_clock_gate_a (
     .clk         (clk),
@@ -144,10 +152,10 @@ module olt_bank (
 
   // Gate checks. A gate passes the edge that ends every cycle in which its
   // macro is enabled, and no edge that ends a cycle in which the bank is
-  // idle: no init, claim, waiting request or waiting prefetch.
+  // idle: no init, claim, waiting request, waiting prefetch or scanner read.
   logic bank_idle;
 
-  assign bank_idle = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~stage_valid & ~refill;
+  assign bank_idle = ~init_write & ~result_claim & ~reissue_claim & ~scanner_claim & ~scanner_request & ~stage_valid & ~refill;
 
   clock_a_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_key) |-> clock_a);
   clock_b_runs_when_enabled: assert property (@(negedge clk) disable iff (reset) $past(enable_key) |-> clock_b);
@@ -217,7 +225,7 @@ module olt_bank (
     end else begin
       result_data   <= select_result;
       reissue_data  <= select_reissue & reissue_read;
-      scanner_data  <= select_scanner;
+      scanner_data  <= select_scanner | select_idle_scan;
       prefetch_data <= select_prefetch;
     end
   end

@@ -26,15 +26,11 @@ module olt_timeout_scanner (
 
   input  logic [3:0]          result_claim_next,
   input  logic [3:0]          reissue_claim_next,
-  input  logic [3:0]          bank_ready,
-  input  logic [3:0]          bank_refill,
-  input  logic [3:0]          bank_full,
-  input  logic [3:0]          bank_taken,
-  input  logic [1:0]          next_bank,
-  input  logic                request_waiting,
   input  logic                reissue_room,
+  output logic [3:0]          request,
+  input  logic [3:0]          taken,
   output logic [3:0]          claim,
-  output logic [7:0]          claim_index,
+  output logic [7:0]          read_index,
 
   input  logic [3:0]          bank_data,
   input  logic [3:0][31:0]    bank_word_s,
@@ -149,7 +145,7 @@ module olt_timeout_scanner (
     ~test_enable & $past(~test_enable & ~reset) & $past(~reset & idle, 2) |-> ~scan_clk);
 
   // ------------------------------------------------------------------------
-  // Walk and bank claim
+  // Walk and bank reads
   // ------------------------------------------------------------------------
 
   logic [9:0]  position;
@@ -157,11 +153,13 @@ module olt_timeout_scanner (
   logic [5:0]  group_number;
   logic [15:0] group_free;
   logic        free_here;
-  logic [3:0]  open_bank;
-  logic        other_open;
-  logic        may_claim;
-  logic        claim_go;
   logic        skip;
+  logic        want;
+  logic        read_now;
+  logic        bank_free;
+  logic [3:0]  deferred;
+  logic        starving;
+  logic        claim_go;
 
   assign bank = position[9:8];
 
@@ -176,31 +174,18 @@ module olt_timeout_scanner (
     group_free   <= skip_free;
   end
 
-  // Banks that stay open for the allocator next cycle
-  assign open_bank = bank_ready & ~(bank_taken & ~bank_full) & ~result_claim_next & ~reissue_claim_next;
+  // The bank gives the scanner a slot that no other operation takes in the
+  // same cycle, so the walk never delays an allocation or a refill. No such
+  // read starts while a claimed read of the scanner is in flight.
+  assign want     = active & ~free_here & reissue_room & ~(|claim);
+  assign request  = want ? (4'b0001 << bank) : 4'b0000;
+  assign read_now = |taken;
 
-  always_comb begin
-    other_open = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      if (open_bank[b] & (2'(b) != bank) & (2'(b) != next_bank)) begin
-        other_open = 1'b1;
-      end
-    end
-  end
-
-  logic       bank_free;
-  logic       load_open;
-  logic [3:0] deferred;
-  logic       starving;
-
-  // While requests wait, a bank is taken only if its refill read is not
-  // held up and an allocation stays possible elsewhere. After 15 deferred
-  // cycles the scanner takes its bank anyway, so every pass ends.
-  assign bank_free = ~result_claim_next[bank] & ~reissue_claim_next[bank] & reissue_room;
-  assign load_open = ~request_waiting | (~bank_refill[bank] & ~bank_ready[bank]) | (bank_full[bank] & other_open);
+  // After 15 cycles without an idle slot the scanner claims its bank a
+  // cycle ahead, over the allocation and the prefetch, so every pass ends.
+  assign bank_free = ~result_claim_next[bank] & ~reissue_claim_next[bank];
   assign starving  = deferred == 4'd15;
-  assign may_claim = bank_free & (load_open | starving);
-  assign claim_go  = active & ~free_here & may_claim;
+  assign claim_go  = want & ~read_now & starving & bank_free;
 
   always_ff @(posedge scan_clk) begin
     if (reset) begin
@@ -209,12 +194,12 @@ module olt_timeout_scanner (
       deferred <= 4'd0;
     end else begin
       claim <= claim_go ? (4'b0001 << bank) : 4'b0000;
-      if (skip | claim_go) begin
+      if (skip | read_now | claim_go) begin
         position <= position + 10'd1;
       end
-      if (claim_go) begin
+      if (read_now | claim_go) begin
         deferred <= 4'd0;
-      end else if (active & ~free_here & bank_free) begin
+      end else if (want & ~starving) begin
         deferred <= deferred + 4'd1;
       end
     end
@@ -230,12 +215,14 @@ module olt_timeout_scanner (
   end
 
   always_ff @(posedge scan_clk) begin
-    if (|claim) begin
+    if (read_now) begin
+      read_ctx <= position;
+    end else if (|claim) begin
       read_ctx <= claim_ctx;
     end
   end
 
-  assign claim_index = claim_ctx[7:0];
+  assign read_index = (|claim) ? claim_ctx[7:0] : position[7:0];
 
   // ------------------------------------------------------------------------
   // Age of the state word

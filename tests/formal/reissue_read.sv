@@ -42,6 +42,7 @@ module reissue_read (
   input  logic [3:0]    result_claim,
   input  logic [7:0]    result_index,
   input  logic [3:0]    scanner_claim,
+  input  logic [3:0]    scanner_request,
   input  logic [7:0]    scanner_index,
   input  logic [9:0]    result_query_ctx,
   input  logic [9:0]    scanner_query_ctx,
@@ -239,11 +240,7 @@ module reissue_read (
     .scanner_query_quarantined (),
     .skip_query_group          (skip_query_group),
     .skip_query_free           (),
-    .bank_ready                (),
     .bank_refill               (bank_refill),
-    .bank_full                 (),
-    .bank_taken                (),
-    .next_bank                 (),
     .outstanding               (),
     .any_quarantine            (),
     .any_quarantine_next       ()
@@ -271,8 +268,9 @@ module reissue_read (
 `ifdef FINAL_REVISION
       .reissue_word_c (reissue_word_c),
 `endif
-      .scanner_claim  (scanner_claim[b]),
-      .scanner_index  (scanner_index),
+      .scanner_claim   (scanner_claim[b]),
+      .scanner_request (scanner_request[b]),
+      .scanner_index   (scanner_index),
       .alloc_write    (alloc_write[b]),
       .alloc_index    (alloc_index),
       .alloc_word_a   (alloc_word_a),
@@ -291,7 +289,8 @@ module reissue_read (
       .result_data    (),
       .reissue_data   (reissue_data[b]),
       .scanner_data   (),
-      .prefetch_data  (prefetch_data[b])
+      .prefetch_data  (prefetch_data[b]),
+      .scanner_taken  ()
     );
   end
 
