@@ -11,6 +11,7 @@ include tools/verify.mk
 include tools/ci.mk
 -include model/murphi/model.mk
 include tests/formal/formal.mk
+include tests/ring_split.mk
 include eco/final.mk
 
 # --------------------------------------------------------------------------
