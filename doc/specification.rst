@@ -704,6 +704,24 @@ for each FIFO entry, with zero to seven more lookups in bank 1 that time out in
 the first pass and move the write pointer of that push on by one entry each
 time.
 
+The ring node under a core reset that falls within the setup window of a
+ring_clk edge E is tested apart from the testbench by ``make
+ring-reset-split`` (``ring-reset-split-final`` for the final revision). Two
+copies of ``olt`` run the same stimulus, one taking ``rst_n`` 1 ps after E and
+the other 1 ps before it. After E a chosen set of the second copy's ring_clk
+flops takes the first copy's values, as if those flops had seen the reset an
+edge late. Every register on ring_clk is listed from the RTL at each build,
+and each one that differs between the copies, and each differing bit of a
+wider one, is taken late alone and early alone. E runs over every edge from
+the arrival of a write of TIMEOUT, or of a read of ID, to one edge past its
+answer. The reset lasts 8 clk cycles and is followed by five reads of ID and
+one of TIMEOUT. Every word must be answered exactly once, with done set,
+within 16 ring_clk cycles, twice the bound of the Interface Specification,
+Section 5.3. The reads of ID must return the block identifier without error.
+A write answered without error must have been performed, one answered with an
+error must not be performed after the reset, and TIMEOUT must read as the
+write left it.
+
 13. Scan
 ========
 
