@@ -25,7 +25,6 @@ module olt_ring_split_tb;
   localparam logic [9:0]  ADDRESS_TIMEOUT = 10'h001;
   localparam logic [31:0] WRITE_DATA      = 32'h0000_0055;
   localparam logic [31:0] TIMEOUT_RESET   = 32'h0000_0400;
-  localparam int          REGISTERS_MAX   = 256;
   localparam int          WIDTH_MAX       = 256;
 
   // Late registers take the reference's values whole, and the partial one
@@ -135,15 +134,11 @@ module olt_ring_split_tb;
   // Ring registers
   // ------------------------------------------------------------------------
 
-  string register_names [REGISTERS_MAX];
-  int    register_count;
-
-`define RING_REGISTER(index, path) register_names[index] = `"path`";
-  initial begin
+`define RING_REGISTER(index, path)
 `include "ring_registers.svh"
-    register_count = `RING_REGISTER_COUNT;
-  end
 `undef RING_REGISTER
+
+  localparam int REGISTER_COUNT = `RING_REGISTER_COUNT;
 
   // ------------------------------------------------------------------------
   // Faults
@@ -226,7 +221,8 @@ module olt_ring_split_tb;
       rst_n_reference = 1'b0;
       #0.001;
 
-      // The late registers and bits take the reference's values
+      // The late registers and bits take the reference's values. Each
+      // register is widened to WIDTH_MAX bits for the masks.
       differ   = "";
       changed  = 0;
       any_late = 1'b0;
@@ -244,10 +240,14 @@ module olt_ring_split_tb;
       end \
       if (take != 0) \
         any_late = 1'b1;
+      /* verilator lint_off WIDTHEXPAND */
+      /* verilator lint_off INITIALDLY */
 `include "ring_registers.svh"
+      /* verilator lint_on INITIALDLY */
+      /* verilator lint_on WIDTHEXPAND */
 `undef RING_REGISTER
-      if (late.len() != register_count)
-        fault($sformatf("split mask of %0d registers, the RTL has %0d", late.len(), register_count));
+      if (late.len() != REGISTER_COUNT)
+        fault($sformatf("split mask of %0d registers, the RTL has %0d", late.len(), REGISTER_COUNT));
       $display("DIFFER%s", differ == "" ? " none" : differ);
 
       #0.003;

@@ -19,8 +19,8 @@ $(RING_SPLIT)/ring_registers.svh: scripts/ring_registers.py $(RING_SPLIT_RTL) $(
 # Both copies of the block must start from the same values, so nothing is
 # randomized.
 $(RING_SPLIT)/olt_ring_split: $(RING_SPLIT)/ring_registers.svh $(RING_SPLIT_BENCH) $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
-	verilator --binary --timing -Wno-fatal --x-assign 0 --x-initial 0 --output-groups $(THREADS) \
-	  --output-split-cfuncs 1000 --build-jobs $(THREADS) -CFLAGS -O1 \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign 0 --x-initial 0 \
+	  --output-groups $(THREADS) --output-split-cfuncs 1000 --build-jobs $(THREADS) -CFLAGS -O1 \
 	  --top-module olt_ring_split_tb -I$(RING_SPLIT) --Mdir $(RING_SPLIT)/obj -o ../olt_ring_split \
 	  $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS) $(RING_SPLIT_BENCH) > $(RING_SPLIT)/build.log 2>&1 || \
 	  { tail -n 20 $(RING_SPLIT)/build.log; echo "FAIL  cannot build, see $(RING_SPLIT)/build.log"; exit 1; }
