@@ -103,15 +103,14 @@ ci-flow: place flow-gate
 
 # The base is placed first, since the final revision starts from its
 # floorplan; then the two levels' checks run side by side, which keeps CI
-# near 20 minutes. The ring reset-split tests follow in about a minute.
-# They run whatever the checks before them gave, and nothing waits on
-# them, so their misses hide no other result.
+# near 20 minutes. The ring reset-split tests and their bad inputs follow
+# in about two minutes, whatever the checks before them gave.
 .PHONY: test-base
 
 test:
 	$(MAKE) --no-print-directory cases-check ci-flow
 	$(MAKE) --no-print-directory -j2 test-base final-test; status=$$?; \
-	  $(MAKE) --no-print-directory -k ring-reset-split ring-reset-split-final && test $$status -eq 0
+	  $(MAKE) --no-print-directory -k ring-reset-split ring-reset-split-final ring-reset-split-bad && test $$status -eq 0
 
 test-base:
 	$(MAKE) --no-print-directory -j1 signoff-function equivalence early check_floorplan \

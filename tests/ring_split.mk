@@ -32,3 +32,24 @@ ring-reset-split: $(RING_SPLIT)/olt_ring_split
 ring-reset-split-final: final-sources
 	$(MAKE) --no-print-directory ring-reset-split RING_SPLIT=$(FINAL_SPLIT) RING_SPLIT_ID=4F4C5402 \
 	  RING_SPLIT_RTL='$(FINAL_SOURCES)/rtl/*.sv' RING_SPLIT_MODELS='$(FINAL_SOURCES)/tb/models/*.sv'
+
+# Bad inputs: the node without the synchronizer on the core reset, and the
+# register file without the refusal. Each must fail the split test.
+SPLIT_BAD := build/ring_split/bad
+
+.PHONY: ring-reset-split-bad
+
+ring-reset-split-bad:
+	@for edit in olt.sv:ring_core_reset_unsynchronized olt_registers.sv:ring_refusal_dropped; do \
+	  file=$${edit%%:*}; name=$${edit##*:}; folder=$(SPLIT_BAD)/$$name; \
+	  mkdir -p $$folder/rtl; \
+	  cp -p rtl/*.sv $$folder/rtl/; sed -f tests/cases/$$name.sed rtl/$$file > $$folder/rtl/$$file; \
+	  if cmp -s rtl/$$file $$folder/rtl/$$file; then echo "FAIL  $$name changed nothing"; exit 1; fi; \
+	  $(MAKE) --no-print-directory ring-reset-split RING_SPLIT=$$folder RING_SPLIT_RTL="$$folder/rtl/*.sv" \
+	    > $$folder/run.log 2>&1; \
+	  if grep -q "^RING SPLIT FAIL" $$folder/run.log; then \
+	    echo "ok    ring-reset-split on $$name: $$(grep -m1 '^RING SPLIT FAIL' $$folder/run.log)"; \
+	  else \
+	    echo "MISS  ring-reset-split on $$name did not fail, see $$folder/run.log"; exit 1; \
+	  fi; \
+	done
