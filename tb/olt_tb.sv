@@ -45,6 +45,9 @@ module olt_tb;
   localparam int          REQUEST_LATENCY_LIMIT   = 5;
   localparam int          RESULT_LATENCY_LIMIT    = 7;
   localparam real         REQUIRED_MLOOKUPS       = 893.0;
+  localparam int          WORKLOAD_DELAY_MIN      = 900;
+  localparam int          WORKLOAD_DELAY_MAX      = 1000;
+  localparam int          WORKLOAD_CYCLES         = 16000;
   localparam int          FORWARD_CYCLES          = 2;
 
   localparam int          READY_ALWAYS            = 0;
@@ -1294,47 +1297,62 @@ module olt_tb;
   // ------------------------------------------------------------------------
   // Run: workload
   // ------------------------------------------------------------------------
-  // One request offered every cycle on every table, answers after 20 to 60
-  // cycles, and one lookup in 32 answered close to its timeout so that the
-  // scanner finds outstanding contexts in every sweep.
+  // One request offered every cycle on random tables. Every endpoint grants
+  // 31 issue credits and answers 900 to 1,000 cycles after the issue, so
+  // about 950 lookups are outstanding once the block has filled.
 
   task automatic test_workload();
     longint start_count;
     longint start_responses;
+    longint outstanding;
+    longint peak_outstanding;
     real    start_ns;
     real    end_ns;
     real    rate;
     real    response_rate;
 
+    for (int k = 0; k < 4; k++)
+      buffer_entries[k] = 31;
     start_up();
+    reg_write(ADDRESS_TIMEOUT, 32'h7FFF);
+    reg_write(ADDRESS_TIME_PRESCALE, 32'd3);
     reg_write(ADDRESS_MAX_RESULT_AGE, 32'h1FF);
-    reg_write(ADDRESS_TIMEOUT, 32'h0200);
-    delay_min           = 20;
-    delay_max           = 60;
-    long_delay_permille = 31;
-    long_delay_min      = 380;
-    long_delay_max      = 460;
+
+    // An answer leaves the endpoint one cycle after it falls due
+    delay_min    = WORKLOAD_DELAY_MIN - 1;
+    delay_max    = WORKLOAD_DELAY_MAX - 1;
+    generator_on = 1'b1;
     wait_ready();
 
-    generator_on = 1'b1;
-    wait_cycles(1500);
+    // Fill
+    wait_cycles(WORKLOAD_DELAY_MAX + 500);
 
-    start_count     = accepted_total;
-    start_responses = responses_total;
-    start_ns        = $realtime;
+    // Measurement window
+    start_count      = accepted_total;
+    start_responses  = responses_total;
+    peak_outstanding = 0;
+    start_ns         = $realtime;
     print_figure("workload_start_ns", now_ns());
-    wait_cycles(20000);
+    repeat (WORKLOAD_CYCLES) begin
+      wait_cycles(1);
+      outstanding = accepted_total - responses_total;
+      if (outstanding > peak_outstanding)
+        peak_outstanding = outstanding;
+    end
     end_ns = $realtime;
     print_figure("workload_end_ns", now_ns());
     rate          = rate_per_us(accepted_total - start_count, start_ns, end_ns);
     response_rate = rate_per_us(responses_total - start_responses, start_ns, end_ns);
 
     print_figure("mlookups_per_s", longint'($floor(rate)));
-    note($sformatf("%0d requests and %0d responses in %0.1f ns, %0.2f and %0.2f per us",
+    print_figure("peak_outstanding", peak_outstanding);
+    note($sformatf("%0d requests and %0d responses in %0.1f ns, %0.2f and %0.2f per us, at most %0d outstanding",
                    accepted_total - start_count, responses_total - start_responses, end_ns - start_ns,
-                   rate, response_rate));
+                   rate, response_rate, peak_outstanding));
     if (rate < REQUIRED_MLOOKUPS)
-      fail($sformatf("workload rate %0.2f M lookups/s, below %0.0f", rate, REQUIRED_MLOOKUPS));
+      fail($sformatf("workload request rate %0.2f M/s, below %0.0f", rate, REQUIRED_MLOOKUPS));
+    if (response_rate < REQUIRED_MLOOKUPS)
+      fail($sformatf("workload response rate %0.2f M/s, below %0.0f", response_rate, REQUIRED_MLOOKUPS));
 
     generator_on = 1'b0;
     wait_quiet(6000);
