@@ -44,9 +44,34 @@ Core clock                                  900 MHz (1.111 ns)
 Lookups per cycle needed                    893 / 900 = 0.992
 ==========================================  ==============================
 
-The testbench's workload run must measure at least 893 M lookups/s. The
-issue-queue depth changes only the tolerance to coprocessor backpressure, not
-the peak rate.
+The issue-queue depth changes only the tolerance to coprocessor
+backpressure, not the peak rate.
+
+The testbench's workload run measures the rate near the full context count.
+Its settings are given in the following table.
+
+==========================  ==================================================
+Setting                     Value
+==========================  ==================================================
+Registers after start-up    TIMEOUT 0x7FFF, TIME_PRESCALE 3, MAX_RESULT_AGE
+                            0x1FF, table map at its reset values
+Requests                    one offered in every cycle from start-up, random
+                            table ID, tag held by no outstanding lookup
+``rsp_ready``               high in every cycle
+Issue credits               31 per endpoint from cycle 8, each returned in the
+                            cycle after the issue that used it
+Answers                     one per search with a good CRC, on its own link,
+                            900 to 1,000 cycles after the issue (uniform), in
+                            the order in which they fall due
+Result credits              each used two cycles after it arrives
+Fill                        1,500 cycles from the first rise of ``req_ready``
+Measurement window          16,000 cycles
+==========================  ==================================================
+
+About 950 lookups are outstanding in the window. The run counts the requests
+taken and the responses sent in the window, and each rate must be at least
+893 M/s. It reports the request rate and the peak number of lookups
+outstanding, counted at the ports as requests taken minus responses sent.
 
 1.2 RTL Freeze
 --------------
