@@ -5,9 +5,9 @@
 
 const
   -- Bank 0 is modelled exactly. Bank 1 stands for every other bank as one
-  -- abstract context OTHER, whose ready staged context is chosen freely each
-  -- cycle and whose reissue entries are dropped at their check. The banks
-  -- are alike, so the checks on bank 0 hold for each of them.
+  -- abstract context OTHER, whose ready staged context and prefetch reads are
+  -- chosen freely each cycle and whose reissue entries are dropped at their
+  -- check. The banks are alike, so the checks on bank 0 hold for each of them.
   INDICES        : 3;
   OTHER          : INDICES;
   RETRY_LIMIT    : 1;
@@ -24,7 +24,7 @@ const
   --   1 result check ignores the staged slots
   --   2 result check ignores a context under reissue
   --   3 failed results fill the reissue FIFO up to full
-  --   4 scanner without patience
+  --   4 no scanner claim after PATIENCE refusals
   --   5 result check uses the bitmaps of its read cycle
   FAULT          : 0;
 
@@ -89,8 +89,8 @@ var
   reissue_distance : Distance;
   reissue_retry    : Retry;
   scan_position    : Context;
-  scan_read        : boolean;
-  scan_read_at     : Context;
+  scan_claim       : boolean;
+  scan_claim_at    : Context;
   scan_decide      : boolean;
   scan_decide_at   : Context;
   scan_distance    : Distance;
@@ -277,7 +277,8 @@ procedure cycle(request     : boolean;
                 room        : boolean;
                 arrival     : Arrival;
                 choice      : boolean;
-                other_ready : boolean);
+                other_ready : boolean;
+                other_fetch : boolean);
 var
   busy          : array [Bank] of boolean;
   claimed       : array [Bank] of boolean;
@@ -302,9 +303,10 @@ var
   next_read     : ResultStage;
   next_check    : ResultStage;
   next_phase    : Phase;
-  next_scan     : boolean;
-  count_before  : 0..FIFO_DEPTH;
-  allow         : boolean;
+  next_claim    : boolean;
+  asking        : boolean;
+  scan_bank     : Bank;
+  scan_taken    : boolean;
   under         : boolean;
   accepted      : boolean;
   ready_now     : boolean;
@@ -325,9 +327,9 @@ begin
     assert !busy[bank_of(reissue_entry.context)] "two claims on one bank";
     busy[bank_of(reissue_entry.context)] := true;
   endif;
-  if scan_read then
-    assert !busy[bank_of(scan_read_at)] "two claims on one bank";
-    busy[bank_of(scan_read_at)] := true;
+  if scan_claim then
+    assert !busy[bank_of(scan_claim_at)] "two claims on one bank";
+    busy[bank_of(scan_claim_at)] := true;
   endif;
 
   -- allocation, round robin over unclaimed banks with a ready context
@@ -368,6 +370,18 @@ begin
         endif;
       endif;
     endfor;
+  endif;
+
+  -- scanner read in a slot that nothing else takes
+  scan_bank := bank_of(scan_position);
+  asking := !scan_claim & fifo_count <= SCAN_LIMIT;
+  scan_taken := false;
+  if asking & !busy[scan_bank] & !(allocating & alloc_bank = scan_bank) then
+    if scan_bank = 0 then
+      scan_taken := !fetch_read;
+    else
+      scan_taken := !other_fetch;
+    endif;
   endif;
 
   -- result decision on last cycle's read data
@@ -482,7 +496,6 @@ begin
     claimed[bank_of(next_read.context)] := true;
   endif;
 
-  count_before := fifo_count;
   if reissue_phase = IDLE & fifo_count > 0 then
     if !claimed[bank_of(fifo[0].context)] then
       claimed[bank_of(fifo[0].context)] := true;
@@ -495,21 +508,22 @@ begin
     endif;
   endif;
 
-  -- The scanner leaves alone a bank that the allocator may need, unless it
-  -- has been refused PATIENCE times in a row.
-  next_scan := false;
-  b := bank_of(scan_position);
-  if count_before <= SCAN_LIMIT & !claimed[b] then
-    if b = 0 then
-      allow := !ready_now | !request | (round_robin = 0 & other_ready & !claimed[1]);
-    else
-      allow := !other_ready | !request | (round_robin = 1 & ready_now & !claimed[0]);
-    endif;
-    if allow | (FAULT != 4 & refused = PATIENCE) then
-      next_scan := true;
-      refused := 0;
-    elsif refused <= PATIENCE then
+  -- After PATIENCE refusals the scanner claims its bank for the next cycle.
+  -- At the limit a result or reissue claim on that bank holds the count, and
+  -- fault 4 counts one refusal more instead of claiming.
+  next_claim := false;
+  if scan_taken then
+    refused := 0;
+  elsif asking then
+    if refused < PATIENCE then
       refused := refused + 1;
+    elsif !claimed[scan_bank] then
+      if FAULT = 4 then
+        refused := refused + 1;
+      else
+        next_claim := true;
+        refused := 0;
+      endif;
     endif;
   endif;
 
@@ -617,20 +631,25 @@ begin
     undefine reissue_entry;
   endif;
   reissue_phase := next_phase;
-  scan_decide := scan_read;
-  if scan_read then
-    scan_decide_at := scan_read_at;
+  scan_decide := scan_claim | scan_taken;
+  if scan_claim then
+    scan_decide_at := scan_claim_at;
+    scan_distance := 0;
+  elsif scan_taken then
+    scan_decide_at := scan_position;
     scan_distance := 0;
   else
     undefine scan_decide_at;
     undefine scan_distance;
   endif;
-  scan_read := next_scan;
-  if next_scan then
-    scan_read_at := scan_position;
-    scan_position := (scan_position + 1) % (INDICES + 1);
+  scan_claim := next_claim;
+  if next_claim then
+    scan_claim_at := scan_position;
   else
-    undefine scan_read_at;
+    undefine scan_claim_at;
+  endif;
+  if scan_taken | next_claim then
+    scan_position := (scan_position + 1) % (INDICES + 1);
   endif;
 
   -- state word writes at the end of the cycle
@@ -679,8 +698,8 @@ begin
   undefine reissue_distance;
   undefine reissue_retry;
   scan_position := 0;
-  scan_read := false;
-  undefine scan_read_at;
+  scan_claim := false;
+  undefine scan_claim_at;
   scan_decide := false;
   undefine scan_decide_at;
   undefine scan_distance;
@@ -720,20 +739,38 @@ begin
   return false;
 end;
 
+function fetch_matters() : boolean;
+begin
+  if scan_claim | fifo_count > SCAN_LIMIT | scan_position != OTHER then
+    return false;
+  endif;
+  if result_read.valid then
+    if result_read.context = OTHER then
+      return false;
+    endif;
+  endif;
+  if reissue_phase = READ | reissue_phase = WRITE then
+    return reissue_entry.context != OTHER;
+  endif;
+  return true;
+end;
+
 -- request: a request waits and its issue queue has room
 -- room: the issue queue of the reissue unit's context has room
 -- choice: the context that the scanner read is stale, or old enough to free
 -- other_ready: bank 1 holds a ready staged context
+-- other_fetch: bank 1 makes a prefetch read
 ruleset request : boolean; room : boolean; arrival : Arrival; choice : boolean;
-        other_ready : boolean do
+        other_ready : boolean; other_fetch : boolean do
   rule "cycle"
     arrival_matters(arrival)
     & (!choice | choice_matters())
     & (!other_ready | request)
+    & (!other_fetch | fetch_matters())
     & (room | reissue_phase = WAIT)
   ==>
   begin
-    cycle(request, room, arrival, choice, other_ready);
+    cycle(request, room, arrival, choice, other_ready, other_fetch);
   end;
 end;
 
