@@ -91,6 +91,9 @@ var
   scan_position    : Context;
   scan_claim       : boolean;
   scan_claim_at    : Context;
+  scan_judge       : boolean;
+  scan_judge_at    : Context;
+  judge_distance   : Distance;
   scan_decide      : boolean;
   scan_decide_at   : Context;
   scan_distance    : Distance;
@@ -184,6 +187,11 @@ begin
   if reissue_phase != IDLE then
     if reissue_entry.context = c then
       reissue_entry.distance := 1;
+    endif;
+  endif;
+  if scan_judge then
+    if scan_judge_at = c then
+      judge_distance := 1;
     endif;
   endif;
   if scan_decide then
@@ -447,7 +455,7 @@ begin
     next_phase := IDLE;
   endif;
 
-  -- scanner decision on last cycle's read data
+  -- scanner decision on the read data judged last cycle
   scan_push := false;
   scan_free := false;
   if scan_decide & choice then
@@ -631,16 +639,28 @@ begin
     undefine reissue_entry;
   endif;
   reissue_phase := next_phase;
-  scan_decide := scan_claim | scan_taken;
-  if scan_claim then
-    scan_decide_at := scan_claim_at;
-    scan_distance := 0;
-  elsif scan_taken then
-    scan_decide_at := scan_position;
-    scan_distance := 0;
+
+  -- The scanner judges its read data a cycle after the read and acts a cycle
+  -- later still. Acting a cycle earlier would hide a timeout push in flight
+  -- from the reissue FIFO's room.
+  scan_decide := scan_judge;
+  if scan_judge then
+    scan_decide_at := scan_judge_at;
+    scan_distance := judge_distance;
   else
     undefine scan_decide_at;
     undefine scan_distance;
+  endif;
+  scan_judge := scan_claim | scan_taken;
+  if scan_claim then
+    scan_judge_at := scan_claim_at;
+    judge_distance := 0;
+  elsif scan_taken then
+    scan_judge_at := scan_position;
+    judge_distance := 0;
+  else
+    undefine scan_judge_at;
+    undefine judge_distance;
   endif;
   scan_claim := next_claim;
   if next_claim then
@@ -700,6 +720,9 @@ begin
   scan_position := 0;
   scan_claim := false;
   undefine scan_claim_at;
+  scan_judge := false;
+  undefine scan_judge_at;
+  undefine judge_distance;
   scan_decide := false;
   undefine scan_decide_at;
   undefine scan_distance;
