@@ -104,7 +104,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_RUNS)))
 	  echo "PASS $$run: $$(grep 'rules fired in' $$log)"; \
 	done
 
-# Every fault must be found, with an error trace.
+# Every fault must be found, with an error trace. A liveness failure prints
+# its trace under the violated property instead.
 model-faults: $(foreach f,$(MESSAGE_FAULTS),$(MODEL_BUILD)/olt_messages_fault$(f).verifier) \
               $(foreach f,$(CYCLE_FAULTS),$(MODEL_BUILD)/olt_bank_cycle_fault$(f).verifier) \
               $(foreach f,$(REPLICA_FAULTS),$(MODEL_BUILD)/olt_replica_fault$(f).verifier)
@@ -115,8 +116,12 @@ model-faults: $(foreach f,$(MESSAGE_FAULTS),$(MODEL_BUILD)/olt_messages_fault$(f
 	  if $(MODEL_TIMEOUT) ./$(MODEL_BUILD)/$$run.verifier > $$log; then \
 	    echo "FAIL $$run: fault not found"; exit 1; \
 	  fi; \
-	  grep -q 'error trace' $$log || { tail -n 20 $$log; echo "FAIL $$run"; exit 1; }; \
-	  echo "PASS $$run: $$(grep -A2 'error trace for' $$log | tail -n 1 | sed 's/^[[:space:]]*//')"; \
+	  found=$$(grep -A2 'error trace for' $$log | tail -n 1); \
+	  if [ -z "$$found" ] && grep -A1 'liveness property .* violated:' $$log | grep -q '^Startstate'; then \
+	    found=$$(grep -m 1 'liveness property .* violated:' $$log); \
+	  fi; \
+	  [ -n "$$found" ] || { tail -n 20 $$log; echo "FAIL $$run"; exit 1; }; \
+	  echo "PASS $$run: $$(echo "$$found" | sed 's/^[[:space:]]*//')"; \
 	done
 
 model-full: $(MODEL_BUILD)/olt_bank_cycle_full.verifier
