@@ -678,8 +678,8 @@ bank cycle 2  stale while under reissue       the reissue unit writes a context 
 bank cycle 3  timeout push dropped when no    CRC pushes fill the room kept for the         ``bank_cycle_scanner_room``
               room (8.2)                      scanner's reads in flight, and the reissue
                                               FIFO overflows
-bank cycle 4  scanner claims after 15         a bank that always holds a ready context      ``bank_cycle_scanner_patience``
-              deferrals (5)                   defers the scanner in every cycle
+bank cycle 4  scanner claims after 15         allocations and prefetches take the slot      ``bank_cycle_scanner_patience``
+              cycles without a read (5)       that the scanner asks for in every cycle
 bank cycle 5  decision on the state at the    a second copy read in the cycle of the        ``bank_cycle_decision_state``
               start of its cycle (8.1)        first one's decision completes the lookup
                                               again
