@@ -46,9 +46,9 @@ following table.
        prefetch, a scanner claim on the only other bank with a staged context
        stops allocation in about 6% of cycles at full load.
      - High
-     - The scanner claims a bank that holds a ready staged context, while a
-       request waits, only if another ready bank besides the round-robin
-       choice stays unclaimed (refined by S1).
+     - The scanner reads only in a slot that no other operation of its
+       bank takes in that cycle, so it never takes an allocator's bank
+       (first refined by S1, now as in K1).
      - ``errors`` with the scanner busy, cycle model
    * - R3
      - Four result credits cover four of the six cycles of the credit loop,
@@ -148,13 +148,10 @@ following table.
        while it is the allocator's next choice, so lost lookups hung the
        block.
      - High
-     - While no request waits, the scanner may claim any bank that the
-       result pipeline and the reissue unit leave free. While one waits, it
-       may claim a bank with nothing staged and nothing to refill, or a bank
-       whose two staged contexts are both ready while another open bank
-       besides the round-robin choice remains. After 15 cycles deferred by
-       this rule it claims its bank regardless, so every pass ends, in about
-       16,400 cycles at most for 1,024 allocated contexts.
+     - After 15 cycles without a slot for its read, the scanner claims its
+       bank a cycle ahead, over the allocation and the prefetch, still
+       yielding to result and reissue claims, so every pass ends, in about
+       17,400 cycles at most for 1,024 allocated contexts (rule of K1).
      - ``review``, cycle model
    * - S2
      - A CRC failure that met a full reissue FIFO stalled the result
@@ -450,3 +447,48 @@ the following table.
      - The README opens with the current release, and its table gives
        every figure with its run and commit.
      - README
+
+5. Release 1.2 Findings
+=======================
+
+Release 1.2 was run with the block near its full context count, and with a
+core reset whose assertion meets a ring_clk edge within the ring node's setup
+window. Findings K1 and K2 come from those runs. Every finding is listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - With answers 900 to 1,000 cycles after each issue, about 960
+       lookups were outstanding and the block took 0.983 requests a cycle
+       (885 M/s) against the 0.992 needed. The scanner dwells about 1,000
+       cycles on one bank and claimed it in about one cycle in four, taking
+       slots that its refills needed. That bank then allocated less, and
+       the other three ran out of free contexts within a round trip.
+     - High
+     - The scanner asks its bank for a read and gets the slot only when no
+       other operation takes it in that cycle (Specification, Section 5).
+       After 15 cycles without one it claims the bank a cycle ahead, so
+       every pass still ends. The workload run holds about 950 lookups
+       outstanding and measures the rate there.
+     - ``workload``, r19
+   * - K2
+     - The ring domain's copy of the core reset asserted with ``rst_n`` and
+       entered the ring node's decisions in several flops. At an edge
+       within their setup window they could split: the write in hand left
+       the node with done 0, and ``ring_request`` stayed high, so later
+       words waited or were refused until a ring reset.
+     - High
+     - The copy passes a two-flop synchronizer before the node. The node
+       withdraws a word only before it raises the request, and the register
+       file flags an acknowledge raised by the reset as a refusal, which
+       the node answers with an error (Interface Specification, Sections
+       5.3 and 5.4).
+     - ``make ring-reset-split``, r19

@@ -266,9 +266,13 @@ runs again.
 
 The register file also holds ``acknowledge`` high while the core is in reset,
 and after the reset until it has seen the synchronized ``request`` low. It
-serves a request only while ``acknowledge`` is low. A word that the node
-answered with an error during a core reset is therefore never also performed
-afterwards, even when ``request`` was still high as the core left reset.
+serves a request only while ``acknowledge`` is low, so a request that was high
+during a core reset is never served. When the reset raises ``acknowledge``
+from low, it flags the acknowledge as a refusal, and the node answers its word
+with done = 1, error = 1 and the data unchanged. The node never withdraws a
+raised ``request``, so every raised request ends with the register file's
+acknowledge, and a word is answered without an error only when the register
+file has performed it.
 
 A word for this node that reaches ``ring_in`` in the ring_clk cycle before
 the previous answer appears on ``ring_out``, or later, is taken. One that
@@ -280,15 +284,19 @@ No register is cleared on read, so a repeated access is harmless.
 5.4 The Ring During Resets
 --------------------------
 
-While the core is in reset, the node answers a word for itself at once, on
-the forwarding timing of Section 5.2, with done = 1 and error = 1 and the data
-unchanged, and raises no request. A word that the node holds when the core
-reset asserts is answered at once in the same way, unless the node has
-already seen the acknowledge. Either way every register holds its reset value
-once the reset ends. The node sees the end of a core reset two or three
-ring_clk edges after ``rst_n`` rises, which can be before or after the core
-sees it. A word that arrives around that time is either answered with an
-error or performed once the core is out of reset, never both, and which of
+The node sees a core reset through a two-flop synchronizer, from the second
+rising ring_clk edge after ``rst_n`` falls, or the third if the fall is within
+the synchronizer's setup window. It sees the end of the reset four or five
+edges after ``rst_n`` rises, after the core does. While the node sees the
+reset, it answers a word for itself at once, on the forwarding timing of
+Section 5.2, with done = 1 and error = 1 and the data unchanged, and raises no
+request. A word that it holds without a raised ``request`` is answered in the
+same way. A word whose ``request`` is raised is answered when the register
+file acknowledges it (Section 5.3): with an error if the reset refused it, and
+as performed if the register file served it before the reset or after it. A
+write performed before the reset is lost with it, and every register holds
+its reset value once the reset ends. A word that arrives around a core reset
+is therefore answered once, either with an error or as performed, and which of
 the two is free.
 
 During a ring reset ``ring_out_valid`` is low and ``ring_in`` is ignored. A

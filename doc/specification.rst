@@ -654,8 +654,9 @@ staged contexts, in which the scanner, the result pipeline and the reissue
 unit read a state word and write it later. It has all the tables and only the
 stalls and bypasses that this specification states. Both check that each
 request gets exactly one response with its own result, that no context is lost
-or held twice, and that nothing deadlocks. The cycle model also measures the
-sustained allocation rate with results, reissues and the scanner active.
+or held twice, and that nothing deadlocks. The cycle model measures no rate.
+The sustained rate, with results and the scanner active, is measured by the
+testbench's workload run (Section 1.1).
 
 12. Protocol Model Results
 ==========================
@@ -1190,9 +1191,10 @@ charges 1.345 pJ at each clock transition, whatever the chip enable, so a
 macro whose clock runs in every cycle draws 2 x 1.345 pJ x 900 MHz = 2.42 mW,
 and the 16 macros 38.7 mW. The following table derives the macros' clock
 power with the gates, from the share of cycles in which each kind of gate
-was open in the testbench's windows (RTL simulation of ``test=workload`` and
-``test=idle``, seed 1). The figures rest on the typical-only macro view and
-are estimates.
+was open in the testbench's windows (the activity of the sign-off power
+analysis of ``test=workload`` and ``test=idle``, seed 1, on the base's
+layout of r19). The figures rest on the typical-only macro view and are
+estimates.
 
 ===============  ======  ===================  ===================  ==================
 Macro            Count   Open, workload       Open, idle           Clock power,
@@ -1200,12 +1202,12 @@ Macro            Count   Open, workload       Open, idle           Clock power,
 ===============  ======  ===================  ===================  ==================
 A, B             8       25%                  0%                   4.8 mW
 C                4       50%                  0%                   4.8 mW
-S                4       77%                  0%                   7.5 mW
-All              16      44% on average       0%                   17.1 mW, from
+S                4       81%                  0%                   7.8 mW
+All              16      45% on average       0%                   17.5 mW, from
                                                                    38.7 mW
 ===============  ======  ===================  ===================  ==================
 
-The gates thus remove about 21.6 mW at full load and all of the 38.7 mW in
+The gates thus remove about 21.2 mW at full load and all of the 38.7 mW in
 idle. In the workload window each gate was open in exactly the cycles of its
 macro's accesses, because no request waited on a full issue queue there.
 
