@@ -46,6 +46,8 @@ r16   bench monitors           mutants         n/a        n/a        n/a        
 r17   spares, base             sign-off        +79.7 (s)  0.0        +10.7 (s)  0          0            10,776
 r17   spares, final            sign-off        +93.4 (s)  0.0        +12.7 (s)  0          0            11,622
 r18   timeout-push sequence    mutants         n/a        n/a        n/a        n/a        n/a          n/a
+r19   scanner, ring, base      sign-off        +55.8 (s)  0.0        +13.1 (s)  0          0            10,759
+r19   scanner, ring, final     sign-off        +52.0 (s)  0.0        +13.4 (s)  0          0            11,765
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -66,6 +68,8 @@ and release bars, release 1.1; r15a is its first final layout, which
 failed the slew limit on two scan-enable pins), r16 (the bench's gate
 and S-word monitors against the mutant survivors of r15, withdrawn) and
 r17 (the spare-cell layouts, their whole sign-off and release bars,
-release 1.2) and r18 (the bench's sequence for the scanner's push at
-completion, after release 1.2) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
+release 1.2), r18 (the bench's sequence for the scanner's push at
+completion, after release 1.2) and r19 (the scanner's idle-slot reads and
+the ring node's synchronized core reset, with the workload run near the
+full context count, new layouts and their whole sign-off) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
 written by the sign-off command.
