@@ -255,9 +255,12 @@ addressed to it within 8 ring_clk cycles. clk may stop only while no lookup is
 outstanding and no transfer or credit is in flight. A word addressed to the
 block that arrives meanwhile is answered once clk runs again. One transaction
 may be on the ring at a time, and no register is cleared on read, so an
-access may be repeated. During a core reset the block answers its words at
-once with ``done`` and ``error`` set. During a ring reset ``ring_out_valid``
-is low and ``ring_in`` is ignored.
+access may be repeated. During a core reset, from the second or third
+ring_clk edge after ``rst_n`` falls to the fourth or fifth after it rises,
+the block answers its words at once with ``done`` and ``error`` set, and a
+word taken just before answers once, with an error or as performed
+(Interface Specification, Section 5.4). During a ring reset
+``ring_out_valid`` is low and ``ring_in`` is ignored.
 
 8. Scan
 =======
