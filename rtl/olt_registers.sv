@@ -209,15 +209,18 @@ module olt_registers (
     end
   end
 
-  // An acknowledge that the reset raises answers no access. The node then
-  // answers its word with an error, and the request is never served.
+  // Refusal
+  // An acknowledge that no access raised is a refusal, which the node
+  // answers with an error. The flag has no reset: it is set while
+  // acknowledge is low and cleared by an access outside the reset, at the
+  // edge that raises acknowledge. The reset's assertion then reaches no
+  // decision that this flop shares with another, since acknowledge rises
+  // at that edge either way.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      if (!ring_acknowledge)
-        ring_refused <= 1'b1;
-    end else if (busy) begin
+    if (busy & !reset)
       ring_refused <= 1'b0;
-    end
+    else if (!ring_acknowledge)
+      ring_refused <= 1'b1;
   end
 
   // Configuration registers

@@ -83,7 +83,7 @@ reason = "request and acknowledge of the four-phase ring handshake"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.held", "u_registers.ring_read_data", "u_registers.ring_error", "u_registers.ring_refused"]
-reason = "the held ring word (write, address, data) and the read data, error and refusal stay stable while the request or acknowledge that qualifies them is high; the core reset changes the refusal only as it raises acknowledge from low, and the read data and error not at all"
+reason = "the held ring word (write, address, data) and the read data, error and refusal stay stable while the request or acknowledge that qualifies them is high; the refusal has no reset and changes only while acknowledge is low or at the edge that raises it, and the read data and error only at that edge"
 
 # --------------------------------------------------------------------------
 # Power
