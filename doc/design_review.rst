@@ -46,9 +46,9 @@ following table.
        prefetch, a scanner claim on the only other bank with a staged context
        stops allocation in about 6% of cycles at full load.
      - High
-     - The scanner reads only in a slot that no other operation of its
-       bank takes in that cycle, so it never takes an allocator's bank
-       (first refined by S1, now as in K1).
+     - The scanner reads in a slot that no other operation of its bank
+       takes in that cycle, and claims an allocator's bank only after 15
+       cycles without one (first refined by S1, now as in K1).
      - ``errors`` with the scanner busy, cycle model
    * - R3
      - Four result credits cover four of the six cycles of the credit loop,

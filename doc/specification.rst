@@ -253,13 +253,13 @@ pipeline claims for the same cycle, and it tries again a cycle later.
 
 The scanner asks the bank of the next context in its walk (Section 9) for a
 read, and the bank gives it the slot in the same cycle when no other operation
-takes it. The walk therefore never delays an allocation or a refill. The
-scanner asks only while the reissue FIFO holds at most 4 of its 8 entries,
-which leaves room for the reads it has in flight. After 15 cycles in which it
-asked without a read, the scanner claims its bank one cycle ahead instead, for
-the first cycle that the result pipeline and the reissue unit have not
-claimed, and that read goes ahead of the allocation and the prefetch. Every
-pass of the scanner therefore ends, even when all 1,024 contexts are
+takes it. Its reads in idle slots therefore never delay an allocation or a
+refill. The scanner asks only while the reissue FIFO holds at most 4 of its 8
+entries, which leaves room for the reads it has in flight. After 15 cycles in
+which it asked without a read, the scanner claims its bank one cycle ahead
+instead, for the first cycle that the result pipeline and the reissue unit
+have not claimed, and that read goes ahead of the allocation and the prefetch.
+Every pass of the scanner therefore ends, even when all 1,024 contexts are
 outstanding, all are quarantined, or only one bank has free contexts. Section
 9 bounds its length.
 
