@@ -453,8 +453,8 @@ the following table.
 
 Release 1.2 was run with the block near its full context count, and with a
 core reset whose assertion meets a ring_clk edge within the ring node's setup
-window. Findings K1 and K2 come from those runs. Every finding is listed in
-the following table.
+window, or a clk edge within the register file's. Findings K1 to K3 come from
+those runs. Every finding is listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +492,17 @@ the following table.
        the node answers with an error (Interface Specification, Sections
        5.3 and 5.4).
      - ``make ring-reset-split``, r19
+   * - K3
+     - The register file set the refusal under the core reset only while
+       ``acknowledge`` was low, in a flop apart from ``acknowledge``. With
+       ``rst_n`` falling in the setup window of a clk edge after the
+       request rose and before the access started, ``acknowledge`` could
+       rise while the refusal stayed 0, and a read that was never
+       performed was answered without an error and with the previous
+       access's data.
+     - High
+     - The refusal has no reset. It is set while ``acknowledge`` is low and
+       cleared only by an access performed outside the reset, so the
+       reset's assertion reaches only one of the two flops at any edge
+       (Specification, Section 10.1).
+     - ``make ring-reset-split``

@@ -531,17 +531,22 @@ takes about 4,100 cycles.
 ``rst_n`` is asserted asynchronously and released through
 ``olt_reset_synchronizer`` (two flops) in the clk domain. Every other flop
 uses the synchronized reset synchronously, or has no reset if it holds only
-data. ASAP7 has no scan flop with an asynchronous reset, so the reset
+data or the ring handshake's refusal. ASAP7 has no scan flop with an asynchronous reset, so the reset
 synchronizer flops are the only flops with one, and the only flops left off
 the scan chains.
 
 A core reset alone clears every context, queue, buffer, credit counter,
-counter and configuration register, the table map and the time counter, and
-it returns the core side of the ring handshake to its idle state with
+counter and configuration register, the table map and the time counter, and it
+returns the core side of the ring handshake to its idle state with
 ``acknowledge`` high. An ``acknowledge`` that the reset raises from low
 carries a refusal, which the ring node answers with an error (Interface
-Specification, Section 5.3). The reset does not clear the SRAMs, which the
-init pass rewrites, and it does not touch the ring node.
+Specification, Section 5.3). The refusal is set while ``acknowledge`` is low
+and cleared only by an access performed outside the reset, at the edge that
+raises ``acknowledge``. The reset's assertion therefore reaches the decision
+of only one of the two flops at any edge: that of ``acknowledge`` while no
+access is performed, and that of the refusal at the edge of an access, where
+``acknowledge`` rises in either case. The reset does not clear the SRAMs,
+which the init pass rewrites, and it does not touch the ring node.
 
 In the ring_clk domain a second ``olt_reset_synchronizer`` sets its copy of
 the core reset as ``rst_n`` falls and clears it two ring_clk edges after
@@ -1635,3 +1640,4 @@ the same master, place and orientation, and the wells, diffusion, poly, V0
 and M1 with them. It may change the signal wires on M2 to M7 and the vias
 V1 to V6, but no shape of the supply grid (the M1 and M2 rails and the M5,
 M6 and M7 straps). The outline, the pins and their shapes are frozen.
+
