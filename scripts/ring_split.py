@@ -45,7 +45,7 @@ class Simulation:
         except OSError as error:
             return "ERROR", [f"cannot run: {error}"], {}, ""
         log = done.stdout + done.stderr
-        result = re.search(r"^RESULT (PASS|FAIL|SAME)\s*(.*)$", log, re.M)
+        result = re.search(r"^RESULT (PASS|FAIL|SAME)[ \t]*(.*)$", log, re.M)
         if done.returncode != 0 or not result:
             return "ERROR", [f"exit {done.returncode}, no RESULT line"], {}, log
         faults = [text.strip() for text in result.group(2).split(" | ") if text.strip()]

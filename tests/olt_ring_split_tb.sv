@@ -73,7 +73,7 @@ module olt_ring_split_tb;
     end
   end
 
-  always @(clk)
+  always @(posedge clk or negedge clk)
     last_clk_edge = $realtime;
 
   initial begin
