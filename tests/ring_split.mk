@@ -12,9 +12,13 @@ FINAL_SPLIT       := build/ring_split/final
 
 .PHONY: ring-reset-split ring-reset-split-final
 
-# The ring-clock flops of the RTL, read afresh whenever the RTL changes
+# The ring-clock flops and the core flops that the core reset reaches,
+# read afresh whenever the RTL changes
 $(RING_SPLIT)/ring_registers.svh: scripts/ring_registers.py $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
 	$(PYTHON) scripts/ring_registers.py --out $@ $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
+
+$(RING_SPLIT)/core_registers.svh: scripts/core_registers.py $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
+	$(PYTHON) scripts/core_registers.py --out $@ $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
 
 # Both copies of the block must start from the same values, so nothing is
 # randomized.
