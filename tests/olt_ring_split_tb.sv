@@ -1,6 +1,6 @@
 // ==========================================================================
 // olt_ring_split_tb.sv
-// Core reset against a ring edge, split flop by flop
+// Core reset against ring and clk edges, split flop by flop
 // ==========================================================================
 
 `timescale 1ns / 1ps
@@ -27,22 +27,39 @@ module olt_ring_split_tb;
   localparam logic [31:0] TIMEOUT_RESET   = 32'h0000_0400;
   localparam int          WIDTH_MAX       = 256;
 
+  // Core-edge cases: a write and a read, the swept read of TIMEOUT, then
+  // reads of TIMEOUT and ID after the reset
+  localparam int          CORE_START      = 500;
+  localparam int          CORE_WORDS      = 9;
+  localparam int          CORE_SWEPT      = 2;
+  localparam logic [31:0] CORE_WRITE_DATA = 32'h0000_1234;
+  localparam logic [31:0] SWEPT_DATA      = 32'hA5A5_A5A5;
+  localparam real         CORE_LIMIT      = 10000.0;
+
   // Late registers take the reference's values whole, and the partial one
-  // only in its partial_bits.
+  // only in its partial_bits. For a memory the partial bits pick words.
   logic [31:0]          block_id;
   logic                 write_case;
+  logic                 core_case;
   int                   edge_offset;
   string                late;
   int                   partial;
   logic [WIDTH_MAX-1:0] partial_bits;
   string                word_kind;
+  int                   swept;
+  int                   words;
+  int                   first_cycle;
 
   initial begin
     if (!$value$plusargs("id=%h", block_id))
       block_id = 32'h4F4C5401;
     if (!$value$plusargs("word=%s", word_kind))
       word_kind = "write";
-    write_case = (word_kind == "write");
+    write_case  = (word_kind == "write");
+    core_case   = (word_kind == "core");
+    swept       = core_case ? CORE_SWEPT : 0;
+    words       = core_case ? CORE_WORDS : WORDS;
+    first_cycle = core_case ? CORE_START : START_CYCLE;
     if (!$value$plusargs("edge=%d", edge_offset))
       edge_offset = -1;
     if (!$value$plusargs("late=%s", late))
@@ -58,10 +75,13 @@ module olt_ring_split_tb;
   // ------------------------------------------------------------------------
 
   // Ring edges fall 200 ps after a clk rise and drift by 1 ps a ring cycle,
-  // so no clk edge comes near the split edge in the length of a case.
+  // so no clk edge comes near a split ring edge, nor a ring edge near a
+  // split clk edge, in the length of a case.
   logic    clk;
   logic    ring_clk;
   realtime last_clk_edge;
+  realtime last_ring_edge;
+  int      clk_edges;
 
   initial begin
     clk = 1'b0;
@@ -75,6 +95,16 @@ module olt_ring_split_tb;
 
   always @(posedge clk or negedge clk)
     last_clk_edge = $realtime;
+
+  // Rising clk edge n is the nth since time 0
+  initial
+    clk_edges = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge ring_clk or negedge ring_clk)
+    last_ring_edge = $realtime;
 
   initial begin
     ring_clk = 1'b0;
@@ -141,6 +171,19 @@ module olt_ring_split_tb;
   localparam int REGISTER_COUNT = `RING_REGISTER_COUNT;
 
   // ------------------------------------------------------------------------
+  // Core registers
+  // ------------------------------------------------------------------------
+
+`define CORE_GATE(index, path)
+`define CORE_REGISTER(index, path, gates)
+`define CORE_MEMORY(index, path, size, gates)
+`include "core_registers.svh"
+`undef CORE_MEMORY
+`undef CORE_REGISTER
+
+  localparam int CORE_REGISTER_COUNT = `CORE_REGISTER_COUNT;
+
+  // ------------------------------------------------------------------------
   // Faults
   // ------------------------------------------------------------------------
 
@@ -186,6 +229,77 @@ module olt_ring_split_tb;
   endfunction
 
   // ------------------------------------------------------------------------
+  // Core split
+  // ------------------------------------------------------------------------
+
+  // Bits of register index that take the reference's values
+  function automatic logic [WIDTH_MAX-1:0] late_bits(input int index, input string mask, input int part,
+                                                     input logic [WIDTH_MAX-1:0] part_bits);
+    /* verilator no_inline_task */
+    if (mask.len() > index && mask[index] == "1")
+      return '1;
+    return index == part ? part_bits : '0;
+  endfunction
+
+  // The late core registers and bits take the reference's values. A memory
+  // is compared word by word, and its partial bits pick words. This runs in
+  // a block without delays, since the simulator makes a process with delays
+  // one function, and the whole list in it is slow to build and to run.
+  logic  split_core;
+  string core_differ;
+  int    core_changed;
+  bit    core_any_late;
+
+  initial
+    split_core = 1'b0;
+
+  always @(posedge split_core) begin
+    logic [WIDTH_MAX-1:0] difference;
+    logic [WIDTH_MAX-1:0] take;
+
+    core_differ   = "";
+    core_changed  = 0;
+    core_any_late = partial >= 0;
+    for (int index = 0; index < late.len(); index++)
+      if (late[index] == "1")
+        core_any_late = 1'b1;
+
+`define CORE_REGISTER(index, path, gates) \
+    if ($bits(split.path) > WIDTH_MAX) \
+      fault($sformatf("%s is wider than %0d bits", `"path`", WIDTH_MAX)); \
+    difference = WIDTH_MAX'(split.path ^ reference.path); \
+    take       = difference & late_bits(index, late, partial, partial_bits); \
+    if (difference != 0) \
+      core_differ = {core_differ, $sformatf(" %s:%0h", `"path`", difference)}; \
+    if (take != 0) begin \
+      split.path <= type(split.path)'(split.path ^ take); \
+      core_changed++; \
+    end
+`define CORE_MEMORY(index, path, size, gates) \
+    if (size > WIDTH_MAX) \
+      fault($sformatf("%s has more than %0d words", `"path`", WIDTH_MAX)); \
+    difference = '0; \
+    for (int word = 0; word < size; word++) \
+      difference[word] = split.path[word] != reference.path[word]; \
+    take = difference & late_bits(index, late, partial, partial_bits); \
+    if (difference != 0) \
+      core_differ = {core_differ, $sformatf(" %s:%0h", `"path`", difference)}; \
+    if (take != 0) begin \
+      for (int word = 0; word < size; word++) \
+        if (take[word]) \
+          split.path[word] <= reference.path[word]; \
+      core_changed++; \
+    end
+    /* verilator lint_off WIDTHEXPAND */
+    /* verilator lint_off WIDTHTRUNC */
+`include "core_registers.svh"
+    /* verilator lint_on WIDTHTRUNC */
+    /* verilator lint_on WIDTHEXPAND */
+`undef CORE_MEMORY
+`undef CORE_REGISTER
+  end
+
+  // ------------------------------------------------------------------------
   // Reset against edge E
   // ------------------------------------------------------------------------
 
@@ -209,7 +323,7 @@ module olt_ring_split_tb;
     rst_n_reference = 1'b1;
     rst_n_split     = 1'b1;
 
-    if (edge_offset >= 0) begin
+    if (edge_offset >= 0 && !core_case) begin
       // Edge E is ring cycle START_CYCLE + edge_offset
       repeat (START_CYCLE + edge_offset - 1) @(posedge ring_clk);
       #(RING_PERIOD - 0.001);
@@ -262,6 +376,47 @@ module olt_ring_split_tb;
       rst_n_reference = 1'b1;
       rst_n_split     = 1'b1;
       released        = 1'b1;
+
+    end else if (edge_offset >= 0) begin
+      // Core edge k is clk edge edge_offset. The fall comes 1 ps before it
+      // in the split run and 1 ps after it in the reference.
+      wait (clk_edges == edge_offset - 1);
+      @(negedge clk);
+      #0.555;
+      rst_n_split    = 1'b0;
+      reset_asserted = 1'b1;
+      #0.001;
+      split_edge = $realtime;
+      #0.001;
+      rst_n_reference = 1'b0;
+      if (clk_edges != edge_offset || last_clk_edge != split_edge)
+        fault($sformatf("clk edge %0d not at %.3f ns", edge_offset, split_edge));
+      #0.001;
+
+      split_core = 1'b1;
+      #0.001;
+      differ   = core_differ;
+      changed  = core_changed;
+      any_late = core_any_late;
+      if (late.len() != CORE_REGISTER_COUNT)
+        fault($sformatf("split mask of %0d core registers, the RTL has %0d", late.len(), CORE_REGISTER_COUNT));
+      $display("DIFFER%s", differ == "" ? " none" : differ);
+
+      // The ring flops must see the same rst_n in both runs
+      #0.003;
+      if (last_ring_edge > split_edge - 0.005)
+        fault($sformatf("ring_clk edge at %.3f ns, within 5 ps of clk edge %0d", last_ring_edge, edge_offset));
+      if (any_late && changed == 0 && faults.size() == 0) begin
+        $display("RESULT SAME");
+        $finish;
+      end
+
+      // Release between clk edges, after 8 cycles of the reference's reset
+      wait (clk_edges == edge_offset + RESET_CYCLES);
+      @(negedge clk);
+      rst_n_reference = 1'b1;
+      rst_n_split     = 1'b1;
+      released        = 1'b1;
     end
   end
 
@@ -269,7 +424,8 @@ module olt_ring_split_tb;
   // Ring master
   // ------------------------------------------------------------------------
 
-  // Word 0 is the swept word, then READS reads of ID and one of TIMEOUT
+  // In a ring-edge case word 0 is the swept word, then READS reads of ID and
+  // one of TIMEOUT
   int          cycle;
   int          next_word;
   logic        inflight;
@@ -282,20 +438,38 @@ module olt_ring_split_tb;
   logic        write_answered;
   logic        write_error;
 
+  // How the swept core access was performed, and its edges without a reset
+  typedef enum {SERVED_NONE, SERVED_BEFORE, SERVED_AFTER} served_t;
+
+  served_t     served;
+  int          request_edge;
+  int          acknowledge_edge;
+
   initial begin
-    ring_in_valid  = 1'b0;
-    ring_in_data   = '0;
-    cycle          = 0;
-    next_word      = 0;
-    inflight       = 1'b0;
-    answered       = 1'b0;
-    free_cycle     = 0;
-    release_cycle  = -1;
-    write_answered = 1'b0;
-    write_error    = 1'b0;
+    ring_in_valid    = 1'b0;
+    ring_in_data     = '0;
+    cycle            = 0;
+    next_word        = 0;
+    inflight         = 1'b0;
+    answered         = 1'b0;
+    free_cycle       = 0;
+    release_cycle    = -1;
+    write_answered   = 1'b0;
+    write_error      = 1'b0;
+    served           = SERVED_NONE;
+    request_edge     = -1;
+    acknowledge_edge = -1;
   end
 
   function automatic string word_name(input int index);
+    if (core_case)
+      case (index)
+        0:       return "TIMEOUT write";
+        1:       return "first ID read";
+        2:       return "swept read";
+        3:       return "TIMEOUT read";
+        default: return $sformatf("ID read %0d", index - 3);
+      endcase
     if (index == 0)
       return write_case ? "write" : "read";
     else if (index <= READS)
@@ -307,7 +481,11 @@ module olt_ring_split_tb;
   function automatic logic [47:0] make_word(input int index);
     logic [47:0] word;
     word = '0;
-    if (index == 0) begin
+    if (core_case) begin
+      word[44]    = index == 0;
+      word[41:32] = index == 1 || index > 3 ? ADDRESS_ID : ADDRESS_TIMEOUT;
+      word[31:0]  = index == 0 ? CORE_WRITE_DATA : index == CORE_SWEPT ? SWEPT_DATA : 32'd0;
+    end else if (index == 0) begin
       word[44]    = write_case;
       word[41:32] = write_case ? ADDRESS_TIMEOUT : ADDRESS_ID;
       word[31:0]  = write_case ? WRITE_DATA : 32'd0;
@@ -315,6 +493,29 @@ module olt_ring_split_tb;
       word[41:32] = index <= READS ? ADDRESS_ID : ADDRESS_TIMEOUT;
     end
     return word;
+  endfunction
+
+  // An error-free answer of the swept read carries TIMEOUT as it was at the
+  // access: the write's value before the reset, its reset value after it.
+  function automatic void check_core_answer(input string name, input logic error, input logic [31:0] data);
+    logic [31:0] expected;
+    if (word_index == CORE_SWEPT) begin
+      if (error && data != SWEPT_DATA)
+        fault($sformatf("%s: refused with data %h", name, data));
+      if (!error && served == SERVED_NONE)
+        fault($sformatf("%s: answered without error, not performed (data %h)", name, data));
+      else if (!error && data != (served == SERVED_AFTER ? TIMEOUT_RESET : CORE_WRITE_DATA))
+        fault($sformatf("%s: answered without error, data %h, performed %s the reset", name, data,
+                        served == SERVED_AFTER ? "after" : "before"));
+    end else begin
+      expected = word_index == 0 ? CORE_WRITE_DATA :
+                 word_index != 3 ? block_id :
+                 edge_offset >= 0 ? TIMEOUT_RESET : CORE_WRITE_DATA;
+      if (error)
+        fault($sformatf("%s: refused", name));
+      else if (data != expected)
+        fault($sformatf("%s: data %h, expected %h", name, data, expected));
+    end
   endfunction
 
   function automatic void check_answer(input logic [47:0] word, input int cycles);
@@ -327,17 +528,21 @@ module olt_ring_split_tb;
     error = word[42];
     data  = word[31:0];
     $display("cycle %0d: %s answered %h after %0d ring cycles", cycle, name, word, cycles);
-    if (word_index == 0 && edge_offset < 0)
+    if (word_index == swept)
+      $display("SWEPT_ANSWER %h", word);
+    if (word_index == swept && edge_offset < 0)
       $display("ANSWER_CYCLES %0d", cycles);
 
     if (!word[43])
       fault($sformatf("%s: leaves with done 0 (%h)", name, word));
     if (word[47:45] != 3'd0 || word[44] != sent_word[44] || word[41:32] != sent_word[41:32])
       fault($sformatf("%s: answer %h changes hop, write or address", name, word));
-    if (word_index == 0 && edge_offset < 0 && error)
+    if (word_index == swept && edge_offset < 0 && error)
       fault($sformatf("%s: refused without a reset", name));
 
-    if (word_index == 0 && write_case) begin
+    if (core_case) begin
+      check_core_answer(name, error, data);
+    end else if (word_index == 0 && write_case) begin
       write_answered = word[43];
       write_error    = error;
       if (data != sent_word[31:0])
@@ -381,10 +586,10 @@ module olt_ring_split_tb;
 
   function automatic logic may_send();
     if (next_word == 0)
-      return cycle == START_CYCLE;
+      return cycle == first_cycle;
     if (cycle < free_cycle + SEND_GAP)
       return 1'b0;
-    if (edge_offset < 0)
+    if (edge_offset < 0 || next_word <= swept)
       return 1'b1;
     return release_cycle >= 0 && cycle >= release_cycle + RESET_SETTLE;
   endfunction
@@ -420,7 +625,9 @@ module olt_ring_split_tb;
       end
 
       // Next word, then a quiet wait for late words
-      if (!inflight && next_word < WORDS && may_send()) begin
+      if (!inflight && next_word < words && may_send()) begin
+        if (core_case && next_word == 0 && !(split.u_timeout_scanner.run && reference.u_timeout_scanner.run))
+          fault("start-up not over when the first word is sent");
         word_index = next_word;
         sent_word  = make_word(next_word);
         sent_cycle = cycle;
@@ -430,19 +637,51 @@ module olt_ring_split_tb;
         ring_in_valid <= 1'b1;
         ring_in_data  <= sent_word;
         $display("cycle %0d: %s sent %h", cycle, word_name(word_index), sent_word);
-      end else if (next_word == 0 && cycle > START_CYCLE) begin
+      end else if (next_word == 0 && cycle > first_cycle) begin
         fault("swept word not sent");
         finish_case();
       end
-      if (!inflight && next_word == WORDS && cycle >= free_cycle + ANSWER_LIMIT)
+      if (!inflight && next_word == words && cycle >= free_cycle + ANSWER_LIMIT)
         finish_case();
     end
   end
 
   initial begin
-    #5000;
+    #1;
+    if (core_case)
+      #(CORE_LIMIT - 1.0);
+    else
+      #4999;
     fault("case did not end");
     finish_case();
+  end
+
+  // ------------------------------------------------------------------------
+  // Swept core access
+  // ------------------------------------------------------------------------
+
+  // The register file performs an access at the clk edge that ends a busy
+  // cycle, and one whose busy cycle has the reset high is refused.
+  always @(negedge clk) begin
+    if (core_case && inflight && word_index == CORE_SWEPT && split.u_registers.busy && !split.reset)
+      served = reset_asserted ? SERVED_AFTER : SERVED_BEFORE;
+  end
+
+  // Edges of the swept access in a run without a reset
+  always @(posedge split.ring_request) begin
+    if (core_case && edge_offset < 0 && inflight && word_index == CORE_SWEPT && request_edge < 0) begin
+      request_edge = clk_edges + 1;
+      $display("REQUEST_EDGE %0d", request_edge);
+    end
+  end
+
+  always @(posedge split.u_registers.ring_acknowledge) begin
+    if (core_case && request_edge >= 0 && acknowledge_edge < 0) begin
+      acknowledge_edge = clk_edges;
+      if (last_clk_edge != $realtime)
+        fault("acknowledge rises off a clk edge");
+      $display("ACKNOWLEDGE_EDGE %0d", acknowledge_edge);
+    end
   end
 
 endmodule

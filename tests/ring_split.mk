@@ -1,6 +1,6 @@
 # ==========================================================================
 # ring_split.mk
-# Core reset against a ring edge, flop by flop
+# Core reset against ring and clk edges, flop by flop
 # ==========================================================================
 
 RING_SPLIT        ?= build/ring_split/base
@@ -21,17 +21,19 @@ $(RING_SPLIT)/core_registers.svh: scripts/core_registers.py $(RING_SPLIT_RTL) $(
 	$(PYTHON) scripts/core_registers.py --out $@ $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
 
 # Both copies of the block must start from the same values, so nothing is
-# randomized.
-$(RING_SPLIT)/olt_ring_split: $(RING_SPLIT)/ring_registers.svh $(RING_SPLIT_BENCH) $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --x-assign 0 --x-initial 0 \
+# randomized. The bench writes the split copy's core flops from a block of
+# its own, which Verilator reports as a second driver of each of them.
+$(RING_SPLIT)/olt_ring_split: $(RING_SPLIT)/ring_registers.svh $(RING_SPLIT)/core_registers.svh $(RING_SPLIT_BENCH) \
+                              $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-MULTIDRIVEN --x-assign 0 --x-initial 0 \
 	  --output-groups $(THREADS) --output-split-cfuncs 1000 --build-jobs $(THREADS) -CFLAGS -O1 \
 	  --top-module olt_ring_split_tb -I$(RING_SPLIT) --Mdir $(RING_SPLIT)/obj -o ../olt_ring_split \
 	  $(RING_SPLIT_RTL) $(RING_SPLIT_MODELS) $(RING_SPLIT_BENCH) > $(RING_SPLIT)/build.log 2>&1 || \
 	  { tail -n 20 $(RING_SPLIT)/build.log; echo "FAIL  cannot build, see $(RING_SPLIT)/build.log"; exit 1; }
 
 ring-reset-split: $(RING_SPLIT)/olt_ring_split
-	$(PYTHON) scripts/ring_split.py $< --registers $(RING_SPLIT)/ring_registers.svh --id $(RING_SPLIT_ID) \
-	  --out $(RING_SPLIT) --jobs $(THREADS)
+	$(PYTHON) scripts/ring_split.py $< --registers $(RING_SPLIT)/ring_registers.svh \
+	  --core-registers $(RING_SPLIT)/core_registers.svh --id $(RING_SPLIT_ID) --out $(RING_SPLIT) --jobs $(THREADS)
 
 ring-reset-split-final: final-sources
 	$(MAKE) --no-print-directory ring-reset-split RING_SPLIT=$(FINAL_SPLIT) RING_SPLIT_ID=4F4C5402 \
