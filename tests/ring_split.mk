@@ -39,14 +39,17 @@ ring-reset-split-final: final-sources
 	$(MAKE) --no-print-directory ring-reset-split RING_SPLIT=$(FINAL_SPLIT) RING_SPLIT_ID=4F4C5402 \
 	  RING_SPLIT_RTL='$(FINAL_SOURCES)/rtl/*.sv' RING_SPLIT_MODELS='$(FINAL_SOURCES)/tb/models/*.sv'
 
-# Bad inputs: the node without the synchronizer on the core reset, and the
-# register file without the refusal. Each must fail the split test.
-SPLIT_BAD := build/ring_split/bad
+# Bad inputs: the node without the synchronizer on the core reset, the
+# register file without the refusal, and the refusal set under the reset in
+# a flop apart from acknowledge. Each must fail the split test.
+SPLIT_BAD   := build/ring_split/bad
+SPLIT_EDITS := olt.sv:ring_core_reset_unsynchronized olt_registers.sv:ring_refusal_dropped \
+               olt_registers.sv:ring_refusal_set_by_reset
 
 .PHONY: ring-reset-split-bad
 
 ring-reset-split-bad:
-	@for edit in olt.sv:ring_core_reset_unsynchronized olt_registers.sv:ring_refusal_dropped; do \
+	@for edit in $(SPLIT_EDITS); do \
 	  file=$${edit%%:*}; name=$${edit##*:}; folder=$(SPLIT_BAD)/$$name; \
 	  mkdir -p $$folder/rtl; \
 	  cp -p rtl/*.sv $$folder/rtl/; sed -f tests/cases/$$name.sed rtl/$$file > $$folder/rtl/$$file; \
