@@ -128,10 +128,10 @@ def splits(word, edge, names, differ, words=None):
 
 
 def gate_splits(word, edge, core, differ):
-    """A clock gate that misses the reset holds every flop behind it, so
-    those flops go late together. A gate with fewer than two differing
-    flops behind it repeats a single split, and one that holds all of them
-    repeats the all-late case."""
+    """A clock gate whose enable is low but for the reset, and that misses
+    the reset, holds every flop behind it, so those flops go late together.
+    A gate with fewer than two differing flops behind it repeats a single
+    split, and one that holds all of them repeats the all-late case."""
     cases = []
     seen = set()
     for gate, gate_name in sorted(core.gates.items()):
