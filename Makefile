@@ -104,7 +104,7 @@ ci-flow: place flow-gate
 # The base is placed first, since the final revision starts from its
 # floorplan; then the two levels' checks run side by side, which keeps CI
 # near 20 minutes. The ring reset-split tests and their bad inputs follow
-# in about two minutes, whatever the checks before them gave.
+# in about four minutes, whatever the checks before them gave.
 .PHONY: test-base
 
 test:

@@ -755,6 +755,19 @@ A write answered without error must have been performed, one answered with an
 error must not be performed after the reset, and TIMEOUT must read as the
 write left it.
 
+The register file under a core reset that falls within the setup window of a
+clk edge k is tested by the same runs. A write of TIMEOUT with 0x1234 and a
+read of ID are followed by a read of TIMEOUT whose data field is 0xA5A5A5A5,
+and k runs over every clk edge from the first after its ``request`` rises to
+the one that raises ``acknowledge``. Every core flop whose data or enable
+input the reset's assertion reaches is listed from the RTL at each build and
+split as above, and so are the words of such a memory and the flops behind
+each clock gate together. The reset lasts 8 clk cycles and is followed by a
+read of TIMEOUT and five reads of ID. The swept read must be answered once
+with done set, either with an error and its data unchanged or without one and
+with the value that TIMEOUT held at the access. The later reads must return
+0x400 and the block identifier without error.
+
 13. Scan
 ========
 
