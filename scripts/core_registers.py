@@ -5,12 +5,11 @@
 # ==========================================================================
 
 import argparse
-import json
 import pathlib
 import re
-import subprocess
 import sys
-import tempfile
+
+from ring_registers import flattened
 
 FLOPS       = ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce")
 ASYNC_FLOPS = ("$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre")
@@ -19,21 +18,6 @@ LATCHES     = ("$dlatch", "$adlatch", "$dlatchsr")
 
 def fail(text):
     sys.exit(f"FAIL  {text}")
-
-
-def elaborate(sources, top):
-    with tempfile.TemporaryDirectory() as folder:
-        netlist = pathlib.Path(folder) / "design.json"
-        script = (f"read_slang --ignore-assertions --top {top} {' '.join(sources)}; "
-                  f"proc; flatten; opt_clean; write_json {netlist}")
-        run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
-        if run.returncode != 0 or not netlist.is_file():
-            fail(f"yosys could not read the RTL:\n{run.stdout}{run.stderr}")
-        design = json.loads(netlist.read_text())
-    module = design["modules"].get(top)
-    if module is None:
-        fail(f"no module {top}")
-    return module
 
 
 def parameter(cell, name):
@@ -116,7 +100,7 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    module = elaborate(arguments.sources, arguments.top)
+    module = flattened(arguments.sources, arguments.top)
     netlist = Netlist(module)
     for port in (arguments.clock, arguments.other_clock):
         if port not in module["ports"]:

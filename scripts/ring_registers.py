@@ -13,9 +13,8 @@ import sys
 import tempfile
 
 
-def elaborate(sources, top, clock):
-    """Flops and memories of the flattened design whose clock is the top
-    port, each as (cell name, cell type)."""
+def flattened(sources, top):
+    """The flattened module of the RTL, as yosys writes it in JSON."""
     with tempfile.TemporaryDirectory() as folder:
         netlist = pathlib.Path(folder) / "design.json"
         script = (f"read_slang --ignore-assertions --top {top} {' '.join(sources)}; "
@@ -24,9 +23,17 @@ def elaborate(sources, top, clock):
         if run.returncode != 0 or not netlist.is_file():
             sys.exit(f"FAIL  yosys could not read the RTL:\n{run.stdout}{run.stderr}")
         design = json.loads(netlist.read_text())
-
     module = design["modules"].get(top)
-    if module is None or clock not in module["ports"]:
+    if module is None:
+        sys.exit(f"FAIL  no module {top}")
+    return module
+
+
+def elaborate(sources, top, clock):
+    """Flops and memories of the flattened design whose clock is the top
+    port, each as (cell name, cell type)."""
+    module = flattened(sources, top)
+    if clock not in module["ports"]:
         sys.exit(f"FAIL  no port {clock} on {top}")
     clock_bit = module["ports"][clock]["bits"][0]
 

@@ -306,6 +306,17 @@ module olt_ring_split_tb;
   logic    released;
   realtime split_edge;
 
+  // rst_n falls 1 ps before the split edge in the split run and 1 ps after
+  // it in the reference
+  task automatic reset_around_edge();
+    rst_n_split    = 1'b0;
+    reset_asserted = 1'b1;
+    #0.001;
+    split_edge = $realtime;
+    #0.001;
+    rst_n_reference = 1'b0;
+  endtask
+
   initial begin
     string                differ;
     int                   changed;
@@ -327,12 +338,7 @@ module olt_ring_split_tb;
       // Edge E is ring cycle START_CYCLE + edge_offset
       repeat (START_CYCLE + edge_offset - 1) @(posedge ring_clk);
       #(RING_PERIOD - 0.001);
-      rst_n_split    = 1'b0;
-      reset_asserted = 1'b1;
-      #0.001;
-      split_edge = $realtime;
-      #0.001;
-      rst_n_reference = 1'b0;
+      reset_around_edge();
       #0.001;
 
       // The late registers and bits take the reference's values. Each
@@ -383,12 +389,7 @@ module olt_ring_split_tb;
       wait (clk_edges == edge_offset - 1);
       @(negedge clk);
       #0.555;
-      rst_n_split    = 1'b0;
-      reset_asserted = 1'b1;
-      #0.001;
-      split_edge = $realtime;
-      #0.001;
-      rst_n_reference = 1'b0;
+      reset_around_edge();
       if (clk_edges != edge_offset || last_clk_edge != split_edge)
         fault($sformatf("clk edge %0d not at %.3f ns", edge_offset, split_edge));
       #0.001;
@@ -495,6 +496,15 @@ module olt_ring_split_tb;
     return word;
   endfunction
 
+  // A word that must be answered without an error and with this data
+  function automatic void check_read(input string name, input logic error, input logic [31:0] data,
+                                     input logic [31:0] expected);
+    if (error)
+      fault($sformatf("%s: refused", name));
+    else if (data != expected)
+      fault($sformatf("%s: data %h, expected %h", name, data, expected));
+  endfunction
+
   // An error-free answer of the swept read carries TIMEOUT as it was at the
   // access: the write's value before the reset, its reset value after it.
   function automatic void check_core_answer(input string name, input logic error, input logic [31:0] data);
@@ -511,10 +521,7 @@ module olt_ring_split_tb;
       expected = word_index == 0 ? CORE_WRITE_DATA :
                  word_index != 3 ? block_id :
                  edge_offset >= 0 ? TIMEOUT_RESET : CORE_WRITE_DATA;
-      if (error)
-        fault($sformatf("%s: refused", name));
-      else if (data != expected)
-        fault($sformatf("%s: data %h, expected %h", name, data, expected));
+      check_read(name, error, data, expected);
     end
   endfunction
 
@@ -554,10 +561,7 @@ module olt_ring_split_tb;
         fault($sformatf("%s: answered without error, data %h", name, data));
     end else begin
       expected = word_index <= READS ? block_id : timeout_expected();
-      if (error)
-        fault($sformatf("%s: refused", name));
-      else if (data != expected)
-        fault($sformatf("%s: data %h, expected %h", name, data, expected));
+      check_read(name, error, data, expected);
     end
   endfunction
 
