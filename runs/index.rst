@@ -48,6 +48,8 @@ r17   spares, final            sign-off        +93.4 (s)  0.0        +12.7 (s)  
 r18   timeout-push sequence    mutants         n/a        n/a        n/a        n/a        n/a          n/a
 r19   scanner, ring, base      sign-off        +55.8 (s)  0.0        +13.1 (s)  0          0            10,759
 r19   scanner, ring, final     sign-off        +52.0 (s)  0.0        +13.4 (s)  0          0            11,765
+r20   ring refusal, base       sign-off        +28.6 (s)  0.0        +11.7 (s)  0          0            10,740
+r20   ring refusal, final      sign-off        +87.6 (s)  0.0        +13.0 (s)  0          0            11,709
 ====  =======================  ==============  =========  =========  =========  =========  ===========  ===============
 
 Figures marked (s) are the sign-off command's, with extracted parasitics at
@@ -71,5 +73,8 @@ r17 (the spare-cell layouts, their whole sign-off and release bars,
 release 1.2), r18 (the bench's sequence for the scanner's push at
 completion, after release 1.2) and r19 (the scanner's idle-slot reads and
 the ring node's synchronized core reset, with the workload run near the
-full context count, new layouts and their whole sign-off) in this folder. The main sign-off figures of the latest recorded runs are in runs/signoff.csv,
-written by the sign-off command.
+full context count, new layouts and their whole sign-off) and r20 (the
+ring refusal decided in one flop, the split test's clk-edge cases, new
+layouts and their whole sign-off) in this folder. The main sign-off
+figures of the latest recorded runs are in runs/signoff.csv, written by
+the sign-off command.
