@@ -505,4 +505,4 @@ those runs. Every finding is listed in the following table.
        cleared only by an access performed outside the reset, so the
        reset's assertion reaches only one of the two flops at any edge
        (Specification, Section 10.1).
-     - ``make ring-reset-split``
+     - ``make ring-reset-split``, r20

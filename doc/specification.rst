@@ -1211,8 +1211,8 @@ and the 16 macros 38.7 mW. The following table derives the macros' clock
 power with the gates, from the share of cycles in which each kind of gate
 was open in the testbench's windows (the activity of the sign-off power
 analysis of ``test=workload`` and ``test=idle``, seed 1, on the base's
-layout of r19). The figures rest on the typical-only macro view and are
-estimates.
+layouts of r19 and r20, which gave the same shares). The figures rest on
+the typical-only macro view and are estimates.
 
 ===============  ======  ===================  ===================  ==================
 Macro            Count   Open, workload       Open, idle           Clock power,
