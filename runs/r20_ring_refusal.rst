@@ -86,6 +86,10 @@ never ran before, because its process woke on no clk edge in the
 simulator. It now runs on both edges, and was seen to fail with the ring
 clock's phase moved onto the clk edges, in a copy that was not kept.
 
+``make bench-timeout-push-mutant`` still fails on its bad input with the
+sequence's own message (CRC_DROP_COUNT moved from 0 to 1) on the mended
+RTL.
+
 4. Layouts and Sign-off
 =======================
 
